@@ -164,7 +164,7 @@ Top-level ports
      - ``LANES``
      - ``core_clk``
      - south
-     - lane holds a code block, registered
+     - lane is coding a block, registered
    * - ``status_idle``
      - out
      - 1
@@ -191,7 +191,8 @@ Status flags
    * - ``status_error[2]``
      - a code block was ended early because its coded bytes would exceed 2,048
    * - ``status_busy[k]``
-     - lane ``k`` holds a code block that is loading, waiting or being coded
+     - lane ``k`` is coding a block: high from the cycle after the lane starts its first pass (or finds it all-zero)
+       until the cycle after its block-end record, and low for at least one cycle between two blocks
    * - ``status_idle``
      - no lane holds a code block, no round or budget is held, and the link FIFO is empty
 
@@ -410,6 +411,10 @@ register of the lane, so each transfer takes one cycle on the wire.
      - out
      - 1
      - the lane has work that its own clock moves on
+   * - ``status_coding``
+     - out
+     - 1
+     - the lane is coding a block, as ``status_busy`` of the top one cycle earlier
 
 Records
 ~~~~~~~
