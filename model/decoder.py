@@ -114,3 +114,29 @@ def check_block(words, decoded):
         elif decoded.magnitude[index] >> known and decoded.sign[index] != word >> 15:
             wrong.append(index)
     return wrong
+
+
+Header = namedtuple('Header', 'frame_id budget lanes round flushed fields')
+Field = namedtuple('Field', 'length passes top')
+
+
+def read_header(packet):
+    lanes = packet[4]
+    fields = []
+    for lane in range(lanes):
+        word = int.from_bytes(packet[8 + 3 * lane:11 + 3 * lane], 'little')
+        fields.append(Field(word & 0xFFF, (word >> 12) & 31, (word >> 17) & 15))
+    return Header(int.from_bytes(packet[0:2], 'little'), int.from_bytes(packet[2:4], 'little'),
+                  lanes, packet[5], packet[6] & 1, fields)
+
+
+def decode_packet(packet):
+    """Header and the decoded block of every lane, in lane order."""
+    header = read_header(packet)
+    offset = 8 + 3 * header.lanes
+    blocks = []
+    for field in header.fields:
+        data = packet[offset:offset + field.length]
+        offset += field.length
+        blocks.append(decode_block(data, field.top, field.passes))
+    return header, blocks

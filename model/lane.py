@@ -265,7 +265,7 @@ def model_passes(words, plane_limit):
 class Block:
     """Lane result for one code block, with the steps as the modeler pushes them."""
 
-    def __init__(self, words, plane_limit=11, margin=MARGIN):
+    def __init__(self, words, plane_limit=11, margin=MARGIN, ring=RING_BYTES):
         self.words = list(words)
         self.plane_limit = plane_limit
         self.top, self.passes = model_passes(self.words, plane_limit)
@@ -274,12 +274,13 @@ class Block:
         self.stream = b''
         self.final_length = 0
         self.recorded = 0
+        self.stored = b''
         if self.passes:
-            self.code(margin)
+            self.code(margin, ring)
         else:
             self.records.append(Record(0, 1, 0, 0, 0, 0))
 
-    def code(self, margin):
+    def code(self, margin, ring):
         encoder = Encoder()
         previous_length = 0
         previous_level = 15
@@ -297,7 +298,7 @@ class Block:
                 length = len(self.stream)
             else:
                 length = item.byteouts + margin
-            if length > RING_BYTES:
+            if length > ring:
                 if not last:
                     self.stream = encoder.flush()
                 self.overflow = True
@@ -312,7 +313,7 @@ class Block:
             self.recorded = number + 1
             self.records.append(Record(1, int(last), length, item.level, number + 1, self.top))
         self.final_length = self.records[-1].length
-        self.stored = self.stream[:RING_BYTES]
+        self.stored = self.stream[:ring]
 
     def steps(self):
         """FIFO entries in push order, pass ends included."""
