@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+sys.path.insert(0, HERE)
+
+import blocks  # noqa: E402
+from model.ingress import Beat, block_beats, config_beats, write_beat  # noqa: E402
+from model.top import header_length, run  # noqa: E402
+
+CASES = os.path.join(HERE, 'cases')
+H = header_length()
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.beats = []
+        self.budgets = []
+
+    def block(self, words):
+        self.beats += block_beats(words)
+
+    def config(self, *words):
+        self.beats += config_beats(list(words))
+
+    def write(self):
+        top, packets = run(self.beats, self.budgets)
+        rounds = sum(1 for budget in self.budgets if budget >= H)
+        assert rounds == len(top.rounds), (self.name, rounds, len(top.rounds))
+        directory = os.path.join(CASES, self.name)
+        os.makedirs(directory, exist_ok=True)
+        packet_beats = [beat for packet in packets for beat in packet.beats()]
+        write_lines(os.path.join(directory, 'stream.hex'), [write_beat(beat) for beat in self.beats])
+        write_lines(os.path.join(directory, 'budgets.hex'), ['%04x' % budget for budget in self.budgets])
+        write_lines(os.path.join(directory, 'packets.hex'),
+                    ['%02x%x%016x' % (beat.keep, (beat.user << 1) | beat.last, beat.data) for beat in packet_beats])
+        write_lines(os.path.join(directory, 'counts.hex'),
+                    ['%08x' % count for count in (len(self.beats), len(self.budgets), len(packet_beats))])
+        return top, packets
+
+
+def write_lines(path, lines):
+    with open(path, 'w') as handle:
+        for line in lines:
+            handle.write(line + '\n')
+
+
+def workload():
+    rng = blocks.generator(101)
+    case = Case('workload')
+    special = {0: blocks.all_top_plane, 9: blocks.one_zero_per_word, 18: blocks.row_zero_breaks,
+               27: blocks.all_top_plane, 12: blocks.row_zero_breaks, 30: blocks.one_zero_per_word}
+    for number in range(32):
+        if number in special:
+            case.block(special[number](rng))
+        elif number == 13:
+            # dense block followed by a short eleven-plane one in the same lane
+            case.block(blocks.sparse(rng, 5, top=10))
+        else:
+            case.block(blocks.dense(rng))
+    case.budgets = [3000, 9000, 5200, 7400]
+    return case
+
+
+def zeros():
+    rng = blocks.generator(102)
+    case = Case('zeros')
+    for number in range(16):
+        if number % 8 % 2 == number // 8:
+            case.block(blocks.zero())
+        else:
+            case.block(blocks.smooth(rng, 6))
+    for _ in range(8):
+        case.block(blocks.zero())
+    case.budgets = [1500, 1800, 100]
+    return case
+
+
+def config():
+    rng = blocks.generator(103)
+    case = Case('config')
+    case.config((0x01, 6), (0x02, 0x1234))
+    for _ in range(4):
+        case.block(blocks.dense(rng, top=9))
+    case.config((0x01, 3))
+    for _ in range(4):
+        case.block(blocks.dense(rng, top=9))
+
+    case.config((0x02, 0xBEEF), (0x01, 11), (0x07, 1))
+    case.config((0x04, 2), (0x01, 0), (0x01, 12))
+    for _ in range(2):
+        case.block(blocks.smooth(rng, 8))
+    case.config((0x02, 0x0042))
+    for _ in range(3):
+        case.block(blocks.smooth(rng, 8))
+    case.config((0x03, 0))
+    case.config((0x03, 0), (0x01, 2))
+
+    short = block_beats(blocks.smooth(rng, 7))[:200]
+    case.beats += short[:-1] + [Beat(short[-1].data, 1, 0)]
+    for _ in range(3):
+        case.block(blocks.dense(rng, top=7))
+    long = block_beats(blocks.dense(rng, top=7))
+    long[-1] = Beat(long[-1].data, 0, 0)
+    case.beats += long + [Beat(0xFFFF_FFFF_FFFF_FFFF, 0, 1)] * 3 + [Beat(0x1234, 1, 0)]
+    for _ in range(3):
+        case.block(blocks.smooth(rng, 7))
+    case.budgets = [2400, 1600, 900]
+    return case
+
+
+def budgets():
+    rng = blocks.generator(104)
+    case = Case('budgets')
+    for _ in range(32):
+        case.block(blocks.smooth(rng, 5))
+    case.budgets = [0, 5, H - 1, H, H + 1, 0, 700, 65535]
+    return case
+
+
+def sparse():
+    rng = blocks.generator(105)
+    case = Case('sparse')
+    for number in range(16):
+        case.block(blocks.sparse(rng, number % 8 * 3, top=rng.randrange(0, 15)))
+    case.budgets = [180, 400]
+    return case
+
+
+def unequal():
+    rng = blocks.generator(106)
+    case = Case('unequal')
+    for _ in range(3):
+        case.block(blocks.zero())
+        for _ in range(6):
+            case.block(blocks.smooth(rng, 6))
+        case.block(blocks.dense(rng))
+    case.budgets = [2500, 3000, 2200]
+    return case
+
+
+def main():
+    for make in (workload, zeros, config, budgets, sparse, unequal):
+        case = make()
+        top, packets = case.write()
+        print('%-9s %5d beats %2d rounds %2d packets error %d' % (
+            case.name, len(case.beats), len(top.rounds), len(packets), top.error))
+
+
+if __name__ == '__main__':
+    main()
