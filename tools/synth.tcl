@@ -1,0 +1,27 @@
+set top $::env(SYNTH_TOP)
+set netlist $::env(SYNTH_OUT)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# registers keep their names and stay even where constant or equal,
+# so that sign-off can pair them with the RTL
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# instantiated clock gates stay, also where the enable is tied on
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize -effort medium
+report_results
+report_cell_usage > $::env(SYNTH_REPORTS)/cell_usage.rpt
+report_design_area > $::env(SYNTH_REPORTS)/area.rpt
+report_checks -path_count 10 > $::env(SYNTH_REPORTS)/checks.rpt
+write_netlist $netlist
