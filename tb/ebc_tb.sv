@@ -1,0 +1,1035 @@
+`timescale 1ns/1ps
+
+module ebc_tb;
+
+  localparam int LANES = 8;
+  localparam int CHAINS = 2 * LANES + 3;
+  localparam int HEADER_BYTES = 8 + 3 * LANES;
+  localparam int BLOCK_BEATS = 256;
+  localparam int MAX_STREAM = 1 << 16;
+  localparam int MAX_BUDGETS = 1 << 12;
+  localparam int MAX_PACKET_BEATS = 1 << 17;
+  localparam int MAX_ERRORS = 20;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
+  real core_period = 1.25;
+  real link_period = 2.0;
+  real link_offset = 0.37;
+
+  // ports
+  logic [63:0] coef_tdata = '0;
+  logic coef_tvalid = 1'b0;
+  logic coef_tlast = 1'b0;
+  logic coef_tuser = 1'b0;
+  wire coef_tready;
+  logic [15:0] budget_bytes = '0;
+  logic budget_valid = 1'b0;
+  wire budget_ready;
+  wire [63:0] pkt_tdata;
+  wire [7:0] pkt_tkeep;
+  wire pkt_tlast;
+  wire pkt_tuser;
+  wire pkt_tvalid;
+  logic pkt_tready = 1'b0;
+  wire [CHAINS-1:0] scan_out;
+  wire [2:0] status_error;
+  wire [LANES-1:0] status_busy;
+  wire status_idle;
+
+  ebc_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .coef_tdata   (coef_tdata),
+    .coef_tvalid  (coef_tvalid),
+    .coef_tready  (coef_tready),
+    .coef_tlast   (coef_tlast),
+    .coef_tuser   (coef_tuser),
+    .link_clk     (link_clk),
+    .link_rst_n   (link_rst_n),
+    .budget_bytes (budget_bytes),
+    .budget_valid (budget_valid),
+    .budget_ready (budget_ready),
+    .pkt_tdata    (pkt_tdata),
+    .pkt_tkeep    (pkt_tkeep),
+    .pkt_tlast    (pkt_tlast),
+    .pkt_tuser    (pkt_tuser),
+    .pkt_tvalid   (pkt_tvalid),
+    .pkt_tready   (pkt_tready),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      ({CHAINS{1'b0}}),
+    .scan_out     (scan_out),
+    .status_error (status_error),
+    .status_busy  (status_busy),
+    .status_idle  (status_idle)
+  );
+
+  // case data
+  logic [67:0] stream_mem [0:MAX_STREAM-1];
+  logic [15:0] budget_mem [0:MAX_BUDGETS-1];
+  logic [75:0] packet_mem [0:MAX_PACKET_BEATS-1];
+  logic [31:0] count_mem [0:2];
+  int stream_count = 0;
+  int budget_count = 0;
+  int packet_beat_count = 0;
+  int packet_count = 0;
+  int round_packet_count = 0;
+  int block_count = 0;
+  int packet_start [0:MAX_BUDGETS-1];
+  int packet_budget [0:MAX_BUDGETS-1];
+  int packets_before_budget [0:MAX_BUDGETS];
+
+  // run settings
+  string test_name = "workload";
+  string case_name = "";
+  int unsigned seed = 1;
+  int error_count = 0;
+  bit finished = 1'b0;
+
+  // random numbers of the bench, one generator a domain
+  int unsigned random_core = 32'h1234_5678;
+  int unsigned random_link = 32'h9abc_def1;
+  int unsigned random_control = 32'h2468_ace1;
+
+  function automatic int unsigned step_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int unsigned pick(inout int unsigned state, input int unsigned low, input int unsigned high);
+    return low + (step_random(state) % (high - low + 1));
+  endfunction
+
+  // failure reports
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("status_error %b status_idle %b at the end", status_error, status_idle);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("%0d errors in run %s", error_count, test_name);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+  endtask
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  bit settings_ready = 1'b0;
+
+  initial begin
+    wait (settings_ready);
+    #(link_offset);
+    forever begin
+      link_clk = ~link_clk;
+      #(link_period / 2.0);
+    end
+  end
+
+  // stimulus controls, set by the test sequence
+  bit stream_on = 1'b0;
+  bit stream_garbage = 1'b0;
+  int coef_gap_percent = 0;
+  bit tile_stalls = 1'b0;
+  bit budget_on = 1'b0;
+  bit budget_garbage = 1'b0;
+  bit budget_one_at_a_time = 1'b0;
+  int budget_gap_percent = 0;
+  bit ready_random = 1'b0;
+  bit ready_force_low = 1'b0;
+  bit compare_on = 1'b0;
+  bit measure_on = 1'b0;
+
+  // reset edge counters
+  bit core_reset_seen = 1'b0;
+  bit link_reset_seen = 1'b0;
+  int core_fall_edges = 0;
+  int core_rise_edges = 1000;
+  int link_fall_edges = 0;
+  int link_core_fall_edges = 0;
+  int link_both_edges = 1000;
+  bit core_released = 1'b0;
+  int ready_rise_edges = 4;
+  bit budget_ready_seen = 1'b0;
+
+  // coefficient side state
+  int stream_index = 0;
+  int stall_left = 0;
+  int stall_index = -1;
+  int coef_transfers = 0;
+  int stream_restarts = 0;
+  real last_progress = 0.0;
+
+  // link side state
+  int budget_index = 0;
+  int budget_handshakes = 0;
+  real last_budget_time = 0.0;
+  int expected_packet = 0;
+  int expected_beat = 0;
+  bit packet_seen = 1'b0;
+  bit old_stream_open = 1'b0;
+  int old_stream_edges = 0;
+  bit cut_pending = 1'b0;
+  bit need_budget = 1'b0;
+  int packet_starts = 0;
+  real last_packet_start = 0.0;
+  int packets_ended = 0;
+  int ready_left = 0;
+  bit ready_state = 1'b1;
+  int closing_beats = 0;
+  int link_cuts = 0;
+
+  // figures
+  int busy_run [0:LANES-1];
+  int busy_max = 0;
+  int busy_blocks = 0;
+  real first_packet_end = 0.0;
+  real last_packet_end = 0.0;
+  int round_packets_ended = 0;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      busy_run[lane] = 0;
+    end
+  end
+
+  // case loading
+  task automatic load_case(input string name);
+    string path;
+    int level;
+    bit in_config;
+    bit block_open;
+
+    path = {"tests/cases/", name, "/counts.hex"};
+    $readmemh(path, count_mem);
+    stream_count = count_mem[0];
+    budget_count = count_mem[1];
+    packet_beat_count = count_mem[2];
+    if (stream_count > MAX_STREAM || budget_count > MAX_BUDGETS || packet_beat_count > MAX_PACKET_BEATS) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+    end
+    path = {"tests/cases/", name, "/stream.hex"};
+    $readmemh(path, stream_mem, 0, stream_count - 1);
+    if (budget_count > 0) begin
+      path = {"tests/cases/", name, "/budgets.hex"};
+      $readmemh(path, budget_mem, 0, budget_count - 1);
+    end
+    if (packet_beat_count > 0) begin
+      path = {"tests/cases/", name, "/packets.hex"};
+      $readmemh(path, packet_mem, 0, packet_beat_count - 1);
+    end
+
+    // packets in the order of their budgets
+    packet_count = 0;
+    round_packet_count = 0;
+    for (int beat = 0; beat < packet_beat_count; beat++) begin
+      if (beat == 0 || packet_mem[beat - 1][64]) begin
+        packet_start[packet_count] = beat;
+        packet_count++;
+      end
+    end
+    level = 0;
+    for (int index = 0; index < budget_count; index++) begin
+      packets_before_budget[index] = level;
+      if (budget_mem[index] != 16'd0) begin
+        if (level < packet_count) begin
+          packet_budget[level] = index;
+          if (budget_mem[index] >= HEADER_BYTES) begin
+            round_packet_count++;
+          end
+        end
+        level++;
+      end
+    end
+    packets_before_budget[budget_count] = level;
+    if (packet_count > level) begin
+      fail($sformatf("case %s has %0d packets but %0d nonzero budgets", name, packet_count, level));
+    end
+    if (packet_count > 0 && !packet_mem[packet_beat_count - 1][64]) begin
+      fail($sformatf("case %s ends inside a packet", name));
+    end
+
+    // blocks in the stream
+    block_count = 0;
+    in_config = 1'b0;
+    block_open = 1'b0;
+    for (int beat = 0; beat < stream_count; beat++) begin
+      if (!in_config && !block_open && stream_mem[beat][65]) begin
+        in_config = 1'b1;
+      end
+      if (!in_config) begin
+        block_open = 1'b1;
+      end
+      if (stream_mem[beat][64]) begin
+        if (!in_config) begin
+          block_count++;
+        end
+        in_config = 1'b0;
+        block_open = 1'b0;
+      end
+    end
+    $display("case %s: %0d beats, %0d blocks, %0d budgets, %0d packets (%0d of rounds), %0d packet beats",
+             name, stream_count, block_count, budget_count, packet_count, round_packet_count, packet_beat_count);
+  endtask
+
+  function automatic int budget_for_packet(input int packet);
+    if (packet < packet_count) begin
+      return packet_budget[packet];
+    end
+    return budget_count;
+  endfunction
+
+  // core domain: coefficient stream, reset rules, busy time
+  always @(posedge core_clk) begin
+    bit hold;
+    bit valid;
+    int position;
+
+    if (core_reset_seen && !finished) begin
+      if (!core_rst_n && core_fall_edges >= 2 && coef_tready !== 1'b0) begin
+        fail("coef_tready is not 0 from the second core_clk edge of a core reset");
+      end
+      if (core_rst_n && core_rise_edges <= 1 && coef_tready !== 1'b0) begin
+        fail("coef_tready is not 0 in the first cycle after a core reset");
+      end
+      if (core_rst_n && core_rise_edges > 2) begin
+        if ($isunknown({coef_tready, status_error, status_busy, status_idle})) begin
+          fail("unknown value on a core_clk output");
+        end
+      end
+    end
+
+    // busy time of each lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!core_rst_n) begin
+        busy_run[lane] = 0;
+      end else if (status_busy[lane] === 1'b1) begin
+        busy_run[lane]++;
+      end else if (busy_run[lane] > 0) begin
+        if (measure_on) begin
+          busy_blocks++;
+          if (busy_run[lane] > busy_max) begin
+            busy_max = busy_run[lane];
+          end
+        end
+        busy_run[lane] = 0;
+      end
+    end
+
+    // transfer, or restart from the first beat once the reset has reached the ingress
+    if (!core_rst_n) begin
+      if (core_fall_edges >= 1) begin
+        stream_index = 0;
+        stall_index = -1;
+        stall_left = 0;
+      end
+    end else if (coef_tvalid && coef_tready) begin
+      stream_index++;
+      coef_transfers++;
+      last_progress = $realtime;
+    end
+
+    // next beat
+    hold = coef_tvalid && !coef_tready && core_rst_n;
+    if (!hold) begin
+      position = stream_index % BLOCK_BEATS;
+      if (stall_left > 0) begin
+        stall_left--;
+      end else if (tile_stalls && stall_index != stream_index && stream_on) begin
+        stall_index = stream_index;
+        stall_left = stall_length(stream_index);
+      end
+      valid = stream_on && stream_index < stream_count && stall_left == 0;
+      if (coef_gap_percent > 0 && pick(random_core, 0, 99) < coef_gap_percent) begin
+        valid = 1'b0;
+      end
+      if (stream_garbage) begin
+        coef_tvalid <= pick(random_core, 0, 3) != 0;
+        coef_tdata <= {step_random(random_core), step_random(random_core)};
+        coef_tlast <= pick(random_core, 0, 200) == 0;
+        coef_tuser <= pick(random_core, 0, 300) == 0;
+      end else begin
+        coef_tvalid <= valid;
+        coef_tdata <= stream_mem[stream_index % MAX_STREAM][63:0];
+        coef_tlast <= stream_mem[stream_index % MAX_STREAM][64];
+        coef_tuser <= stream_mem[stream_index % MAX_STREAM][65];
+      end
+    end
+
+    // reset edge counts; the core reset counts as released at the second edge, as the link side can
+    // only see it from there
+    core_released = core_rst_n && core_rise_edges >= 1;
+    if (!core_rst_n) begin
+      core_fall_edges++;
+      core_rise_edges = 0;
+    end else begin
+      core_fall_edges = 0;
+      if (core_rise_edges < 1000) begin
+        core_rise_edges++;
+      end
+    end
+  end
+
+  // stalls at chosen points of a tile load
+  function automatic int stall_length(input int index);
+    int block;
+    int position;
+    int positions [0:6];
+    int lengths [0:4];
+    positions = '{0, 1, 5, 128, 200, 254, 255};
+    lengths = '{1, 2, 7, 40, 300};
+    block = index / BLOCK_BEATS;
+    position = index % BLOCK_BEATS;
+    if (position == positions[block % 7]) begin
+      return lengths[block % 5];
+    end
+    return 0;
+  endfunction
+
+  // link domain: budgets, packet checks, pkt_tready
+  always @(posedge link_clk) begin
+    bit handshake;
+    bit counted;
+    bit valid;
+    bit hold;
+    int length;
+
+    // reset rules on the link side
+    if (link_reset_seen && core_reset_seen && !finished) begin
+      if (!link_rst_n && link_fall_edges >= 2) begin
+        if (pkt_tvalid !== 1'b0) begin
+          fail("pkt_tvalid is not 0 from the second link_clk edge of a link reset");
+        end
+        if (budget_ready !== 1'b0) begin
+          fail("budget_ready is not 0 from the second link_clk edge of a link reset");
+        end
+      end
+      if (!core_rst_n && link_core_fall_edges >= 3 && budget_ready !== 1'b0) begin
+        fail("budget_ready is not 0 from the third link_clk edge of a core reset");
+      end
+      if (budget_ready === 1'b1) begin
+        budget_ready_seen = 1'b1;
+      end
+      if (link_both_edges == ready_rise_edges && !budget_ready_seen) begin
+        fail($sformatf("budget_ready did not rise within %0d link_clk edges of both resets being released",
+                       ready_rise_edges));
+      end
+      if (link_both_edges > 2 && $isunknown({budget_ready, pkt_tvalid})) begin
+        fail("unknown value on budget_ready or pkt_tvalid");
+      end
+      if (link_both_edges > 2 && pkt_tvalid === 1'b1 && $isunknown({pkt_tlast, pkt_tuser, pkt_tkeep})) begin
+        fail("unknown value on pkt_tlast, pkt_tuser or pkt_tkeep while pkt_tvalid is 1");
+      end
+    end
+
+    // the link side takes the core reset at its third edge: a beat waiting there is still taken, then
+    // the old stream ends unless a packet must be closed
+    if (!core_rst_n && link_core_fall_edges == 0) begin
+      old_stream_open = 1'b1;
+      old_stream_edges = 0;
+      cut_pending = 1'b0;
+      budget_index = 0;
+    end
+    if (old_stream_open && old_stream_edges == 2) begin
+      cut_pending = pkt_tvalid === 1'b1 && !pkt_tready;
+    end
+    if (old_stream_open && old_stream_edges >= 3 && expected_beat == 0 && !cut_pending) begin
+      start_new_stream();
+    end
+
+    // a link reset drops the packet on pkt_* and every held budget
+    if (!link_rst_n && link_fall_edges == 2) begin
+      if (old_stream_open || !core_rst_n) begin
+        start_new_stream();
+      end else if (expected_beat > 0 || packet_seen) begin
+        // the core counts that round as sent
+        if (expected_packet < packet_count) begin
+          expected_packet++;
+        end
+        link_cuts++;
+      end
+      expected_beat = 0;
+      packet_seen = 1'b0;
+      need_budget = 1'b1;
+      budget_index = core_rst_n ? budget_for_packet(expected_packet) : 0;
+    end
+
+    // packet beats
+    if (pkt_tvalid === 1'b1 && !budget_garbage) begin
+      packet_seen = 1'b1;
+    end
+    if (pkt_tvalid === 1'b1 && pkt_tready && link_rst_n) begin
+      take_beat();
+    end
+
+    // budgets
+    handshake = budget_valid && budget_ready === 1'b1;
+    counted = handshake && core_rst_n && link_rst_n;
+    if (counted) begin
+      budget_handshakes++;
+      last_budget_time = $realtime;
+      last_progress = $realtime;
+      need_budget = 1'b0;
+      if (!budget_garbage) begin
+        budget_index++;
+      end
+    end
+    hold = budget_valid && budget_ready !== 1'b1 && core_rst_n && link_rst_n;
+    if (!hold) begin
+      valid = budget_on && budget_index < budget_count;
+      if (budget_one_at_a_time && budget_index < budget_count) begin
+        if (expected_packet < packets_before_budget[budget_index]) begin
+          valid = 1'b0;
+        end
+      end
+      if (budget_gap_percent > 0 && pick(random_link, 0, 99) < budget_gap_percent) begin
+        valid = 1'b0;
+      end
+      if (budget_garbage) begin
+        budget_valid <= pick(random_link, 0, 7) == 0;
+        budget_bytes <= pick(random_link, 0, 400);
+      end else begin
+        budget_valid <= valid;
+        budget_bytes <= budget_mem[budget_index % MAX_BUDGETS];
+      end
+    end
+
+    // pkt_tready
+    if (ready_random) begin
+      if (ready_left == 0) begin
+        ready_state = !ready_state;
+        if (ready_state) begin
+          ready_left = pick(random_link, 1, 64);
+        end else begin
+          length = pick(random_link, 0, 9);
+          if (length < 5) begin
+            ready_left = pick(random_link, 1, 8);
+          end else if (length < 8) begin
+            ready_left = pick(random_link, 9, 120);
+          end else begin
+            ready_left = pick(random_link, 200, 2000);
+          end
+        end
+      end else begin
+        ready_left--;
+      end
+      pkt_tready <= ready_state && !ready_force_low;
+    end else begin
+      pkt_tready <= !ready_force_low;
+    end
+
+    // reset edge counts
+    if (!link_rst_n) begin
+      link_fall_edges++;
+    end else begin
+      link_fall_edges = 0;
+    end
+    if (old_stream_open) begin
+      old_stream_edges++;
+    end
+    if (!core_rst_n) begin
+      link_core_fall_edges++;
+    end else begin
+      link_core_fall_edges = 0;
+    end
+    if (!core_released || !link_rst_n) begin
+      link_both_edges = 0;
+      budget_ready_seen = 1'b0;
+    end else if (link_both_edges < 1000) begin
+      link_both_edges++;
+    end
+  end
+
+  task automatic start_new_stream();
+    old_stream_open = 1'b0;
+    cut_pending = 1'b0;
+    expected_packet = 0;
+    expected_beat = 0;
+    packet_seen = 1'b0;
+    need_budget = 1'b1;
+  endtask
+
+  // one accepted beat on pkt_*
+  task automatic take_beat();
+    logic [75:0] expected;
+    logic [63:0] mask;
+    bit closing;
+    int beat;
+
+    last_progress = $realtime;
+    if (budget_garbage) begin
+      return;
+    end
+    closing = pkt_tuser === 1'b1;
+    if (closing) begin
+      closing_beats++;
+      if (!old_stream_open || expected_beat == 0) begin
+        fail($sformatf("closing beat (pkt_tuser) outside a packet cut by a core reset: packet %0d beat %0d",
+                       expected_packet, expected_beat));
+      end else if (pkt_tkeep !== 8'h01 || pkt_tlast !== 1'b1 || pkt_tdata[7:0] !== 8'h00) begin
+        fail($sformatf("closing beat of packet %0d: expected keep 01 last 1 data 00, got keep %h last %b data %h",
+                       expected_packet, pkt_tkeep, pkt_tlast, pkt_tdata));
+      end
+      start_new_stream();
+      return;
+    end
+    if (old_stream_open && old_stream_edges >= 3) begin
+      if (cut_pending) begin
+        cut_pending = 1'b0;
+      end else begin
+        fail($sformatf("beat of packet %0d after the core reset reached the link side, not a closing beat",
+                       expected_packet));
+        start_new_stream();
+        return;
+      end
+    end
+    if (need_budget && !old_stream_open) begin
+      fail("packet beat after a reset before any budget was given");
+      return;
+    end
+    if (!compare_on) begin
+      return;
+    end
+    if (expected_packet >= packet_count) begin
+      fail($sformatf("beat beyond the %0d expected packets: keep %h last %b data %h",
+                     packet_count, pkt_tkeep, pkt_tlast, pkt_tdata));
+      return;
+    end
+
+    beat = packet_start[expected_packet] + expected_beat;
+    expected = packet_mem[beat];
+    mask = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (expected[68 + lane]) begin
+        mask[8 * lane +: 8] = 8'hff;
+      end
+    end
+    if (pkt_tkeep !== expected[75:68] || pkt_tlast !== expected[64] || (pkt_tdata & mask) !== (expected[63:0] & mask)) begin
+      fail($sformatf("packet %0d (budget %0d) beat %0d: expected keep %h last %b data %h, got keep %h last %b data %h",
+                     expected_packet, packet_budget[expected_packet], expected_beat,
+                     expected[75:68], expected[64], expected[63:0] & mask,
+                     pkt_tkeep, pkt_tlast, pkt_tdata & mask));
+    end
+    if (expected_beat == 0) begin
+      packet_starts++;
+      last_packet_start = $realtime;
+    end
+    expected_beat++;
+    if (pkt_tlast === 1'b1 || expected[64]) begin
+      if (measure_on && budget_mem[packet_budget[expected_packet]] >= HEADER_BYTES) begin
+        if (round_packets_ended == 0) begin
+          first_packet_end = $realtime;
+        end
+        last_packet_end = $realtime;
+        round_packets_ended++;
+      end
+      packets_ended++;
+      expected_packet++;
+      expected_beat = 0;
+      packet_seen = 1'b0;
+    end
+  endtask
+
+  // protocol rules
+  property pkt_held;
+    @(posedge link_clk) disable iff (!link_rst_n || !link_reset_seen)
+      pkt_tvalid && !pkt_tready |=> pkt_tvalid && $stable(pkt_tdata) && $stable(pkt_tkeep) && $stable(pkt_tlast)
+                                    && $stable(pkt_tuser);
+  endproperty
+
+  property coef_held;
+    @(posedge core_clk) disable iff (!core_rst_n || stream_garbage)
+      coef_tvalid && !coef_tready |=> coef_tvalid && $stable(coef_tdata) && $stable(coef_tlast) && $stable(coef_tuser);
+  endproperty
+
+  property budget_held;
+    @(posedge link_clk) disable iff (!link_rst_n || !core_rst_n || budget_garbage)
+      budget_valid && !budget_ready |=> budget_valid && $stable(budget_bytes);
+  endproperty
+
+  property no_packet_without_budget;
+    @(posedge link_clk) disable iff (!link_rst_n || budget_garbage || !link_reset_seen)
+      need_budget && !old_stream_open |-> !pkt_tvalid;
+  endproperty
+
+  assert property (pkt_held) else $error("pkt_* changed while pkt_tvalid was 1 and pkt_tready 0");
+  assert property (coef_held) else $error("coef_* changed while coef_tvalid was 1 and coef_tready 0");
+  assert property (budget_held) else $error("budget_* changed while budget_valid was 1 and budget_ready 0");
+  assert property (no_packet_without_budget) else $error("pkt_tvalid rose after a reset before any budget");
+
+  // reset pulses
+  function automatic real minimum_reset();
+    real core_length;
+    real link_length;
+    core_length = 16.0 * core_period;
+    link_length = 8.0 * link_period;
+    return (core_length > link_length) ? core_length : link_length;
+  endfunction
+
+  task automatic pulse_reset(input bit core, input bit link, input real length);
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_reset_seen = 1'b1;
+    end
+    if (link) begin
+      link_rst_n = 1'b0;
+      link_reset_seen = 1'b1;
+    end
+    #(length);
+    if (core) begin
+      core_rst_n = 1'b1;
+    end
+    if (link) begin
+      link_rst_n = 1'b1;
+    end
+  endtask
+
+  // first reset from power-up: outputs are not judged before it
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    #(link_offset + 1.3);
+    core_reset_seen = 1'b1;
+    link_reset_seen = 1'b1;
+    #(2.0 * minimum_reset());
+    core_rst_n = 1'b1;
+    #(1.7);
+    link_rst_n = 1'b1;
+    wait_core(8);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_link(input int cycles);
+    repeat (cycles) @(posedge link_clk);
+  endtask
+
+  // an offset within a clock cycle that rarely repeats
+  function automatic real phase_offset();
+    return 0.05 + 0.001 * pick(random_control, 0, 1150);
+  endfunction
+
+  task automatic wait_done(input real settle);
+    wait ((expected_packet >= packet_count && expected_beat == 0 && stream_index >= stream_count && !old_stream_open)
+          || finished);
+    #(settle);
+  endtask
+
+  task automatic start_traffic();
+    compare_on = 1'b1;
+    stream_on = 1'b1;
+    budget_on = 1'b1;
+  endtask
+
+  // watchdogs
+  real time_limit = 400000.0;
+  real progress_limit = 60000.0;
+  bit progress_exempt = 1'b0;
+
+  initial begin
+    #1;
+    forever begin
+      #(1000.0);
+      if ($realtime > time_limit) begin
+        fail($sformatf("watchdog: run %s over %0.0f ns", test_name, time_limit));
+        finish_run();
+      end
+      if (!progress_exempt && stream_on && $realtime - last_progress > progress_limit) begin
+        fail($sformatf("watchdog: no transfer for %0.0f ns (packet %0d beat %0d, stream beat %0d of %0d)",
+                       progress_limit, expected_packet, expected_beat, stream_index, stream_count));
+        finish_run();
+      end
+    end
+  end
+
+  // runs
+  task automatic run_workload();
+    load_case(case_name == "" ? "workload" : case_name);
+    measure_on = 1'b1;
+    start_traffic();
+    wait_done(200.0);
+    if (block_count == LANES * round_packet_count && packet_count == budget_count) begin
+      wait_core(64);
+      if (status_idle !== 1'b1) begin
+        fail("status_idle is not 1 after the last packet of the workload");
+      end
+    end
+    $display("FIGURE block_cycles %0d", busy_max);
+    if (round_packets_ended > 1 && last_packet_end > first_packet_end) begin
+      $display("FIGURE mcoeff_per_s %0d",
+               int'((round_packets_ended - 1) * LANES * 1024 * 1000.0 / (last_packet_end - first_packet_end)));
+    end else begin
+      fail("too few packets to measure throughput");
+    end
+    $display("busy intervals measured %0d", busy_blocks);
+  endtask
+
+  task automatic run_idle();
+    int cycles;
+    cycles = 0;
+    wait_core(64);
+    repeat (2000) begin
+      @(posedge core_clk);
+      if (status_idle !== 1'b1) begin
+        fail("status_idle is not 1 with no tile held");
+      end
+      if (status_busy !== '0 || status_error !== 3'b000) begin
+        fail($sformatf("status_busy %b status_error %b with no tile", status_busy, status_error));
+      end
+      if (coef_tready !== 1'b1) begin
+        cycles++;
+      end
+    end
+    if (cycles > 0) begin
+      fail($sformatf("coef_tready was not 1 in %0d idle cycles", cycles));
+    end
+    if (budget_ready !== 1'b1) begin
+      fail("budget_ready is not 1 with nothing held");
+    end
+    if (packets_ended != 0 || packet_seen) begin
+      fail("a packet appeared with no tiles and no budgets");
+    end
+  endtask
+
+  task automatic run_outage();
+    load_case(case_name == "" ? "sparse" : case_name);
+    ready_force_low = 1'b1;
+    compare_on = 1'b1;
+    stream_on = 1'b1;
+    progress_exempt = 1'b1;
+
+    // rounds coded with no budget: no packet, then the lanes stall
+    while (!(stream_index >= stream_count || ($realtime - last_progress > 4000.0 && status_busy == '0))) begin
+      #(100.0);
+    end
+    #(8000.0);
+    if (packet_seen) begin
+      fail("pkt_tvalid rose before any budget was given");
+    end
+
+    // budgets given while the link still refuses every beat
+    budget_on = 1'b1;
+    #(8000.0);
+    ready_force_low = 1'b0;
+    progress_exempt = 1'b0;
+    last_progress = $realtime;
+    wait_done(400.0);
+  endtask
+
+  task automatic run_plain(input string default_case);
+    load_case(case_name == "" ? default_case : case_name);
+    coef_gap_percent = 5;
+    budget_gap_percent = 10;
+    start_traffic();
+    wait_done(400.0);
+  endtask
+
+  task automatic run_backpressure();
+    load_case(case_name == "" ? "sparse" : case_name);
+    ready_random = 1'b1;
+    coef_gap_percent = 20;
+    budget_gap_percent = 30;
+    start_traffic();
+    wait_done(400.0);
+  endtask
+
+  task automatic run_unequal();
+    load_case(case_name == "" ? "unequal" : case_name);
+    tile_stalls = 1'b1;
+    compare_on = 1'b1;
+    stream_on = 1'b1;
+    progress_exempt = 1'b1;
+
+    // budgets withheld until the stream stalls on full lanes
+    while (!(stream_index >= stream_count || $realtime - last_progress > 3000.0)) begin
+      #(100.0);
+    end
+    #(2000.0);
+    budget_on = 1'b1;
+    progress_exempt = 1'b0;
+    last_progress = $realtime;
+    wait_done(400.0);
+  endtask
+
+  task automatic run_core_reset();
+    load_case(case_name == "" ? "sparse" : case_name);
+    start_traffic();
+
+    // while lane 3 loads its first tile, lanes above it still gated
+    wait (stream_index >= 3 * BLOCK_BEATS + 100);
+    #(phase_offset());
+    pulse_reset(1'b1, 1'b0, minimum_reset());
+
+    // in the middle of the first packet
+    wait (expected_beat >= 2 || finished);
+    #(phase_offset());
+    pulse_reset(1'b1, 1'b0, minimum_reset() + 11.3);
+
+    // with the link stalled and packets held
+    wait (expected_beat >= 1 || finished);
+    ready_force_low = 1'b1;
+    #(300.0 + phase_offset());
+    pulse_reset(1'b1, 1'b0, minimum_reset());
+    #(100.0);
+    ready_force_low = 1'b0;
+
+    wait_done(400.0);
+    $display("closing beats seen %0d", closing_beats);
+  endtask
+
+  task automatic run_link_reset();
+    load_case(case_name == "" ? "sparse" : case_name);
+    budget_one_at_a_time = 1'b1;
+    ready_random = 1'b1;
+    start_traffic();
+
+    // in the middle of each packet but the last
+    for (int packet = 0; packet + 1 < packet_count; packet += 2) begin
+      wait ((expected_packet == packet && expected_beat >= 2) || expected_packet > packet || finished);
+      if (expected_packet == packet) begin
+        #(phase_offset());
+        pulse_reset(1'b0, 1'b1, minimum_reset() + 2.0 * packet);
+      end
+    end
+    wait_done(400.0);
+    $display("packets cut by a link reset %0d", link_cuts);
+
+    // a fresh stream after both resets
+    pulse_reset(1'b1, 1'b1, minimum_reset());
+    wait_done(400.0);
+  endtask
+
+  task automatic run_resets();
+    real delay;
+
+    load_case(case_name == "" ? "sparse" : case_name);
+    budget_one_at_a_time = 1'b1;
+
+    // random start state: garbage on every input
+    stream_garbage = 1'b1;
+    budget_garbage = 1'b1;
+    ready_random = 1'b1;
+    stream_on = 1'b1;
+    #(1000.0 + pick(random_control, 0, 3000) + phase_offset());
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    #(minimum_reset());
+    stream_garbage = 1'b0;
+    budget_garbage = 1'b0;
+    ready_random = 1'b0;
+    compare_on = 1'b1;
+    budget_on = 1'b1;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+
+    // each reset swept across a budget crossing
+    for (int reset_kind = 0; reset_kind < 2; reset_kind++) begin
+      for (int phase = 0; phase < 10; phase++) begin
+        int handshakes;
+        handshakes = budget_handshakes;
+        wait (budget_handshakes != handshakes || finished);
+        delay = 0.07 + 0.53 * phase;
+        #(delay);
+        pulse_reset(reset_kind == 0, reset_kind == 1, minimum_reset());
+      end
+    end
+
+    // each reset swept across the start of a packet
+    for (int reset_kind = 0; reset_kind < 2; reset_kind++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        int starts;
+        starts = packet_starts;
+        if (reset_kind == 1 && expected_packet >= packet_count) begin
+          pulse_reset(1'b1, 1'b1, minimum_reset());
+        end
+        wait (packet_starts != starts || finished);
+        delay = 0.11 + 0.61 * phase;
+        #(delay);
+        pulse_reset(reset_kind == 0, reset_kind == 1, minimum_reset());
+      end
+    end
+
+    // finally the whole case
+    pulse_reset(1'b1, 1'b1, minimum_reset());
+    wait_done(400.0);
+    $display("closing beats %0d, packets cut by a link reset %0d", closing_beats, link_cuts);
+  endtask
+
+  // run selection
+  initial begin
+    int test_number;
+    int offset_ps;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ready_rise_edges=%d", ready_rise_edges));
+    test_number = test_name.len();
+    for (int index = 0; index < test_name.len(); index++) begin
+      test_number = test_number * 31 + test_name[index];
+    end
+    random_core = random_core ^ (seed * 32'h9e37_79b9) ^ test_number;
+    random_link = random_link ^ (seed * 32'h85eb_ca6b) ^ test_number;
+    random_control = random_control ^ (seed * 32'hc2b2_ae35) ^ test_number;
+    if (random_core == 0) random_core = 1;
+    if (random_link == 0) random_link = 1;
+    if (random_control == 0) random_control = 1;
+
+    // link clock phase moves from run to run
+    offset_ps = 30 + ((test_number & 32'h7fff_ffff) + 37 * seed) % 1900;
+    if (offset_ps % 125 == 0) begin
+      offset_ps += 7;
+    end
+    link_offset = 0.001 * offset_ps;
+    settings_ready = 1'b1;
+    $display("run %s seed %0d core period %0.3f ns link period %0.3f ns link offset %0.3f ns",
+             test_name, seed, core_period, link_period, link_offset);
+
+    power_up();
+    last_progress = $realtime;
+    case (test_name)
+      "workload": begin
+        time_limit = 300000.0;
+        run_workload();
+      end
+      "idle": run_idle();
+      "outage": run_outage();
+      "zeros": run_plain("zeros");
+      "config": run_plain("config");
+      "budgets": run_plain("budgets");
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "link_reset": run_link_reset();
+      "resets": run_resets();
+      "unequal": run_unequal();
+      default: fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
