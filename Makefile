@@ -1,0 +1,80 @@
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+include $(ROOT)/tools/tools.mk
+
+LANES ?= 8
+SDC_HELPERS := /opt/signoff
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT
+corner_libs = $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+# private constraints stand in until the committed ones exist
+sdc_for = $(firstword $(wildcard $(ROOT)/constraints/$(1)_func.sdc) $(BUILD)/$(1)/private.sdc)
+
+# stages of the layout, each "name|targets|inputs"; a stage reruns when its inputs change
+define place_stages
+"synth|do-1_synth|$(2)/synth/$(1).v $(3) $(ROOT)/flow/$(4)/config.mk" \
+"floorplan|do-2_1_floorplan|$(ROOT)/flow/$(4)/floorplan.mk $(ROOT)/flow/$(4)/size.tcl $(ROOT)/flow/$(4)/pins.tcl $(ROOT)/flow/common/scan_swap.tcl" \
+"macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl" \
+"taps|do-2_3_floorplan_tapcell|" \
+"grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl" \
+"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl"
+endef
+DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
+
+# lane
+LANE_DIR := $(BUILD)/ebc_lane
+LANE_SDC := $(call sdc_for,ebc_lane)
+LANE_RTL := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/lane/*.v)
+LANE_RESULTS := $(LANE_DIR)/results/asap7/ebc_lane/base
+LANE_FLOW = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_DIR) \
+  LEVEL_NETLIST=$(LANE_DIR)/synth/ebc_lane.v LEVEL_SDC=$(LANE_SDC)"
+
+LANE_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" CHECK_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: synth-lane lane-inputs place-lane ci-flow abstract-lane
+synth-lane:
+	mkdir -p $(LANE_DIR)/synth/reports
+	SYNTH_TOP=ebc_lane SYNTH_OUT=$(LANE_DIR)/synth/next.v SYNTH_REPORTS=$(LANE_DIR)/synth/reports \
+	SYNTH_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	$(SYNTH) 2>&1 | tee $(LANE_DIR)/synth/synth.log
+	cmp -s $(LANE_DIR)/synth/next.v $(LANE_DIR)/synth/ebc_lane.v || mv $(LANE_DIR)/synth/next.v $(LANE_DIR)/synth/ebc_lane.v
+	rm -f $(LANE_DIR)/synth/next.v
+
+lane-inputs:
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_DIR)/synth/ebc_lane.v $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+
+place-lane: synth-lane lane-inputs
+	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" \
+	  $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane) $(DETAIL_STAGES)
+	mkdir -p $(LANE_DIR)/reports
+	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_STRICT=0 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/placed.log \
+	  $(ROOT)/flow/common/check_placed.tcl
+	DEF_DB=$(LANE_RESULTS)/3_place.odb DEF_OUT=$(LANE_DIR)/placed.def $(ROUTER) $(ROOT)/flow/common/write_def.tcl
+
+# the lane through global placement, held to its constraints, macros and supplies
+ci-flow: synth-lane lane-inputs
+	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" \
+	  $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane)
+	mkdir -p $(LANE_DIR)/reports
+	CHECK_DB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_STRICT=1 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/global.log \
+	  $(ROOT)/flow/common/check_placed.tcl
+	DEF_DB=$(LANE_RESULTS)/3_3_place_gp.odb DEF_OUT=$(LANE_DIR)/global.def $(ROUTER) $(ROOT)/flow/common/write_def.tcl
+
+# early views of the placed lane for the top: one LEF, and Liberty for each corner in its own session
+LANE_ABSTRACT := $(LANE_DIR)/abstract
+abstract-lane: place-lane
+	mkdir -p $(LANE_ABSTRACT)
+		ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb TIMING_VIEWS=1 ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ABSTRACT_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" ABSTRACT_CORNER=slow ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_slow \
+	ABSTRACT_LEF=$(LANE_ABSTRACT)/ebc_lane.lef $(ROUTER) -log $(LANE_ABSTRACT)/slow.log $(ROOT)/flow/common/abstract.tcl
+	ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb TIMING_VIEWS=1 ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ABSTRACT_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_fast \
+	ABSTRACT_LEF= $(ROUTER) -log $(LANE_ABSTRACT)/fast.log $(ROOT)/flow/common/abstract.tcl

@@ -1,0 +1,14 @@
+# one corner a session, so that each view keeps its own clock-to-output times
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DB)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) -cell_name $design $::env(ABSTRACT_OUT).lib
+if {$::env(ABSTRACT_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}

@@ -1,0 +1,43 @@
+# tile buffers stacked on the west edge with pins facing east, ring buffers stacked on the
+# east edge with pins facing west, pass-state file on the north edge west of the middle
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc macros_of {cell} {
+  set names {}
+  foreach inst [get_cells -hierarchical -filter "ref_name == $cell"] {
+    lappend names [get_full_name $inst]
+  }
+  return [lsort -dictionary $names]
+}
+
+set y $core_y0
+foreach name [macros_of fakeram_256x64] {
+  place_macro -macro_name $name -location [list $core_x0 $y] -orientation MY -exact
+  set y [expr {$y + 42.0}]
+}
+
+set ring_x [expr {$core_x1 - $::env(RING_BUFFER_WIDTH)}]
+set y $core_y0
+foreach name [macros_of fakeram7_256x32] {
+  place_macro -macro_name $name -location [list $ring_x $y] -orientation R0 -exact
+  set y [expr {$y + 42.0}]
+}
+
+# the gap to the tile buffers keeps the rows between them wide enough for taps
+set state_x [expr {$core_x0 + $::env(TILE_BUFFER_WIDTH) + $::env(STATE_FILE_GAP)}]
+set state_y [expr {$core_y1 - 28.0}]
+foreach name [macros_of fakeregfile_64x64] {
+  place_macro -macro_name $name -location [list $state_x $state_y] -orientation MY -exact
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    $inst setPlacementStatus FIRM
+  }
+}
