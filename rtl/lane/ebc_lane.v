@@ -29,8 +29,8 @@ module ebc_lane (
   output wire [63:0] drain_data_out,
   output wire        drain_valid_out,
 
-  output reg         status_active,
-  output reg         status_coding
+  output wire        status_active,
+  output wire        status_coding
 );
 
   // chains are stitched in the layout
@@ -88,7 +88,6 @@ module ebc_lane (
   wire        state_write;
   wire [5:0]  state_write_address;
   wire [63:0] state_write_data;
-  wire [63:0] state_write_mask;
 
   ebc_regfile_64x64 u_pass_state (
     .clk           (clk),
@@ -98,38 +97,204 @@ module ebc_lane (
     .write         (state_write),
     .write_address (state_write_address),
     .write_data    (state_write_data),
-    .write_mask    (state_write_mask)
+    .write_mask    ({64{1'b1}})
   );
 
-  assign block_release = 1'b0;
-  assign tile_read_enable = 1'b0;
-  assign tile_read_address = 8'd0;
-  assign state_read = 1'b0;
-  assign state_read_address = 6'd0;
-  assign state_write = 1'b0;
-  assign state_write_address = 6'd0;
-  assign state_write_data = 64'd0;
-  assign state_write_mask = 64'd0;
+  // block and pass control
+  wire        block_start;
+  wire        block_zero;
+  wire [3:0]  top_plane;
+  wire        pass_start;
+  wire [1:0]  pass_kind;
+  wire [3:0]  pass_plane;
+  wire        pass_last;
+  wire        pass_first;
+  wire [7:0]  stripe_mask;
+  wire [63:0] coded_tag;
+  wire        pass_done;
+  wire        modeler_busy;
+  wire        modeler_blocked;
+  wire        backend_stalled;
+  wire        backend_empty;
+  wire        ring_active;
 
-  // outputs until the coder, recorder and ring are connected
-  assign rec_valid = 1'b0;
-  assign rec_pass = 1'b0;
-  assign rec_end = 1'b0;
-  assign rec_length = 12'd0;
-  assign rec_level = 4'd0;
-  assign rec_passes = 5'd0;
-  assign rec_plane = 4'd0;
-  assign drain_data_out = 64'd0;
-  assign drain_valid_out = 1'b0;
+  ebc_lane_ctrl u_ctrl (
+    .core_clk            (clk),
+    .core_rst_n          (core_rst_n),
+    .load_done           (tile_valid & tile_last),
+    .block_ready         (block_ready),
+    .block_magnitude_or  (block_magnitude_or),
+    .block_plane_limit   (block_plane_limit),
+    .block_release       (block_release),
+    .block_start         (block_start),
+    .block_zero          (block_zero),
+    .top_plane           (top_plane),
+    .pass_start          (pass_start),
+    .pass_kind           (pass_kind),
+    .pass_plane          (pass_plane),
+    .pass_last           (pass_last),
+    .pass_first          (pass_first),
+    .stripe_mask         (stripe_mask),
+    .coded_tag           (coded_tag),
+    .pass_done           (pass_done),
+    .state_write         (state_write),
+    .state_write_address (state_write_address),
+    .state_write_data    (state_write_data),
+    .modeler_busy        (modeler_busy),
+    .modeler_blocked     (modeler_blocked),
+    .backend_stalled     (backend_stalled),
+    .block_end           (rec_valid & rec_end),
+    .backend_empty       (backend_empty),
+    .cut_valid           (cut_valid),
+    .ring_active         (ring_active),
+    .status_active       (status_active),
+    .status_coding       (status_coding)
+  );
+
+  // modeler
+  wire [2:0]  push_count;
+  wire [71:0] push_data;
+  wire [5:0]  fifo_count;
+
+  ebc_modeler u_modeler (
+    .core_clk           (clk),
+    .core_rst_n         (core_rst_n),
+    .block_start        (block_start),
+    .pass_start         (pass_start),
+    .pass_kind          (pass_kind),
+    .pass_plane         (pass_plane),
+    .pass_last          (pass_last),
+    .pass_first         (pass_first),
+    .stripe_mask        (stripe_mask),
+    .coded_tag          (coded_tag),
+    .pass_done          (pass_done),
+    .busy               (modeler_busy),
+    .blocked            (modeler_blocked),
+    .state_read         (state_read),
+    .state_read_address (state_read_address),
+    .state_read_data    (state_read_data),
+    .state_write        (state_write),
+    .state_write_address(state_write_address),
+    .state_write_data   (state_write_data),
+    .tile_read_enable   (tile_read_enable),
+    .tile_read_address  (tile_read_address),
+    .tile_read_data     (tile_read_data),
+    .push_count         (push_count),
+    .push_data          (push_data),
+    .fifo_count         (fifo_count)
+  );
+
+  // steps to the coder
+  wire        step_valid;
+  wire [17:0] step_data;
+  wire        step_ready;
+
+  ebc_step_fifo u_step_fifo (
+    .core_clk   (clk),
+    .core_rst_n (core_rst_n),
+    .push_count (push_count),
+    .push_data  (push_data),
+    .count      (fifo_count),
+    .step_valid (step_valid),
+    .step_data  (step_data),
+    .step_ready (step_ready)
+  );
+
+  // coder
+  wire        out_valid;
+  wire [2:0]  out_count;
+  wire [31:0] out_bytes;
+  wire        out_end;
+  wire        out_ready;
+  wire        pass_valid;
+  wire        coder_pass_last;
+  wire [3:0]  coder_pass_plane;
+  wire [11:0] pass_weight;
+  wire [11:0] pass_bytes;
+  wire [11:0] flush_length;
+  wire        coder_active;
+
+  ebc_mq_coder u_coder (
+    .core_clk     (clk),
+    .core_rst_n   (core_rst_n),
+    .block_start  (block_start),
+    .step_valid   (step_valid),
+    .step_data    (step_data),
+    .step_ready   (step_ready),
+    .out_valid    (out_valid),
+    .out_count    (out_count),
+    .out_bytes    (out_bytes),
+    .out_end      (out_end),
+    .out_ready    (out_ready),
+    .pass_valid   (pass_valid),
+    .pass_last    (coder_pass_last),
+    .pass_plane   (coder_pass_plane),
+    .pass_weight  (pass_weight),
+    .pass_bytes   (pass_bytes),
+    .flush_length (flush_length),
+    .active       (coder_active)
+  );
+
+  assign backend_stalled = out_valid & !out_ready;
+  assign backend_empty = (fifo_count == 6'd0) & !step_valid & !coder_active & !zero_close;
+
+  // records
+  wire block_overflow;
+
+  ebc_recorder u_recorder (
+    .core_clk       (clk),
+    .core_rst_n     (core_rst_n),
+    .pass_valid     (pass_valid),
+    .pass_last      (coder_pass_last),
+    .pass_plane     (coder_pass_plane),
+    .pass_weight    (pass_weight),
+    .pass_bytes     (pass_bytes),
+    .flush_length   (flush_length),
+    .zero_block     (block_zero),
+    .rec_valid      (rec_valid),
+    .rec_pass       (rec_pass),
+    .rec_end        (rec_end),
+    .rec_length     (rec_length),
+    .rec_level      (rec_level),
+    .rec_passes     (rec_passes),
+    .rec_plane      (rec_plane),
+    .block_overflow (block_overflow)
+  );
+
+  // an all-zero block closes an empty block in the ring, so that its cut pairs with it
+  reg  zero_close;
+  wire ring_in_ready;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      status_active <= 1'b0;
-      status_coding <= 1'b0;
-    end else begin
-      status_active <= 1'b0;
-      status_coding <= 1'b0;
+      zero_close <= 1'b0;
+    end else if (block_zero) begin
+      zero_close <= 1'b1;
+    end else if (ring_in_ready) begin
+      zero_close <= 1'b0;
     end
   end
+
+  assign out_ready = ring_in_ready & !zero_close;
+
+  // coded-byte ring
+
+  ebc_ring u_ring (
+    .core_clk        (clk),
+    .core_rst_n      (core_rst_n),
+    .in_valid        (out_valid | zero_close),
+    .in_count        (out_count),
+    .in_bytes        (out_bytes),
+    .in_end          (out_end | zero_close),
+    .in_ready        (ring_in_ready),
+    .cut_valid       (cut_valid),
+    .cut_bytes       (cut_bytes),
+    .drain_req       (drain_req),
+    .drain_data_in   (drain_data_in),
+    .drain_valid_in  (drain_valid_in),
+    .drain_data_out  (drain_data_out),
+    .drain_valid_out (drain_valid_out),
+    .active          (ring_active)
+  );
 
 endmodule

@@ -1,0 +1,72 @@
+"""Beat, step, record and byte files for the lane testbench, from the reference model."""
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.join(ROOT, 'tests'))
+
+import blocks as shapes  # noqa: E402
+from model.ingress import block_beats  # noqa: E402
+from model.lane import Block  # noqa: E402
+
+RING_BYTES = 2048
+
+
+def blocks_for(name, seed):
+    rng = shapes.generator(seed)
+    if name == 'worst':
+        yield shapes.all_top_plane(rng), 11
+        yield shapes.one_zero_per_word(rng), 11
+        yield shapes.row_zero_breaks(rng), 11
+        yield shapes.dense(rng, top=10), 11
+    elif name == 'mixed':
+        yield shapes.dense(rng, top=6), 11
+        yield shapes.zero(), 11
+        yield shapes.sparse(rng, 12, 9), 11
+        yield shapes.smooth(rng, 12), 5
+        yield shapes.sparse(rng, 0, 3), 11
+        for _ in range(6):
+            yield shapes.random_block(rng), rng.randrange(1, 12)
+    else:
+        raise SystemExit('unknown set ' + name)
+
+
+def record_word(record):
+    return ((record.pass_end << 26) | (record.block_end << 25) | (record.length << 13)
+            | (record.level << 9) | (record.passes << 4) | record.plane)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('set', choices=('worst', 'mixed'))
+    parser.add_argument('directory')
+    parser.add_argument('--seed', type=int, default=1)
+    options = parser.parse_args()
+
+    blocks = [(Block(words, limit), words, limit) for words, limit in blocks_for(options.set, options.seed)]
+    os.makedirs(options.directory, exist_ok=True)
+    steps = [entry for block, _, _ in blocks for entry in block.steps()]
+    records = [record for block, _, _ in blocks for record in block.records]
+
+    with open(os.path.join(options.directory, 'beats.hex'), 'w') as output:
+        for _, words, limit in blocks:
+            output.writelines('%x%016x\n' % (limit, beat.data) for beat in block_beats(words))
+    with open(os.path.join(options.directory, 'steps.hex'), 'w') as output:
+        output.writelines('%05x\n' % entry for entry in steps)
+    with open(os.path.join(options.directory, 'records.hex'), 'w') as output:
+        output.writelines('%07x\n' % record_word(record) for record in records)
+    with open(os.path.join(options.directory, 'cuts.hex'), 'w') as output:
+        output.writelines('%03x\n' % min(block.final_length, RING_BYTES) for block, _, _ in blocks)
+    with open(os.path.join(options.directory, 'bytes.hex'), 'w') as output:
+        for block, _, _ in blocks:
+            stored = block.stored + bytes(RING_BYTES - len(block.stored))
+            output.writelines('%02x\n' % value for value in stored)
+    with open(os.path.join(options.directory, 'counts.hex'), 'w') as output:
+        output.write('%x\n%x\n%x\n' % (len(blocks), len(steps), len(records)))
+
+
+if __name__ == '__main__':
+    main()

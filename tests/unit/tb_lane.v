@@ -1,0 +1,235 @@
+`timescale 1ns / 1ps
+
+module tb_lane;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+
+  always #0.625 clk = !clk;
+
+  reg         tile_valid = 1'b0;
+  reg  [63:0] tile_data = 64'd0;
+  reg         tile_last = 1'b0;
+  reg  [3:0]  cfg_plane_limit = 4'd0;
+  reg         cut_valid = 1'b0;
+  reg  [11:0] cut_bytes = 12'd0;
+  reg         drain_req = 1'b0;
+
+  wire        tile_free;
+  wire        rec_valid;
+  wire        rec_pass;
+  wire        rec_end;
+  wire [11:0] rec_length;
+  wire [3:0]  rec_level;
+  wire [4:0]  rec_passes;
+  wire [3:0]  rec_plane;
+  wire [63:0] drain_data_out;
+  wire        drain_valid_out;
+  wire        status_active;
+  wire        status_coding;
+  wire [1:0]  scan_out;
+
+  ebc_lane dut (
+    .core_clk        (clk),
+    .core_rst_n      (rst_n),
+    .clk_en          (1'b1),
+    .scan_en         (1'b0),
+    .scan_in         (2'b00),
+    .scan_out        (scan_out),
+    .tile_valid      (tile_valid),
+    .tile_data       (tile_data),
+    .tile_last       (tile_last),
+    .cfg_plane_limit (cfg_plane_limit),
+    .tile_free       (tile_free),
+    .rec_valid       (rec_valid),
+    .rec_pass        (rec_pass),
+    .rec_end         (rec_end),
+    .rec_length      (rec_length),
+    .rec_level       (rec_level),
+    .rec_passes      (rec_passes),
+    .rec_plane       (rec_plane),
+    .cut_valid       (cut_valid),
+    .cut_bytes       (cut_bytes),
+    .drain_req       (drain_req),
+    .drain_data_in   (64'd0),
+    .drain_valid_in  (1'b0),
+    .drain_data_out  (drain_data_out),
+    .drain_valid_out (drain_valid_out),
+    .status_active   (status_active),
+    .status_coding   (status_coding)
+  );
+
+  // expected data
+  reg [67:0] beats [0:256*64-1];
+  reg [17:0] steps [0:65535];
+  reg [26:0] records [0:1023];
+  reg [11:0] cuts [0:63];
+  reg [7:0]  stored [0:2048*64-1];
+  reg [31:0] counts [0:2];
+
+  integer block_count;
+  integer step_count;
+  integer record_count;
+  integer errors = 0;
+  integer cycles = 0;
+  reg [8*256-1:0] directory;
+
+  // step stream into the coder
+  integer next_step = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.step_valid && dut.step_ready) begin
+      if (next_step >= step_count || dut.step_data !== steps[next_step]) begin
+        errors = errors + 1;
+        if (errors < 10) begin
+          $display("step %0d: got %05x expected %05x", next_step, dut.step_data,
+                   (next_step < step_count) ? steps[next_step] : 18'h3ffff);
+        end
+      end
+      next_step = next_step + 1;
+    end
+  end
+
+  // records, block cycles and cuts
+  integer next_record = 0;
+  integer ended = 0;
+  integer start_cycle = 0;
+  integer block_cycles = 0;
+  integer most_cycles = 0;
+  reg     coding_before = 1'b0;
+  wire [26:0] record_word = {rec_pass, rec_end, rec_length, rec_level, rec_passes, rec_plane};
+
+  always @(posedge clk) begin
+    cycles = cycles + 1;
+    coding_before <= status_coding;
+    if (status_coding && !coding_before) begin
+      start_cycle = cycles;
+    end
+    if (rst_n && rec_valid) begin
+      if (next_record >= record_count || record_word !== records[next_record]) begin
+        errors = errors + 1;
+        $display("record %0d: got %07x expected %07x", next_record, record_word,
+                 (next_record < record_count) ? records[next_record] : 27'h7ffffff);
+      end
+      next_record = next_record + 1;
+      if (rec_end) begin
+        block_cycles = cycles - start_cycle;
+        if (block_cycles > most_cycles) begin
+          most_cycles = block_cycles;
+        end
+        $display("block %0d: %0d cycles from the start of its first pass", ended, block_cycles);
+        ended = ended + 1;
+      end
+    end
+  end
+
+  // cut and drain every block in order once its end record is out
+  integer drained = 0;
+  integer byte_index;
+  integer words_left;
+  integer words_seen;
+  integer lane;
+
+  always @(posedge clk) begin
+    if (rst_n && drain_valid_out) begin
+      for (lane = 0; lane < 8; lane = lane + 1) begin
+        byte_index = 8 * words_seen + lane;
+        if (byte_index < cuts[drained] && drain_data_out[8*lane +: 8] !== stored[2048*drained + byte_index]) begin
+          errors = errors + 1;
+          if (errors < 10) begin
+            $display("block %0d byte %0d: got %02x expected %02x", drained, byte_index,
+                     drain_data_out[8*lane +: 8], stored[2048*drained + byte_index]);
+          end
+        end
+      end
+      words_seen = words_seen + 1;
+    end
+  end
+
+  initial begin
+    wait (rst_n);
+    while (drained < block_count) begin
+      wait (ended > drained);
+      @(posedge clk);
+      cut_valid <= 1'b1;
+      cut_bytes <= cuts[drained];
+      @(posedge clk);
+      cut_valid <= 1'b0;
+      words_seen = 0;
+      words_left = (cuts[drained] + 7) / 8;
+      while (words_left > 0) begin
+        drain_req <= 1'b1;
+        @(posedge clk);
+        drain_req <= 1'b0;
+        words_left = words_left - 1;
+        @(posedge clk);
+      end
+      repeat (4) @(posedge clk);
+      if (words_seen != (cuts[drained] + 7) / 8) begin
+        errors = errors + 1;
+        $display("block %0d: %0d drained words, expected %0d", drained, words_seen, (cuts[drained] + 7) / 8);
+      end
+      drained = drained + 1;
+    end
+  end
+
+  // tile beats
+  integer block;
+  integer beat;
+
+  initial begin
+    if (!$value$plusargs("dir=%s", directory)) begin
+      directory = "build/lane";
+    end
+    $readmemh({directory, "/counts.hex"}, counts);
+    block_count = counts[0];
+    step_count = counts[1];
+    record_count = counts[2];
+    $readmemh({directory, "/beats.hex"}, beats, 0, 256 * block_count - 1);
+    $readmemh({directory, "/steps.hex"}, steps, 0, step_count - 1);
+    $readmemh({directory, "/records.hex"}, records, 0, record_count - 1);
+    $readmemh({directory, "/cuts.hex"}, cuts, 0, block_count - 1);
+    $readmemh({directory, "/bytes.hex"}, stored, 0, 2048 * block_count - 1);
+
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    for (block = 0; block < block_count; block = block + 1) begin
+      while (!tile_free) begin
+        @(posedge clk);
+      end
+      for (beat = 0; beat < 256; beat = beat + 1) begin
+        tile_valid <= 1'b1;
+        tile_data <= beats[256*block + beat][63:0];
+        tile_last <= beat == 255;
+        cfg_plane_limit <= beats[256*block + beat][67:64];
+        @(posedge clk);
+      end
+      tile_valid <= 1'b0;
+      tile_last <= 1'b0;
+      repeat (3) @(posedge clk);
+    end
+  end
+
+  // finish
+  initial begin
+    wait (rst_n);
+    while (!(drained == block_count || cycles > 20000 * block_count + 5000)) begin
+      @(posedge clk);
+    end
+    if (next_step != step_count || next_record != record_count || drained != block_count) begin
+      errors = errors + 1;
+      $display("stopped after %0d cycles: %0d of %0d steps, %0d of %0d records, %0d of %0d blocks drained",
+               cycles, next_step, step_count, next_record, record_count, drained, block_count);
+    end
+    $display("FIGURE block_cycles %0d", most_cycles);
+    if (errors == 0) begin
+      $display("PASS %0s", directory);
+    end else begin
+      $display("FAIL %0s: %0d errors", directory, errors);
+    end
+    $finish;
+  end
+
+endmodule
