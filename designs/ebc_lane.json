@@ -9,7 +9,7 @@
   "bench": {
     "top": "ebc_tb",
     "files": ["rtl/top/*.v", "tb/ebc_tb.sv"],
-    "instance": "dut.u_lane[0]",
+    "instance": "dut.gen_lane[0].u_lane",
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=idle", "+test=outage", "+test=zeros", "+test=config", "+test=budgets",

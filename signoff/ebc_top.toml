@@ -46,17 +46,17 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives both 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_fifo.*gray*", "u_budget_cdc.*gray*"]
+from = ["u_link_fifo.write_gray*", "u_link_fifo.read_gray*", "u_budget_cdc.write_gray*", "u_budget_cdc.read_gray*"]
 reason = "Gray-coded write and read pointers of both asynchronous FIFOs, each through ebc_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link_fifo.*memory*", "u_budget_cdc.*memory*"]
+from = ["u_link_fifo.entries*", "u_budget_cdc.entries*"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset_n", "link_reset_n"]
+from = ["core_reset_n", "u_link_reset_sync.stage2"]
 reason = "each domain's synchronous reset, brought into the other domain through ebc_sync for both sides of the crossings"
 
 [[inserted]]
