@@ -1,0 +1,257 @@
+module ebc_mq_byte_out (
+  input  wire        core_clk,
+  input  wire        core_rst_n,
+
+  input  wire        op_valid,
+  input  wire [40:0] op_data,
+  output wire        op_pop,
+
+  output reg         out_valid,
+  output reg  [2:0]  out_count,
+  output wire [31:0] out_bytes,
+  output reg         out_end,
+  input  wire        out_ready,
+
+  output reg         pass_valid,
+  output reg         pass_last,
+  output reg  [3:0]  pass_plane,
+  output reg  [11:0] pass_weight,
+  output reg  [11:0] pass_bytes,
+  output reg  [11:0] flush_length,
+
+  output wire        active
+);
+
+  // operation in progress
+  reg        work_valid;
+  reg        work_kind;
+  reg [15:0] work_q1;
+  reg [4:0]  work_s1;
+  reg [15:0] work_q2;
+  reg [3:0]  work_s2;
+  reg [4:0]  work_total;
+  reg        work_last;
+  reg [3:0]  work_plane;
+  reg [11:0] work_weight;
+  reg [15:0] work_interval;
+
+  // code register and pending byte
+  reg [27:0] code;
+  reg [3:0]  count;
+  reg [7:0]  byte_value;
+  reg        byte_ff;
+  reg        byte_fe;
+  reg        started;
+  reg [11:0] byteouts;
+  reg [11:0] pass_byteouts;
+  reg [27:0] bound;
+  reg [2:0]  phase;
+  reg        discard;
+  reg [7:0]  out_byte;
+
+  assign out_bytes = {24'd0, out_byte};
+
+  wire emit_ready = ~out_valid | out_ready;
+  wire step = work_valid & emit_ready;
+
+  // flush at the block end, or where the pass would end past the ring
+  wire flush_needed = work_last | (byteouts > 12'd2045);
+  wire flush_shift = work_kind & ((phase == 3'd2) | (phase == 3'd3));
+
+  wire [15:0] op_q1 = flush_shift ? 16'd0 : work_q1;
+  wire [15:0] op_q2 = flush_shift ? 16'd0 : work_q2;
+  wire [4:0]  op_s1 = flush_shift ? {1'b0, count} : work_s1;
+  wire [3:0]  op_s2 = flush_shift ? 4'd0 : work_s2;
+  wire [4:0]  op_total = flush_shift ? {1'b0, count} : work_total;
+  wire        op_run = (~work_kind & ~discard) | flush_shift;
+
+  // value after the whole operation, wide enough to hold the byte that leaves
+  wire [35:0] whole_code = {8'd0, code} << op_total;
+  wire [35:0] whole_q1 = {20'd0, op_q1} << op_total;
+  wire [35:0] whole_q2 = {20'd0, op_q2} << op_s2;
+  wire [35:0] whole = whole_code + whole_q1 + whole_q2;
+
+  // value at the byte out, count shifts into the operation
+  wire        q2_before = op_s1 < {1'b0, count};
+  wire [3:0]  q2_offset = count - op_s1[3:0];
+  wire [27:0] at_code = code << count;
+  wire [27:0] at_q1 = {12'd0, op_q1} << count;
+  wire [27:0] at_q2 = q2_before ? ({12'd0, op_q2} << q2_offset) : 28'd0;
+  wire [27:0] at_byte = at_code + at_q1 + at_q2;
+
+  // byte out
+  wire        byte_out = {1'b0, count} <= op_total;
+  wire        carry = at_byte[27];
+  wire        seven = byte_ff | (carry & byte_fe);
+  wire [3:0]  count_reload = seven ? 4'd7 : 4'd8;
+  wire [4:0]  remaining = op_total - {1'b0, count};
+  wire        single = remaining < {1'b0, count_reload};
+  wire [7:0]  byte_next = seven ? {byte_ff & at_byte[27], at_byte[26:20]} : at_byte[26:19];
+  wire [7:0]  byte_final = byte_ff ? byte_value : byte_value + {7'd0, carry};
+  wire [27:0] at_byte_kept = seven ? {8'd0, at_byte[19:0]} : {9'd0, at_byte[18:0]};
+
+  // the later addend can carry across the new byte boundary by at most one, which shows as a change in its lowest bit
+  wire [4:0]  boundary = (seven ? 5'd20 : 5'd19) + remaining;
+  wire [27:0] boundary_bit = 28'd1 << boundary;
+  wire        boundary_carry = whole[{1'b0, boundary}] ^ (seven ? at_byte[20] : at_byte[19]);
+  wire [27:0] code_after_byte = (whole[27:0] & (boundary_bit - 28'd1)) | (boundary_carry ? boundary_bit : 28'd0);
+
+  wire operation_done = ~byte_out | single;
+  wire pass_done = (phase == 3'd0 && !flush_needed) || phase == 3'd6;
+  wire work_done = step & (discard | (work_kind ? pass_done : operation_done));
+
+  assign op_pop = op_valid & (~work_valid | work_done);
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      work_valid <= 1'b0;
+    end else if (op_pop) begin
+      work_valid <= 1'b1;
+    end else if (work_done) begin
+      work_valid <= 1'b0;
+    end
+  end
+
+  // load, or what remains after a byte out that is not the last of the operation
+  always @(posedge core_clk) begin
+    if (op_pop) begin
+      work_kind <= op_data[40];
+      work_q1 <= op_data[39:24];
+      work_s1 <= {1'b0, op_data[23:20]};
+      work_q2 <= op_data[19:4];
+      work_s2 <= op_data[3:0];
+      work_total <= {1'b0, op_data[23:20]} + {1'b0, op_data[3:0]};
+      work_last <= op_data[32];
+      work_plane <= op_data[31:28];
+      work_weight <= op_data[27:16];
+      work_interval <= op_data[15:0];
+    end else if (step && op_run && byte_out && !single) begin
+      work_q1 <= 16'd0;
+      work_total <= remaining;
+      if (work_s1 >= {1'b0, count}) begin
+        work_s1 <= work_s1 - {1'b0, count};
+      end else begin
+        work_s1 <= remaining;
+        work_q2 <= 16'd0;
+        work_s2 <= 4'd0;
+      end
+    end
+  end
+
+  // code register
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      code <= 28'd0;
+      count <= 4'd12;
+      byte_value <= 8'd0;
+      byte_ff <= 1'b0;
+      byte_fe <= 1'b0;
+      started <= 1'b0;
+      byteouts <= 12'd0;
+      pass_byteouts <= 12'd0;
+      bound <= 28'd0;
+      phase <= 3'd0;
+      discard <= 1'b0;
+    end else if (step) begin
+      if (op_run) begin
+        if (!byte_out) begin
+          code <= whole[27:0];
+          count <= count - op_total[3:0];
+        end else begin
+          if (single) begin
+            code <= code_after_byte;
+            count <= count_reload - remaining[3:0];
+          end else begin
+            code <= at_byte_kept;
+            count <= count_reload;
+          end
+          byte_value <= byte_next;
+          byte_ff <= &byte_next;
+          byte_fe <= byte_next == 8'hFE;
+          started <= 1'b1;
+          if (byteouts != 12'hFFF) begin
+            byteouts <= byteouts + 12'd1;
+          end
+        end
+      end
+      if (work_kind) begin
+        if (discard) begin
+          discard <= ~work_last;
+        end else if (phase == 3'd0) begin
+          if (flush_needed) begin
+            bound <= code + {12'd0, work_interval};
+            code <= code | 28'h000FFFF;
+            pass_byteouts <= byteouts;
+            phase <= 3'd1;
+          end
+        end else if (phase == 3'd1) begin
+          if (code >= bound) begin
+            code <= code - 28'h0008000;
+          end
+          phase <= 3'd2;
+        end else if (phase == 3'd6) begin
+          code <= 28'd0;
+          count <= 4'd12;
+          byte_value <= 8'd0;
+          byte_ff <= 1'b0;
+          byte_fe <= 1'b0;
+          started <= 1'b0;
+          byteouts <= 12'd0;
+          phase <= 3'd0;
+          discard <= ~work_last;
+        end else begin
+          phase <= phase + 3'd1;
+        end
+      end
+    end
+  end
+
+  // bytes to the ring
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      out_valid <= 1'b0;
+      out_count <= 3'd0;
+      out_end <= 1'b0;
+      out_byte <= 8'd0;
+    end else if (step && op_run && byte_out && started) begin
+      out_valid <= 1'b1;
+      out_count <= 3'd1;
+      out_end <= 1'b0;
+      out_byte <= byte_final;
+    end else if (step && work_kind && !discard && phase == 3'd4 && !byte_ff) begin
+      out_valid <= 1'b1;
+      out_count <= 3'd1;
+      out_end <= 1'b0;
+      out_byte <= byte_value;
+    end else if (step && work_kind && !discard && phase == 3'd5) begin
+      out_valid <= 1'b1;
+      out_count <= 3'd0;
+      out_end <= 1'b1;
+      out_byte <= 8'd0;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // pass ends to the recorder
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pass_valid <= 1'b0;
+      pass_last <= 1'b0;
+      pass_plane <= 4'd0;
+      pass_weight <= 12'd0;
+      pass_bytes <= 12'd0;
+      flush_length <= 12'd0;
+    end else begin
+      pass_valid <= step & work_kind & ~discard & pass_done;
+      pass_last <= work_last;
+      pass_plane <= work_plane;
+      pass_weight <= work_weight;
+      pass_bytes <= (phase == 3'd6) ? pass_byteouts : byteouts;
+      flush_length <= byteouts - {11'd0, byte_ff};
+    end
+  end
+
+  assign active = work_valid | out_valid;
+
+endmodule
