@@ -109,7 +109,7 @@ module ebc_lane (
   wire [3:0]  pass_plane;
   wire        pass_last;
   wire        pass_first;
-  wire [7:0]  stripe_mask;
+  wire [63:0] word_mask;
   wire [63:0] coded_tag;
   wire        pass_done;
   wire        modeler_busy;
@@ -134,7 +134,7 @@ module ebc_lane (
     .pass_plane          (pass_plane),
     .pass_last           (pass_last),
     .pass_first          (pass_first),
-    .stripe_mask         (stripe_mask),
+    .word_mask           (word_mask),
     .coded_tag           (coded_tag),
     .pass_done           (pass_done),
     .state_write         (state_write),
@@ -165,7 +165,7 @@ module ebc_lane (
     .pass_plane         (pass_plane),
     .pass_last          (pass_last),
     .pass_first         (pass_first),
-    .stripe_mask        (stripe_mask),
+    .word_mask          (word_mask),
     .coded_tag          (coded_tag),
     .pass_done          (pass_done),
     .busy               (modeler_busy),

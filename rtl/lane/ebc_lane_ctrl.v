@@ -17,7 +17,7 @@ module ebc_lane_ctrl (
   output reg  [3:0]  pass_plane,
   output reg         pass_last,
   output reg         pass_first,
-  output reg  [7:0]  stripe_mask,
+  output reg  [63:0] word_mask,
   output reg  [63:0] coded_tag,
   input  wire        pass_done,
 
@@ -127,34 +127,33 @@ module ebc_lane_ctrl (
     end
   end
 
-  // stripes that can hold members of the pass
+  // words that can hold members of the pass
   wire [63:0] cleanup_flag = (coded_tag & any_insignificant_uncoded) | (~coded_tag & any_insignificant);
   wire [63:0] refinement_flag = (coded_tag & any_significant_uncoded) | (~coded_tag & any_significant);
-  wire [7:0]  cleanup_stripes;
-  wire [7:0]  refinement_stripes;
   wire [7:0]  significant_stripes;
   wire [7:0]  insignificant_stripes;
   wire [8:0]  significance_chain;
+  wire [63:0] significance_flag;
 
   assign significance_chain[0] = 1'b0;
 
   generate
     for (position = 0; position < 8; position = position + 1) begin : stripes
-      assign cleanup_stripes[position] = |cleanup_flag[8*position +: 8];
-      assign refinement_stripes[position] = |refinement_flag[8*position +: 8];
       assign significant_stripes[position] = |any_significant[8*position +: 8];
       assign insignificant_stripes[position] = |any_insignificant[8*position +: 8];
       // a stripe gains members from its own significant coefficients or from the stripe above
       assign significance_chain[position+1] = insignificant_stripes[position] &
         (significant_stripes[position] | significance_chain[position] |
          ((position == 0) ? 1'b0 : significant_stripes[(position == 0) ? 0 : position - 1]));
+      assign significance_flag[8*position +: 8] = any_insignificant[8*position +: 8] &
+                                                  {8{significance_chain[position+1]}};
     end
   endgenerate
 
-  wire [7:0] mask =
-    (pass_kind == CLEANUP) ? cleanup_stripes :
-    (pass_kind == REFINEMENT) ? refinement_stripes :
-    significance_chain[8:1];
+  wire [63:0] mask =
+    (pass_kind == CLEANUP) ? cleanup_flag :
+    (pass_kind == REFINEMENT) ? refinement_flag :
+    significance_flag;
 
   // block and pass sequence
   always @(posedge core_clk) begin
@@ -170,7 +169,7 @@ module ebc_lane_ctrl (
       pass_plane <= 4'd0;
       pass_last <= 1'b0;
       pass_first <= 1'b0;
-      stripe_mask <= 8'd0;
+      word_mask <= 64'd0;
     end else begin
       block_start <= 1'b0;
       block_zero <= 1'b0;
@@ -200,7 +199,7 @@ module ebc_lane_ctrl (
         end
         PASS_SETUP: begin
           pass_start <= 1'b1;
-          stripe_mask <= mask;
+          word_mask <= mask;
           state <= PASS_WAIT;
         end
         PASS_WAIT: begin

@@ -8,9 +8,9 @@ module ebc_modeler (
   input  wire [3:0]  pass_plane,
   input  wire        pass_last,
   input  wire        pass_first,
-  input  wire [7:0]  stripe_mask,
+  input  wire [63:0] word_mask,
   input  wire [63:0] coded_tag,
-  output reg         pass_done,
+  output wire        pass_done,
   output wire        busy,
   output wire        blocked,
 
@@ -52,47 +52,37 @@ module ebc_modeler (
     end
   end
 
-  // word stream over the visited stripes
-  reg       stream_active;
+  // word stream over the words that can hold members
+  reg  [63:0] remaining;
+  reg         in_flight;
+  reg  [5:0]  in_flight_word;
+
+  wire [2:0]  queue_count;
+  wire [63:0] to_read = pass_start ? word_mask : remaining;
+  wire        stream_active = pass_running & (remaining != 64'd0);
+  wire        issue = (to_read != 64'd0) & ({1'b0, queue_count} + {3'd0, in_flight} <= 4'd3);
+
   reg [5:0] stream_word;
-  reg       in_flight;
-  reg [5:0] in_flight_word;
-  reg [7:0] visit;
+  integer   bit_index;
 
-  wire [2:0] queue_count;
-  wire       issue = stream_active & ({1'b0, queue_count} + {3'd0, in_flight} <= 4'd3);
-
-  wire [7:0] later_stripes = visit & ~((8'd2 << stream_word[5:3]) - 8'd1);
-  wire [2:0] next_stripe =
-    later_stripes[1] ? 3'd1 : later_stripes[2] ? 3'd2 : later_stripes[3] ? 3'd3 :
-    later_stripes[4] ? 3'd4 : later_stripes[5] ? 3'd5 : later_stripes[6] ? 3'd6 : 3'd7;
-  wire [2:0] first_stripe =
-    stripe_mask[0] ? 3'd0 : stripe_mask[1] ? 3'd1 : stripe_mask[2] ? 3'd2 : stripe_mask[3] ? 3'd3 :
-    stripe_mask[4] ? 3'd4 : stripe_mask[5] ? 3'd5 : stripe_mask[6] ? 3'd6 : 3'd7;
+  always @(*) begin
+    stream_word = 6'd0;
+    for (bit_index = 63; bit_index >= 0; bit_index = bit_index - 1) begin
+      if (to_read[bit_index]) begin
+        stream_word = bit_index[5:0];
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      stream_active <= 1'b0;
-      stream_word <= 6'd0;
-      visit <= 8'd0;
+      remaining <= 64'd0;
       in_flight <= 1'b0;
       in_flight_word <= 6'd0;
     end else begin
       in_flight <= issue;
       in_flight_word <= stream_word;
-      if (pass_start) begin
-        stream_active <= stripe_mask != 8'd0;
-        stream_word <= {first_stripe, 3'd0};
-        visit <= stripe_mask;
-      end else if (issue) begin
-        if (stream_word[2:0] != 3'd7) begin
-          stream_word <= stream_word + 6'd1;
-        end else if (later_stripes != 8'd0) begin
-          stream_word <= {next_stripe, 3'd0};
-        end else begin
-          stream_active <= 1'b0;
-        end
-      end
+      remaining <= issue ? (to_read & ~(64'd1 << stream_word)) : to_read;
     end
   end
 
@@ -104,10 +94,8 @@ module ebc_modeler (
   wire [5:0]   cur_word;
   wire         next_valid;
   wire [5:0]   next_word;
-  wire         next2_valid;
   wire [143:0] cur_neighbourhood;
   wire [143:0] next_neighbourhood;
-  wire [15:0]  merged_column3;
   wire         advance;
   wire         retire;
   wire         processing;
@@ -134,10 +122,8 @@ module ebc_modeler (
     .cur_word           (cur_word),
     .next_valid         (next_valid),
     .next_word          (next_word),
-    .next2_valid        (next2_valid),
     .cur_neighbourhood  (cur_neighbourhood),
     .next_neighbourhood (next_neighbourhood),
-    .merged_column3     (merged_column3),
     .write_back         (write_back),
     .write_back_word    (state_write_address),
     .write_back_data    (state_write_data)
@@ -223,24 +209,14 @@ module ebc_modeler (
     .member        (right_member)
   );
 
-  wire        next_joins = cur_valid & (next_word[2:0] != 3'd0);
-  wire [35:0] next_first = next_neighbourhood[35:0];
-  wire        next_first_member;
-
-  ebc_member u_next_first (
-    .pass_kind     (kind),
-    .neighbourhood ({next_first[35:20], next_joins ? sigma_sign(merged_column3) : 8'd0, next_first[11:0]}),
-    .member        (next_first_member)
-  );
-
   wire [3:0] after_selected = (4'b1110 << selected_column);
   wire [3:0] cur_candidates = selected ? (after_selected & cur_static & ~(4'b0001 << right_column)) |
                                          ((selected_column != 2'd3) & right_member ? (4'b0001 << right_column) : 4'b0000) :
                                          4'b0000;
-  wire [3:0] next_candidates = {next_static[3:1], next_first_member};
+  wire [3:0] next_candidates = next_static;
 
   wire       stay = |cur_candidates;
-  wire       next_ready = next_valid & ((next_word[2:0] == 3'd7) | next2_valid);
+  wire       next_ready = next_valid;
   wire       stream_empty = !stream_active & !in_flight & (queue_count == 3'd0);
 
   assign advance = !hold & !stay & next_ready;
@@ -286,14 +262,14 @@ module ebc_modeler (
   end
 
   // pass end once every word is written back
-  wire pass_complete = pass_running & stream_empty & !cur_valid & !selected & !bubble & !write_back & room;
+  wire pass_complete = pass_running & !pass_start & stream_empty & !cur_valid & !selected & !bubble & room;
+
+  assign pass_done = pass_complete;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       pass_running <= 1'b0;
-      pass_done <= 1'b0;
     end else begin
-      pass_done <= pass_complete;
       if (pass_start) begin
         pass_running <= 1'b1;
       end else if (pass_complete) begin

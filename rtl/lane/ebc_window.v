@@ -20,10 +20,8 @@ module ebc_window (
   output reg  [5:0]   cur_word,
   output wire         next_valid,
   output wire [5:0]   next_word,
-  output wire         next2_valid,
   output wire [143:0] cur_neighbourhood,
   output wire [143:0] next_neighbourhood,
-  output wire [15:0]  merged_column3,
 
   output reg          write_back,
   output reg  [5:0]   write_back_word,
@@ -64,10 +62,8 @@ module ebc_window (
 
   assign next_valid = queue_count != 3'd0;
   assign next_word = queue_word[head];
-  assign next2_valid = queue_count >= 3'd2;
 
   wire [63:0] next_data = queue_data[head];
-  wire [63:0] next2_data = queue_data[head + 2'd1];
 
   // current word, with the column just processed merged in
   reg  [63:0] cur_data;
@@ -81,8 +77,6 @@ module ebc_window (
     end
   endgenerate
 
-  assign merged_column3 = merged[63:48];
-
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       cur_valid <= 1'b0;
@@ -93,7 +87,7 @@ module ebc_window (
       cur_valid <= 1'b1;
       cur_word <= next_word;
       cur_data <= next_data;
-      previous_column3 <= (cur_valid & (next_word[2:0] != 3'd0)) ? column_sigma_sign(merged[63:48]) : 8'd0;
+      previous_column3 <= next_left_halo;
     end else begin
       if (retire) begin
         cur_valid <= 1'b0;
@@ -135,6 +129,24 @@ module ebc_window (
     end
   end
 
+  // first and last column of every word, so that words without members need not be read
+  reg [7:0] edge_first [0:63];
+  reg [7:0] edge_last [0:63];
+
+  integer word;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n | block_start) begin
+      for (word = 0; word < 64; word = word + 1) begin
+        edge_first[word] <= 8'd0;
+        edge_last[word] <= 8'd0;
+      end
+    end else if (write_back) begin
+      edge_first[write_back_word] <= column_sigma_sign(write_back_data[15:0]);
+      edge_last[write_back_word] <= column_sigma_sign(write_back_data[63:48]);
+    end
+  end
+
   // neighbourhoods: state, left and right sigma and sign, three sigma above and the sign above
   function [7:0] column_sigma_sign;
     input [15:0] state;
@@ -171,10 +183,13 @@ module ebc_window (
   wire [223:0] sign_lines = {line_sign[6], line_sign[5], line_sign[4], line_sign[3],
                              line_sign[2], line_sign[1], line_sign[0]};
 
+  // the word before the next one is either the current word or one not visited in this pass
+  wire       next_follows = cur_valid & (next_word == cur_word + 6'd1);
   wire [7:0] cur_left_halo = previous_column3;
-  wire [7:0] cur_right_halo = (cur_word[2:0] != 3'd7) ? column_sigma_sign(next_data[15:0]) : 8'd0;
-  wire [7:0] next_left_halo = (cur_valid & (next_word[2:0] != 3'd0)) ? column_sigma_sign(cur_data[63:48]) : 8'd0;
-  wire [7:0] next_right_halo = (next_word[2:0] != 3'd7) ? column_sigma_sign(next2_data[15:0]) : 8'd0;
+  wire [7:0] cur_right_halo = (cur_word[2:0] != 3'd7) ? edge_first[cur_word + 6'd1] : 8'd0;
+  wire [7:0] next_left_halo = (next_word[2:0] == 3'd0) ? 8'd0 :
+                              next_follows ? column_sigma_sign(merged[63:48]) : edge_last[next_word - 6'd1];
+  wire [7:0] next_right_halo = (next_word[2:0] != 3'd7) ? edge_first[next_word + 6'd1] : 8'd0;
 
   generate
     for (column = 0; column < 4; column = column + 1) begin : bundle

@@ -99,6 +99,18 @@ module tb_lane;
   reg     coding_before = 1'b0;
   wire [26:0] record_word = {rec_pass, rec_end, rec_length, rec_level, rec_passes, rec_plane};
 
+  integer starved = 0;
+  integer refused = 0;
+
+  always @(posedge clk) begin
+    if (status_coding && !dut.step_valid) begin
+      starved = starved + 1;
+    end
+    if (dut.step_valid && !dut.step_ready) begin
+      refused = refused + 1;
+    end
+  end
+
   always @(posedge clk) begin
     cycles = cycles + 1;
     coding_before <= status_coding;
@@ -117,7 +129,10 @@ module tb_lane;
         if (block_cycles > most_cycles) begin
           most_cycles = block_cycles;
         end
-        $display("block %0d: %0d cycles from the start of its first pass", ended, block_cycles);
+        $display("block %0d: %0d cycles from the start of its first pass, %0d starved, %0d refused",
+                 ended, block_cycles, starved, refused);
+        starved = 0;
+        refused = 0;
         ended = ended + 1;
       end
     end
