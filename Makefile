@@ -19,7 +19,7 @@ sdc_for = $(firstword $(wildcard $(ROOT)/constraints/$(1)_func.sdc) $(BUILD)/$(1
 define place_stages
 "synth|do-1_synth|$(2)/synth/$(1).v $(3) $(ROOT)/flow/$(4)/config.mk" \
 "floorplan|do-2_1_floorplan|$(ROOT)/flow/$(4)/floorplan.mk $(ROOT)/flow/$(4)/size.tcl $(ROOT)/flow/$(4)/pins.tcl $(ROOT)/flow/common/scan_swap.tcl" \
-"macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl" \
+"macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl $(wildcard $(ROOT)/flow/$(4)/regions.tcl)" \
 "taps|do-2_3_floorplan_tapcell|" \
 "grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl" \
 "global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl"
@@ -78,3 +78,48 @@ abstract-lane: place-lane
 	ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb TIMING_VIEWS=1 ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ABSTRACT_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_fast \
 	ABSTRACT_LEF= $(ROUTER) -log $(LANE_ABSTRACT)/fast.log $(ROOT)/flow/common/abstract.tcl
+
+# top: LANES copies of the lane's early abstract around the spine
+TOP_DIR := $(BUILD)/ebc_top
+TOP_SDC := $(call sdc_for,ebc_top)
+TOP_RTL := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/top/*.v)
+TOP_CHAINS := core_clk:$(shell echo $$((2 * $(LANES)))) core_clk:$(shell echo $$((2 * $(LANES) + 1))) \
+  link_clk:$(shell echo $$((2 * $(LANES) + 2)))
+LANE_LEF := $(LANE_ABSTRACT)/ebc_lane.lef
+LANE_LIB := $(LANE_ABSTRACT)/ebc_lane_slow.lib
+top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) FLOW_VARIANT=$(1) \
+  TOP_OUTLINE=$(1) LEVEL_NETLIST=$(TOP_DIR)/synth/ebc_top.v LEVEL_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
+  SCAN_CHAINS='$(TOP_CHAINS)'"
+TOP_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(LANE_LIB)" CHECK_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: synth-top place-top place-top-narrow grt-top-narrow
+synth-top:
+	test -f $(LANE_LIB) || { echo "run make abstract-lane first"; exit 1; }
+	mkdir -p $(TOP_DIR)/synth/reports
+	SYNTH_TOP=ebc_top SYNTH_OUT=$(TOP_DIR)/synth/next.v SYNTH_REPORTS=$(TOP_DIR)/synth/reports \
+	SYNTH_LIBS="$(call corner_libs,SS) $(LANE_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	$(SYNTH) 2>&1 | tee $(TOP_DIR)/synth/synth.log
+	cmp -s $(TOP_DIR)/synth/next.v $(TOP_DIR)/synth/ebc_top.v || mv $(TOP_DIR)/synth/next.v $(TOP_DIR)/synth/ebc_top.v
+	rm -f $(TOP_DIR)/synth/next.v
+
+# the lane's views are inputs of the synth stage, so a new abstract redoes the top
+define place_top
+	mkdir -p $(TOP_DIR)/results/asap7/ebc_top/$(1) $(TOP_DIR)/reports
+	cp $(TOP_DIR)/synth/ebc_top.v $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.sdc
+	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" \
+	  $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_LEF) $(LANE_LIB),top) $(DETAIL_STAGES)
+	CHECK_DB=$(TOP_DIR)/results/asap7/ebc_top/$(1)/3_place.odb CHECK_STRICT=0 $(TOP_CHECK) \
+	  $(ROUTER) -log $(TOP_DIR)/reports/placed_$(1).log $(ROOT)/flow/common/check_placed.tcl
+endef
+
+place-top: synth-top
+	$(call place_top,base)
+
+place-top-narrow: synth-top
+	$(call place_top,narrow)
+
+grt-top-narrow: place-top-narrow
+	GRT_DB=$(TOP_DIR)/results/asap7/ebc_top/narrow/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) GRT_REPORT=$(TOP_DIR)/reports/grt_narrow \
+	  $(ROUTER) -log $(TOP_DIR)/reports/grt_narrow.log $(ROOT)/flow/common/global_route.tcl

@@ -23,8 +23,10 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
-if {[string trim $messages] ne ""} {
-  lappend failures "check_setup: [lindex [split [string trim $messages] \n] 0]"
+foreach line [split $messages "\n"] {
+  if {[regexp -nocase {unconstrained endpoint|no clock|multiple clock|combinational loop|generated clock} $line]} {
+    lappend failures "check_setup: $line"
+  }
 }
 
 # macros: placed, inside the core, on the grid, apart from each other
@@ -94,8 +96,14 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
 puts [format "placed cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2" $cells $cell_area $macro_area $core_area]
-puts [format "utilization %.1f %%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts [format "utilization %.1f %% of the core less the macros, %.1f %% of the rows" \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {100.0 * $cell_area / $row_area}]]
 
 # timing at the slow corner, with the estimate of placement
 source $::env(PLATFORM_DIR)/setRC.tcl

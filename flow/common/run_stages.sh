@@ -31,6 +31,6 @@ for stage in "$@"; do
   stale=1
   rm -f "$stamp"
   echo "stage $name: running ${targets//,/ }"
-  $STAGE_MAKE ${targets//,/ }
+  eval "$STAGE_MAKE ${targets//,/ }"
   echo "$digest" >"$stamp"
 done

@@ -1,8 +1,8 @@
-# sizing
+# sizing: the spine height is the top's, set by the wires along it (about 650 nets for eight lanes)
 export LANE_UTILIZATION = 0.52
 export LANE_MARGIN = 0.54
 export LANE_MIN_CORE_HEIGHT = 84.24
-export TOP_SPINE_HEIGHT = 30.0
+export TOP_SPINE_HEIGHT = 43.74
 export TOP_CHANNEL = 6.0
 export TOP_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)size.tcl

@@ -1,0 +1,21 @@
+export DESIGN_NAME = ebc_top
+export DESIGN_NICKNAME = ebc_top
+export PLATFORM = asap7
+
+# netlist, constraints and the lane's views come from the root Makefile
+export SYNTH_NETLIST_FILES = $(LEVEL_NETLIST)
+export SDC_FILE = $(LEVEL_SDC)
+
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+export LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export ADDITIONAL_LEFS = $(LANE_LEF)
+export ADDITIONAL_LIBS = $(LANE_LIB)
+export GDS_ALLOW_EMPTY = fake.* ebc_lane
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+include $(LEVEL_DIR)floorplan.mk
+include $(LEVEL_DIR)place.mk
