@@ -172,19 +172,808 @@ bits from the top plane down to the last kept pass. Those bits equal the input's
 Lane pipeline
 -------------
 
-(The cycle bound, the step FIFO, and the coder's loop are derived in the section "Cycle bound".)
+A lane loads one block while it codes another. The load side writes the 256 beats of a block into the free tile buffer
+and ORs the magnitudes of every beat into a 15-bit register kept with that buffer, together with the block's plane
+limit. The block's top plane is therefore known when its last beat is written, and coding starts without a scan of the
+block. The coding side is a modeler, a step FIFO, the arithmetic coder, the recorder and the ring, in that order. The
+modeler runs ahead of the coder by at most the depth of the FIFO and never waits for a coding result, because the
+magnitude bits decide every outcome of the pass state. Sizes in this section are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+     - Work
+   * - before ``n``
+     - word fetch
+     - ``ebc_lane_ctrl``, ``ebc_window``
+     - read of the next visited pass-state word, one word ahead of the column being evaluated
+   * - ``n``
+     - select
+     - ``ebc_window``
+     - choice of the next stripe column with a member, tile buffer read of that column
+   * - ``n+1``
+     - evaluate
+     - ``ebc_context``
+     - membership, contexts and decisions of the column, one to four pushes, state write-back
+   * - ``n+2`` or later
+     - loop
+     - ``ebc_mq_coder``
+     - one step taken from the FIFO head, A and both context states updated
+   * - loop ``+1``
+     - code
+     - ``ebc_mq_coder``
+     - code register C and bit counter CT
+   * - loop ``+2``
+     - byte
+     - ``ebc_mq_coder``
+     - ``BYTEOUT`` with carry and bit stuffing, up to four bytes
+   * - byte ``+1``
+     - ring
+     - ``ebc_ring``
+     - four-word write buffer, SRAM write
+
+Tile store
+~~~~~~~~~~
+
+Each tile buffer holds one block, one stripe column of four coefficients a word, at address ``32*stripe + column``,
+which is the beat order. A buffer is written by the tile bus at one beat a cycle and read by the modeler at one column a
+cycle, and the two buffers swap at the end of a block. A buffer becomes free after the block's last pass has been
+evaluated.
+
+Pass state and word flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass state is kept in the 64x64 register file as given in the section "State": word ``w`` holds stripe ``w/8``,
+columns ``4*(w%8)`` to ``4*(w%8)+3``, with the bits ``{refined, coded, sign, sigma}`` of coefficient (column ``c``, row
+``r``) at ``4*(4*c+r)``. Registers beside the register file hold five flags for each word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Meaning
+     - Updated
+   * - ``sig``
+     - some coefficient of the word is significant
+     - at every write of the word
+   * - ``full``
+     - all 16 coefficients are significant
+     - at every write of the word
+   * - ``before``
+     - some coefficient was significant before the plane's significance propagation pass
+     - copied from ``sig`` for all words at the start of every plane
+   * - ``open``
+     - some coefficient is insignificant and not coded in this plane
+     - at every write, and set to ``not full`` for all words at the end of every cleanup pass
+   * - ``tag``
+     - the word's ``coded`` bits belong to the current plane
+     - set at a write in a significance propagation pass, cleared for all words at the end of every cleanup pass
+
+A word read with ``tag`` clear is taken with all its ``coded`` bits at 0. This clears the ``coded`` bits of the whole
+block in one cycle at the end of a cleanup pass, without 64 writes.
+
+The window also keeps boundary registers, so that the evaluation of a word's columns needs no other word of the register
+file. They hold the ``sigma`` and ``sign`` bits of the first and last column of each word (rows 0 to 2) and of the
+bottom row of each word in stripes 0 to 6, which is all that a neighbouring word or the stripe below reads. That is
+1,120 bits, written from the same data as the state write-back. With vertically causal contexts nothing of the stripe
+below is read, so each visited word costs exactly one read of the register file.
+
+Visits and member columns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane controller visits only words that hold a member of the pass, and within a visited word the window selects only
+stripe columns that hold a member. A pass in which no word qualifies is empty: the modeler pushes its pass end and
+nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Word visited when
+     - Column selected when it holds
+   * - significance propagation
+     - not ``full``, and ``sig`` is set or a boundary register shows a significant coefficient next to the word
+     - an insignificant coefficient with a significant neighbour, in the state left by the columns already evaluated
+   * - magnitude refinement
+     - ``before``
+     - a significant coefficient whose ``coded`` bit is 0
+   * - cleanup
+     - ``open``
+     - an insignificant coefficient whose ``coded`` bit is 0
+
+The rules are exact: no visited word is without a member. In the refinement and cleanup passes the flags state the
+membership directly. In the significance propagation pass, a word with both significant and insignificant coefficients
+always holds an insignificant coefficient next to a significant one, because the 16 positions of a word are connected,
+and a word without significant coefficients is visited only when a boundary register shows a significant neighbour.
+
+Membership in the significance propagation pass changes during the pass. When the column being evaluated could give a
+member to the column that the window would select next (its right neighbour, or a column below it in the next stripe),
+and that column holds no member as the state stands, the select waits for the evaluation. It waits one cycle, or two
+when the next column lies in a word that was not fetched. The column under evaluation could give a member when it holds
+an insignificant coefficient whose bit of the plane is 1.
+
+Context unit and step FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context unit evaluates one stripe column a cycle. It resolves the chain down the column in that cycle, so a
+coefficient that becomes significant changes the contexts of the rows below it at once. It pushes one entry for each
+step of the section "Steps", in scan order. A column gives at most four entries, except a run that breaks in row 0,
+which gives five (the run break, the run position and three zero-coding steps). That column takes two evaluate cycles,
+with four entries in the first.
+
+The step FIFO holds at least 16 entries of 18 bits. The modeler holds its pipeline while fewer entries are free than the
+selected and the evaluated column can push (eight), so the FIFO holds at least nine entries whenever the modeler stops.
+A column with more members than one pushes more entries than the coder takes in that cycle, and this builds the lead
+that hides the modeler's turnaround cycles and deferred selections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Bits
+     - Field
+   * - decision
+     - 17
+     - 0
+   * - decision
+     - 16
+     - a second decision follows
+   * - decision
+     - 15:11
+     - context of decision 1
+   * - decision
+     - 10
+     - bit of decision 1
+   * - decision
+     - 9:5
+     - context of decision 2
+   * - decision
+     - 4
+     - bit of decision 2
+   * - decision
+     - 3:0
+     - 0
+   * - pass end
+     - 17
+     - 1
+   * - pass end
+     - 16
+     - last pass of the block
+   * - pass end
+     - 15:12
+     - plane ``p``
+   * - pass end
+     - 11:0
+     - ``W_k = 3*S + R``, at most 3,072
+
+Contexts are numbered as in the section "Contexts". A sign decision carries ``sign XOR xorbit``.
+
+Coder loop
+~~~~~~~~~~
+
+The coder takes one step a cycle. The loop is formed by the interval register A (16 bits) and 19 context registers, and
+each context register holds:
+
+* the state index ``I`` (6 bits) and the MPS (1 bit);
+* ``Qe(I)`` (16 bits);
+* the LPS shift of ``I``, the number of doublings that bring ``Qe(I)`` to 0x8000 or above (4 bits);
+* ``SWITCH(I)`` (1 bit).
+
+That is 28 bits a context and 532 flip-flops in all. The records of ``NMPS(I)`` and ``NLPS(I)`` are read from Table C.2
+by the register's own index, in parallel with the interval arithmetic, so only a two-way select follows the decision and
+no table lookup lies in the loop.
+
+For the first decision of a step, and then for the second with the result of the first, the loop selects the context
+register by its number, forms ``A - Qe`` and compares it with 0x8000 and with ``Qe``, chooses the new A (``A - Qe``, or
+``Qe`` after a conditional exchange or an LPS) and its shift (0, 1 or 2 from the top bits of ``A - Qe``, or the stored
+shift of ``Qe``), shifts A, and chooses the new index and MPS. The two decisions of a step always use different contexts
+(see "Steps"), so the second never reads a context that the first is writing. The next step reads both writes from the
+registers.
+
+An MPS decision changes its context's state only when A renormalizes, that is when ``A - Qe`` falls below 0x8000.
+Context 16 in state 1 (``Qe`` = 0x3401) moves to state 2 when A is 0xB000 (``A - Qe`` = 0x7BFF) but stays in state 1
+when A is 0xB800 (``A - Qe`` = 0x83FF). A depends on every earlier decision of the block, so an A that lags by one stage
+gives the next decision in that context the wrong ``Qe`` and the stream cannot be decoded. A and the context states must
+therefore be updated in the same cycle.
+
+For each decision the loop hands the code stage a flag that adds ``Qe`` to C, the value of ``Qe`` and the shift. The
+code stage updates C and CT, and the byte stage performs ``BYTEOUT`` with carry resolution and bit stuffing. Two shifts
+of at most 15 bits give at most four bytes a cycle. Neither stage feeds back into the loop.
+
+The loop is the lane's critical path: a 19-way select and two chained 16-bit subtract, compare and shift stages in 1,212
+ps (the period less the setup uncertainty) at the slow corner. It is placed and timed alone first and may use SLVT
+cells. If it cannot close, a sign decision takes a step of its own. Every coefficient becomes significant at most once
+in a block, so this adds at most 1,024 steps, and the cycle bound below becomes 12,488. Seven lanes then carry 459
+million coefficients a second and six only 394 million, so ``LANES`` must be 7 or 8.
+
+Recorder and ring
+~~~~~~~~~~~~~~~~~
+
+At a pass end the coder reports ``n`` and ``W_k``, and for the last pass the flushed length ``F`` once the flush is
+done. The recorder forms ``L_k``, ``D_k`` and ``V_k`` as in the section "Pass records" in two cycles and loads the
+record register, one record a cycle at most. A pass whose ``L_k`` exceeds 2,048 is not recorded: the recorder stops the
+coder, which flushes, and closes the block as that section describes.
+
+The ring stores the coder's bytes as described in *Rasht-EBC interface*, section "Cuts and drains". Each block starts at
+a 64-bit row. The write side packs bytes into 32-bit words through a four-word buffer, a drain read takes both SRAMs in
+one cycle and goes before a coder write, and the coder stalls when the buffer is full or the ring has no room. The link
+FIFO is drained at 8 bytes a ``link_clk`` cycle, so in steady state drain reads take at most 5 of every 8 core cycles
+and the buffer is emptied in the others.
 
 Cycle bound
 -----------
 
-To be derived.
+The throughput target needs at most 11,500 core cycles for an 11-plane block, from the start of its first pass to its
+block-end record. The bound below counts the coder's entries, the cycles in which the coder finds the FIFO empty, and
+the pipeline at both ends. It assumes that the ring takes every byte when it is made and that the lane's clock runs.
+
+Step count
+~~~~~~~~~~
+
+In every plane each coefficient is a member of exactly one pass, and each member takes one step, with two exceptions in
+the cleanup pass. A run-length column of four zeros takes one step for four coefficients, three fewer. A run that breaks
+in row ``r`` takes two steps for the run break and the run position and then ``3-r`` zero-coding steps, so ``5-r`` steps
+for four coefficients. Only a break in row 0 adds a step.
+
+A column that breaks its run holds a significant coefficient from then on. Its own run mode ends, and both neighbouring
+columns of its stripe have a significant horizontal neighbour in every later pass, so neither can enter run mode again.
+The columns of a stripe that ever break a run therefore contain no two neighbours, which allows at most 16 of 32
+columns, and this holds for the whole block, not for each plane. A block has at most 8 x 16 = 128 breaks in row 0 in all
+its planes. The limit is reached: a block whose even columns have magnitude 1,024 in row 0 and whose other coefficients
+have magnitude 1 breaks in row 0 in all 16 even columns of every stripe in its top plane.
+
+With ``Z`` run-length columns of four zeros in the block, the steps of an 11-plane block are at most ``11 x 1,024 + 128
+- 3*Z = 11,392 - 3*Z``.
+
+Modeler cycles
+~~~~~~~~~~~~~~
+
+Every evaluate cycle of the modeler pushes at least one step, because the visit and select rules are exact, and the two
+cycles of a five-step column push four and one. The modeler makes the coder wait only in two cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Coder cycles lost with an empty FIFO
+     - Occurs
+   * - pass turnaround
+     - 1
+     - once a non-empty pass, since the first word of the next pass is fetched in the cycle after the last column is
+       evaluated, when the flags are complete
+   * - deferred selection
+     - 1, or 2 with a word fetch
+     - in a significance propagation pass, for a column that was all insignificant with no significant neighbour
+       when the pass began
+
+An empty pass costs the modeler one cycle for its pass end, as it costs the coder, and loses nothing.
+
+A deferred selection is paid for by a saving. The column that it waits for was all insignificant with no significant
+neighbour at the start of the pass of plane ``p``. Significance never ends, so in the cleanup pass of plane ``p+1`` the
+same column had four insignificant, uncoded coefficients with context 0 and no 1 bit. It was coded as one run-length
+step for four zeros, three steps fewer than one a coefficient. Each deferral is charged to a different column and plane,
+so the steps and deferrals together are at most ``11,392 - 3*Z + 2*Z``, which never exceeds 11,392.
+
+Without the skipping of columns inside a word, a visited word costs four cycles whatever its members. A sparse pass then
+costs up to three modeler cycles a step and 11,500 cycles cannot be held. With the skipping of words alone, the block
+whose coefficients all become significant in its top plane reads 64 words in each of its 20 empty passes, 1,280 cycles
+in all.
+
+Fill and pass ends
+~~~~~~~~~~~~~~~~~~
+
+Each of the 31 passes ends with one pass-end entry, which takes one coder cycle. The pipeline adds 10 cycles: the first
+word fetch, select and evaluate before the coder takes its first step (3), and after the last pass-end entry the code
+stage, the flush with ``SETBITS`` and two ``BYTEOUT`` calls, the recorder's two cycles and the record register (7).
+
+Bound
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - steps, with deferrals
+     - 11,392
+   * - pass-end entries
+     - 31
+   * - pass turnarounds with an empty FIFO
+     - 31
+   * - pipeline fill and flush
+     - 10
+   * - total
+     - 11,464
+
+The bound is 11,464 cycles, 36 below the target. A block's time is the sum over its passes of the larger of the coder's
+entries and the modeler's cycles, and the FIFO's lead removes most of the turnaround and deferral cycles counted here.
+Two worst cases of the derivation are in the workload: the block whose 1,024 magnitudes lie in 1,024 to 2,047 (11,265
+steps, 20 empty passes, about 11,306 cycles) and the block with 128 breaks in row 0 (11,392 steps).
+
+The bound is not proved in these cases:
+
+* cycles in which the ring holds the coder, because a drain burst fills the write buffer or the ring has no room;
+* a block that the 2,048-byte rule ends early, which is shorter and is not timed against the bound;
+* the fallback in which a sign takes a step of its own, where the same count gives 12,488.
+
+The bound also rests on two properties of the RTL that the bench run ``workload`` measures through ``FIGURE
+block_cycles``: one column evaluated a cycle, and deferrals of at most two cycles.
+
+Records and headers
+-------------------
+
+The record and header formats are in *Rasht-EBC interface*, sections "Records" and "Header". Every block ends with a
+block-end record that carries its top plane and its pass count, so an all-zero block (pass count 0) still closes its
+round. Cuts fall only at pass ends, because a decoder cannot tell where the valid decisions of a pass end. The header
+carries the top plane, the pass count and the byte length of every block, which is all that a decoder needs to stop
+after the kept passes. Whole passes that still fit after the threshold are added in lane order, and fill bytes make up
+the rest.
+
+Decision latency
+----------------
+
+The first header beat of a packet must enter the link FIFO within 16 core cycles of the last of three events: the
+round's final record, the arrival of its budget in the core domain, and the last beat of the previous packet entering
+the FIFO. The rate controller keeps ``len_b(t)`` and ``passes_b(t)`` for ``t`` = 0 to 15 in one row for each lane and
+round slot, and updates the row as records arrive: a pass record of level ``V_k`` writes ``L_k`` and the pass count into
+every column ``t <= V_k``. The block-end record limits the row to the block's final length. The totals ``T(t)`` are
+formed from the rows continuously, so only the final record's own update lies on the path.
+
+The budget below counts core clock edges from the edge at which the lane loads its final record. The final record is the
+last pass's record, which carries ``rec_end``, except for an all-zero block or a block ended at 2,048 bytes. The
+assembler is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - lane record register (the record is on ``rec_*``)
+   * - 1
+     - rate controller's record register, at the end of the unpipelined wire from the farthest lane
+   * - 2
+     - the lane's row of ``len_b(t)`` and ``passes_b(t)``
+   * - 3
+     - first stage of the adder tree (sums of four lanes)
+   * - 4
+     - ``T(t)`` for ``t`` = 0 to 15
+   * - 5
+     - ``t*`` by 16 parallel compares of ``T(t)`` with ``G``, and ``R = G - T(t*)``
+   * - 6 to 13
+     - top-up of lanes 0 to 7, one lane an edge: ``t_b`` and the new ``R``
+   * - 14
+     - first header beat in the assembler's output register
+   * - 15
+     - write of that beat into the link FIFO
+
+The first beat enters the FIFO 15 edges after the final record, one within the limit. With six lanes it is 13. The first
+beat holds no block field, so the assembler can load it while the last top-ups finish if more margin is needed. When the
+budget arrives last, the path starts at edge 5 and takes 11 edges. When the previous packet ends last, the decision is
+already made and the header follows its last beat at the next edge. An assertion in ``ebc_rate_ctrl`` checks the 16
+cycles in every simulation. The path holds with the wires from the farthest lanes unpipelined because records are
+registered at both ends of the wire.
+
+Configuration order
+-------------------
+
+Configuration words take effect in stream order (*Rasht-EBC interface*, "Configuration words and registers"). The
+distributor hands the current ``PLANE_LIMIT`` to the lane on ``cfg_plane_limit`` with the block's first beat, and the
+lane keeps it with the tile buffer. ``FRAME_ID`` and the flush of a partial round are queued with the round that they
+belong to and reach the assembler with its decision. A configuration packet that arrives between the last block of a
+round and the start of that block's coding therefore changes nothing in that round. A lane that read a shared register
+when it starts coding, or an assembler that read it when it writes the header, would code or label up to two rounds with
+the new settings.
+
+Clock gating
+------------
+
+Each lane's clock is gated at its root by ``ebc_clock_gate`` with the top's ``clk_en`` for that lane, by the rule of
+*Rasht-EBC interface*, "Lane clock". The clock runs while the lane codes and can progress, loads a block, takes a cut or
+a drain request, passes a drain bus word from a lane upstream, and in the cycle after ``status_active`` was high. A lane
+that waits for a decision, a budget or ring room is gated. In a link outage every lane soon waits for a cut with full
+record slots, so all lane trees stop even though the rings hold bytes. What runs then is the top's clock trunk and
+H-tree up to the root gates, the ungated registers of the spine (reset distribution, synchronizers, pointers and status)
+and the link domain. The idle limit is checked in that state as well as with no tiles after reset.
+
+During a tile load ``clk_en`` is high from the cycle before the first beat until the cycle after the last, whatever the
+lane's state. The extra cycle at each end gives the load side one edge of margin, so that the first beat never meets a
+gate that has only just opened and the registered last beat still reaches the tile buffer. A lane that is waiting for a
+cut (``status_active`` low) can be loaded in this way without losing beats.
+
+The top's own register groups are gated by their enables (tile bus registers by beat, record rows by record, assembler
+stages by beat). Every gate enable, each ``clk_en`` included, is forced high while the core reset is asserted.
 
 Resets
 ------
 
-To be derived.
+Both resets are asserted asynchronously at the pins and released synchronously. ``core_rst_n`` passes through
+``ebc_reset_sync`` on ``core_clk`` and ``link_rst_n`` through ``ebc_reset_sync`` on ``link_clk``. The synchronizer's
+output falls with the pin and rises on the second edge after the pin rises. In each domain that output is distributed
+through one register stage (``core_reset_n`` and ``link_reset_n``), and every register of the domain has a synchronous
+reset from it. The synchronizers are the only registers with an asynchronous reset, stay off the scan chains, and are
+bypassed by ``test_mode``.
+
+Edges below are counted from the first edge of each clock that samples the change with setup and hold met. An edge whose
+setup window the change falls into may or may not see it, which adds one edge to the figures of that clock. Releases in
+*Rasht-EBC interface*, section "Resets", are counted from the synchronizer's output in the same way.
+
+Core reset
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``core_clk`` edge
+     - ``link_clk`` edge
+   * - synchronizer output low
+     - at the fall
+     - at the fall
+   * - ``core_reset_n``, the lanes' ``core_rst_n`` ports and every ``clk_en`` forced high
+     - 1
+     -
+   * - top registers, core side of both crossings, ``coef_tready`` cleared, top gates forced open
+     - 2
+     -
+   * - lanes' own reset registers low (first edge through the forced root gate)
+     - 2
+     -
+   * - lane registers cleared
+     - 3
+     -
+   * - ``core_reset_in_link_n`` low
+     -
+     - 2
+   * - link side of both crossings cleared, ``budget_ready`` low, a closing beat loaded if a packet is open
+     -
+     - 3
+   * - after the pin rises: synchronizer output high
+     - 2
+     -
+   * - ``core_reset_n`` and the lanes' ports high
+     - 3
+     -
+   * - top registers run, ``coef_tready`` can rise, ``clk_en`` no longer forced after this edge
+     - 4
+     -
+   * - lanes' own reset registers high, lane registers run from the next edge
+     - 4
+     -
+   * - link side runs, ``budget_ready`` can rise
+     -
+     - 3 after the synchronizer output rises
+
+Each lane registers its ``core_rst_n`` port once more on its gated clock before it reaches the lane's registers. The top
+holds ``clk_en`` high from the edge at which the lane's port falls until one edge after it rises, so the lane's own
+reset register is both set and released while the root gate is open.
+
+A budget accepted before the third ``link_clk`` edge is written into the budget FIFO and discarded with it at that edge.
+After that edge ``budget_ready`` is low and no handshake completes. The link side's output slice is reset by
+``link_reset_n`` alone, so that it can close a packet that the core reset cuts with one beat (``pkt_tlast`` and
+``pkt_tuser`` set, ``pkt_tkeep`` = 0x01, data 0) and hold that beat until it is accepted.
+
+Link reset
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``link_clk`` edge
+     - ``core_clk`` edge
+   * - synchronizer output low
+     - at the fall
+     - at the fall
+   * - ``link_reset_n`` low
+     - 1
+     -
+   * - link registers and the link side of both crossings cleared, ``pkt_tvalid`` and ``budget_ready`` low
+     - 2
+     -
+   * - ``link_reset_in_core_n`` low
+     -
+     - 2
+   * - core side of both crossings cleared, the packet being written is dropped
+     -
+     - 3
+   * - after the pin rises: synchronizer output high
+     - 2
+     -
+   * - link registers run, ``budget_ready`` can rise
+     - 4
+     -
+   * - core side of both crossings runs
+     -
+     - 3 after the synchronizer output rises
+
+Crossings
+~~~~~~~~~
+
+Each side of the link FIFO and of the budget FIFO is reset by its own domain's reset and by the other domain's reset
+brought into its own clock through a plain ``ebc_sync`` (two flops, reset by the own domain's reset). The core sides use
+``core_reset_n & link_reset_in_core_n`` and the link sides ``link_reset_n & core_reset_in_link_n``. Every output of a
+side therefore changes only on its own clock, and a reset of one domain alone holds both sides of both crossings.
+
+A reset clears a side's Gray pointer to 0, which can change several bits at once, and the other side's synchronizer can
+capture a mixture. This is harmless because the other side is already in reset when it could use that value. In a core
+reset the core pointers change at ``core_clk`` edge 2, at least one core period after the fall, and reach the link
+side's logic through two flops. The reset left at the fall and reaches it through two flops as well, so it arrives no
+later. A link reset is the same with the roles exchanged, and its pointers change at ``link_clk`` edge 2.
+
+At release, a side leaves reset with its pointer synchronizers at 0 and samples the other side afresh. The other side's
+pointer must have settled by then. After a core reset the link pointers settle at ``link_clk`` edge 3, at most 8.0 ns
+after the fall, and the core sides take their first sample at least 3.75 ns after the pin rises, so the core reset must
+be held for at least 4.35 ns. After a link reset the core pointers settle at most 5.0 ns after the fall and the link
+sides sample no earlier than 6.0 ns after the pin rises, which sets no further limit.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Core reset
+     - Link reset
+   * - own domain and lanes cleared (the synchronizer stretches any pulse to two edges more, and the lanes need edge 3)
+     - any pulse that clears the synchronizer
+     - any pulse that clears the synchronizer
+   * - other domain sees the reset (synchronizer output low for one period of the other clock plus setup and hold)
+     - 0.85 ns
+     - none
+   * - pointers settled before the first sample after release
+     - 4.35 ns
+     - none
+   * - derived minimum
+     - 4 ``core_clk`` cycles (5.0 ns), or 3 ``link_clk`` cycles
+     - 1 ``link_clk`` cycle (2.0 ns), or 2 ``core_clk`` cycles
+
+Each reset must be held for at least 16 ``core_clk`` cycles and 8 ``link_clk`` cycles with both clocks running, as
+*Rasht-EBC interface* states. In ``func`` that is 20 ns, four times the longest derived need, and it covers both reset
+pipelines, the forced gate enables, the lanes' registered reset and the synchronizers of both crossings. In ``shift``
+``test_mode`` bypasses the synchronizers and 16 cycles are 160 ns.
 
 Floorplan and clocks
 --------------------
 
-To be derived.
+The top outline is a 2:1 rectangle. The lanes stand in two rows of four, the north row in R0 and the south row mirrored
+about the x axis, so that every lane's pin edge faces the horizontal spine between the rows. The spine runs in data-flow
+order from west to east: ingress and distributor, the rate controller at the middle, the assembler, and the link FIFO,
+budget crossing and east port registers at the east end. Sizes in this section are estimates until the first synthesis,
+and the first top netlist is globally routed in the narrowed outline to confirm them.
+
+Spine wiring
+~~~~~~~~~~~~
+
+The narrowed outline has the smallest spine, and its middle carries the most east-west wires. All point-to-point signals
+of every lane are counted as crossing the middle, although those of the near lanes end at the rate controller, because
+the controller's pins spread over its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Wires
+   * - drain buses, one for each row, 64 data and 1 valid
+     - 130
+   * - tile bus (``tile_data``, ``tile_last``, ``cfg_plane_limit``)
+     - 69
+   * - ``tile_valid`` and ``tile_free``, 8 lanes
+     - 16
+   * - records, 28 bits (``rec_valid``, ``rec_pass``, ``rec_end``, 12 length, 4 level, 5 passes, 4 plane), 8 lanes
+     - 224
+   * - cuts, 13 bits, 8 lanes
+     - 104
+   * - ``drain_req``, ``clk_en`` and ``core_rst_n``, 8 lanes
+     - 24
+   * - ``status_active`` and ``status_coding``, 8 lanes
+     - 16
+   * - ``scan_en``
+     - 1
+   * - the spine's own long wires, 10%
+     - 58
+   * - total
+     - 642
+
+Only M2, M4 and M6 run east to west. Their pitches are those of the technology LEF and of the kit's track definition.
+The router reserves a quarter of every layer. Of the rest, through wires may take 80% on M4 and M6, and about a quarter
+on M2, which the spine's cells need for pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+     - Share for through wires
+     - Wires per um
+   * - M2
+     - 0.036 um, 6 of the 7 tracks of a 0.27 um row (the seventh lies on the rail)
+     - 22.2
+     - 0.20
+     - 4.4
+   * - M4
+     - 0.048 um
+     - 20.8
+     - 0.60
+     - 12.5
+   * - M6
+     - 0.064 um, less 14% under the 0.288 um power straps at 5.4 um
+     - 13.4
+     - 0.60
+     - 8.0
+   * - total
+     -
+     -
+     -
+     - 25.0
+
+The 642 wires need 25.7 um, rounded up to 96 rows (25.92 um), an even count. The spine's logic needs less: about 16,000
+cells at the lane's estimate of 0.115 um2 a cell, placed at 55% over the spine's 428 um of width, fill 7.8 um. The
+routing therefore sets the narrowed spine at 25.92 um.
+
+Outlines
+~~~~~~~~
+
+A lane's core is 84.24 um high (312 rows), set by the two stacked 42 um tile buffers, and its outline adds 0.54 um on
+each side. The top keeps 2.16 um at the north and south edges and 6 um channels between lanes. The narrowed outline
+loses ``D``, at least 7% of the base height ``H`` rounded up to a pair of rows (0.54 um), and the base spine is the
+narrowed spine plus ``D``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Base
+     - Narrowed
+   * - lane outline
+     - 102.42 x 85.32 um
+     - 102.42 x 85.32 um
+   * - spine
+     - 41.04 um
+     - 25.92 um
+   * - die
+     - 432.00 x 216.00 um
+     - 432.00 x 200.88 um
+   * - ``D``
+     -
+     - 15.12 um (28 pairs of rows, 7.0% of 216.00 um)
+
+The height follows from ``H = 2 x 2.16 + 2 x 85.32 + 25.92 + D`` with ``D`` = 15.12 um, and the width from the 2:1
+ratio. The lane's width is then ``(432.00 - 2 x 2.16 - 3 x 6) / 4`` = 102.42 um, which leaves room for 3,222 um2 of
+cells at 52% beside 2,341 um2 of macros. That holds the estimate of 3,000 um2 with the window's boundary registers
+(about 1,100 flip-flops) only just. If the first synthesis gives more, the lanes grow in width, the die grows with them
+at 2:1, and the spine is unchanged.
+
+In the base frame the south row lies from y = 2.16 to 87.48 um, the spine from 87.48 to 128.52 um and the north row from
+128.52 to 213.84 um. The narrowed die spans y = 15.12 to 216.00 um, with its spine from 102.60 to 128.52 um. West and
+east pins are placed in that band, which is spine in both outlines. South pins lie at the feet of the south row's
+channels and move with the edge.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limit of 3% per rail is 18.9 mV at 0.63 V. A lane's cells see the top's drop to the lane's M6 pins plus the lane's
+own drop from those pins, so the limit is shared: 0.5% (3.15 mV) inside a lane and 2.5% (15.75 mV) at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Per lane (mW)
+     - Die (mW)
+   * - ``fakeram_256x64``, 2 a lane at 4.0 mW
+     - 8.0
+     - 64.0
+   * - ``fakeram7_256x32``, 2 a lane at 2.5 mW
+     - 5.0
+     - 40.0
+   * - ``fakeregfile_64x64``, 1 a lane at 2.0 mW
+     - 2.0
+     - 16.0
+   * - standard cells (estimate)
+     - 4.0
+     - 40.0, with 8.0 in the spine
+   * - total
+     - 19.0
+     - 160.0
+
+A lane draws 30 mA and the die 254 mA a rail. Over a lane's 8,738 um2 that is 2.2 W/mm2.
+
+The chip feeds each rail through bumps on a 40 um grid with the two rails alternating, so each rail has one bump for
+every 3,200 um2. Each bump feeds the M9 straps of its rail along the whole 16 um of its pad, so a source is a 16 um
+segment rather than a point. For a mesh of effective sheet resistance ``R`` fed at the centre of a cell of area ``A``
+with current ``I``, the largest drop is about ``I * R / (2*pi) * (ln(b/a) - 1/2)`` with ``b = sqrt(A/pi)`` = 31.9 um and
+``a`` the radius of the source. A feed of about 1 um gives a factor of 2.96 and a 16 um pad (``a`` about 8 um) 0.88, so
+feeding along the pad cuts the drop to 0.30 of the point figure.
+
+The figures below assume M8 and M9 straps 1.2 um wide with one strap of each rail every 8 um on each layer, and 0.40 ohm
+per square for both metals, the value of M7 (the technology LEF gives no resistance). Each layer then gives 2.67 ohm per
+square in its own direction, and the pair acts as a mesh of about 2.7 ohm per square. A lane-row cell of 3,200 um2 draws
+11 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and path
+     - Drop (mV)
+     - Share of 0.63 V
+   * - top, M8 and M9 from a point feed
+     - 14.1
+     - 2.2%
+   * - top, M8 and M9 fed along the pad
+     - 4.2
+     - 0.67%
+   * - top, M7 straps and vias to the lanes' M6 (allowance)
+     - 1.5
+     - 0.24%
+   * - top, total with pad feeds
+     - 5.7
+     - 0.90%
+   * - lane, M6 straps between M7 feeds every 10.8 um
+     - 0.36
+     - 0.06%
+   * - lane, M5 straps between M6 straps every 5.4 um
+     - 0.27
+     - 0.04%
+   * - lane, M1 and M2 rails between M5 straps
+     - 0.10
+     - 0.02%
+   * - lane, vias and the SRAM pin straps (allowance)
+     - 0.5
+     - 0.08%
+   * - lane, total
+     - 1.2
+     - 0.2%
+
+With point feeds the top would use most of its 2.5%. Fed along the pads, both levels are estimated well inside their
+shares. Sign-off IR on each level and on both outlines, with the bump map as the sources, replaces these figures.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge in the narrowed spine band. A trunk of buffers without branches carries it to the
+middle of the spine. From there an H-tree splits to x = 108 and 324 um and then to x = 54, 162, 270 and 378 um, the
+centres of the four lane columns. At each leaf a branch runs north and one south to the clock pins in the middle of the
+two lanes' spine edges, and local trees from the same leaves drive the spine's register groups. Every path from the
+middle to a lane's clock pin has the same length and buffer count. The lane's own insertion delay, from its clock pin
+through the root gate to its sinks, is taken from its abstract as the latency of that pin, and the spine's groups are
+built to match it.
+
+``link_clk`` enters on the east edge and drives only the read side of the link FIFO, the write side of the budget FIFO
+and the east port registers, through a local tree.
+
+The skew limit of 100 ps applies to every ``core_clk`` sink of both levels, SRAM clock pins included. Two sinks in
+different lanes share the trunk (about 150 ps) and differ from the middle of the spine on. Each has about 100 ps of
+H-tree and 300 ps of root gate and lane tree that the other does not share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+     - Basis
+   * - lane's own skew
+     - 25
+     - between sinks of one lane, after its root gate
+   * - top tree
+     - 20
+     - between lane clock pins and spine groups, with the lanes' insertion matched
+   * - OCV on the paths not common
+     - 40
+     - 5% of about 400 ps on each of two paths
+   * - corner drift
+     - 10
+     - change between SS and FF of the mismatch between the lane's cell-dominated tree and the top's wire-dominated tree
+   * - reserve
+     - 5
+     -
+   * - total
+     - 100
+     -
+
+The skew is measured from flat timing at the slow and fast corners with the 5% derates, over every ``core_clk`` sink.
