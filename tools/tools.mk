@@ -7,6 +7,6 @@ SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # place and route: the stock flow on the router's binary
 ROUTER_EXE := /usr/local/bin/laypnr
 ROUTER_THREADS := 4
-ROUTER = $(ROUTER_EXE) -exit -no_init -threads $(ROUTER_THREADS)
+ROUTER = $(ROUTER_EXE) -no_init -threads $(ROUTER_THREADS) -exit
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(ROUTER_THREADS) OR_SEED=1 SKIP_REPORT_METRICS=1
