@@ -446,8 +446,8 @@ cycles of a five-step column push four and one. The modeler makes the coder wait
        evaluated, when the flags are complete
    * - deferred selection
      - 1, or 2 with a word fetch
-     - in a significance propagation pass, for a column that was all insignificant with no significant neighbour
-       when the pass began
+     - in a significance propagation pass, for a column that was all insignificant with no significant neighbour when
+       the pass began
 
 An empty pass costs the modeler one cycle for its pass end, as it costs the coder, and loses nothing.
 

@@ -1,0 +1,171 @@
+Rasht-EBC design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it, and each fault was shown with a failing
+case. Later changes to the architecture were reviewed in the same way. Each fault has a fix in the design and a test or
+run that covers it. The derivations are in *Rasht-EBC specification* and the port behaviour in *Rasht-EBC interface*.
+Runs named in code font are runs of the top-level testbench.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A block whose magnitudes all lie in 1,024 to 2,047 has 20 empty passes. Reading all 64 state words in each of
+       them adds 1,280 cycles, the block takes about 12,450, and six lanes fall to 395 million coefficients a second.
+     - high
+     - Word flags in registers skip empty words and passes, and columns without members are skipped inside a visited
+       word. The specification derives a bound of 11,464 cycles.
+     - ``workload``, which holds this block and the block with 128 breaks in row 0, through ``FIGURE block_cycles``
+   * - R2
+     - An MPS moves its context only if A renormalizes. Context 16 in state 1 moves with A = 0xB000 and stays with A =
+       0xB800, so an A updated one stage late gives the next decision a wrong ``Qe``.
+     - high
+     - A and both contexts of a step are updated in one cycle. Context registers hold ``Qe``, the LPS shift and
+       ``SWITCH``. If the loop cannot close, a sign takes its own step and ``LANES`` stays at 7 or 8.
+     - coder unit test against the model, with long runs in one context and A near ``Qe + 0x8000``, and the loop's slack
+       at the slow corner in the first run record
+   * - R3
+     - With no tiles at power-up every ``clk_en`` is 0, so no lane register sees an edge during reset. The first block
+       meets stale pointers and a stale ``rec_valid``, and a core reset in mid-block fails alike.
+     - high
+     - Every gate enable is forced high during the core reset, and ``clk_en`` stays high until one edge after the lane's
+       reset port rises.
+     - four-state reset check from an unknown state at the minimum length, and ``core_reset`` with half the lanes gated
+       and a block in the first cycle after release
+   * - R4
+     - An all-zero block sends no record, so its round never closes and ``coef_tready`` stays low. A cut inside a pass
+       cannot be described to a decoder.
+     - high
+     - Every block ends with a block-end record. The header gives top plane, pass count and length of each block. Cuts
+       fall at pass ends, whole passes that fit are added in lane order, and fill bytes pad the rest.
+     - ``zeros``, and the model's decoder on every packet of every run
+   * - R5
+     - With a 6,400-byte budget the previous packet takes about 1,280 core cycles to enter the FIFO, so a sparse block
+       finishing soon after a dense one cannot meet 16 cycles from its own record.
+     - medium
+     - The 16 cycles count from the last of the final record, the budget's arrival and the previous packet's last beat.
+       Records of two rounds are held and the decision is made while the previous packet drains.
+     - the latency assertion in ``ebc_rate_ctrl`` in every run, and ``unequal``
+   * - R6
+     - A reset clears the link FIFO's write pointer from Gray 0111 to 0000 while the link side samples it. It can
+       capture 0100 and send four stale beats. Either reset alone, and the budget FIFO, fail alike.
+     - high
+     - Both sides of both crossings are reset by both resets, the other domain's through a two-flop synchronizer, and a
+       side leaves reset only after the other side's pointers have settled.
+     - ``resets``, with each reset alone in each of eight cycles around a pointer update, and ``link_reset``
+   * - R7
+     - ``budget_valid`` and ``budget_ready`` are high when ``core_rst_n`` falls. The link side accepts up to three
+       budgets that the core never uses.
+     - high
+     - ``budget_ready`` is a link register that falls at the third ``link_clk`` edge of a core reset. Budgets accepted
+       before that edge are discarded with the rest, as the interface states (revised by S2).
+     - ``core_reset`` at each phase of ``link_clk`` with ``budget_valid`` held high
+   * - R8
+     - A configuration packet arrives after a round's last block is dealt and before that block is coded. Up to two
+       rounds are coded or labelled with the new settings.
+     - medium
+     - The plane limit travels with each block, and ``FRAME_ID`` and the flush are queued with their round.
+     - ``config``, with each packet's header and plane count checked
+   * - R9
+     - In a link outage every lane holds bytes and a pending cut, so all lane clocks run with no work and idle power
+       exceeds 15%.
+     - medium
+     - A lane's clock runs only while it codes and can progress, loads, takes a cut or is drained. A waiting lane is
+       gated.
+     - ``idle`` and ``outage`` against the power of ``workload``
+   * - R10
+     - At 215 um the narrowed spine is about 15 um. Eight drain buses, the tile bus, records and cuts need about 565
+       east-west wires against about 685 tracks before the spine's own logic routes, and a frozen netlist cannot be
+       fixed afterwards.
+     - high
+     - One registered drain bus for each lane row. The spine is sized by its routing (25.92 um narrowed, 41.04 um base),
+       and west and east pins lie in the band that is spine in both outlines.
+     - global routing of the narrowed outline from the first top netlist, and the pin-position check on both outlines
+   * - R11
+     - The SRAMs alone draw 120 mW. With one feed point a bump the top's drop is about 2.5%, over a 2.0% share.
+     - high
+     - The 3% is shared as 0.5% in a lane and 2.5% at the top, and each bump feeds the M9 straps along its 16 um pad.
+       The top is estimated at 0.90% and a lane at 0.2%.
+     - sign-off IR on both levels and both outlines with the bump map as sources
+   * - R12
+     - A root gate and lane tree of about 300 ps and a trunk of about 150 ps leave about 450 ps unshared. OCV, the
+       lane's skew and corner drift alone come to about 101 ps.
+     - medium
+     - A trunk to the middle of the spine and an H-tree to the lanes make most of each path common. The 100 ps are split
+       as 25 lane, 20 top tree, 40 OCV, 10 corner drift and 5 reserve.
+     - flat timing at the slow and fast corners with derates, over every ``core_clk`` sink
+
+Review of later changes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 12 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Status
+     - Covered by
+   * - S1
+     - A lane finishes two more blocks while the last lane is still on the first round. Records of a third round arrive
+       while the rate controller holds two.
+     - high
+     - A lane starts a block only while at most one of its earlier blocks is uncut.
+     - fixed
+     - ``unequal``
+   * - S2
+     - A core reset alone makes ``budget_ready`` and other link-side outputs change between ``link_clk`` edges.
+     - high
+     - The other domain's reset reaches each crossing side through a plain two-flop synchronizer. ``budget_ready`` falls
+       at the third ``link_clk`` edge, budgets taken before it are discarded, and no handshake completes after it.
+     - fixed, R7's test changed to match
+     - ``core_reset``, ``resets``
+   * - S3
+     - Skipping whole words alone leaves sparse passes at up to four modeler cycles a step, and 11,500 cycles cannot be
+       held.
+     - high
+     - Columns without members are skipped inside a visited word, and passes without members are skipped whole. The
+       specification states which cases the bound does not cover.
+     - fixed
+     - ``workload``
+   * - S4
+     - When the previous packet has already left, the truncation decision is not hidden behind it.
+     - medium
+     - The latency is budgeted from the final record with the assembler idle (15 edges), and ``T(t)`` is kept per level
+       as records arrive. The final record is the block-end record in the usual case.
+     - fixed
+     - the latency assertion in every run
+   * - S5
+     - A budget below the header length cannot hold a packet.
+     - medium
+     - It is answered with that many fill bytes, or with no packet when it is 0, and the round waits for the next
+       budget.
+     - fixed
+     - ``budgets``
+   * - S6
+     - A lane that waits for a cut has its clock gated while the distributor loads its free tile buffer, and beats are
+       lost.
+     - high
+     - ``clk_en`` is high from the cycle before the first beat until the cycle after the last, whatever the lane's
+       state.
+     - fixed
+     - ``unequal``
+   * - S7
+     - The plan's window read the state word of the stripe below, up to three reads of the register file for each
+       visited word.
+     - low
+     - Contexts are vertically causal (T.800, D.7), so nothing of the stripe below is read and each visited word costs
+       one read. Coding efficiency falls slightly.
+     - adopted in the specification's coding rules
+     - bit-exact comparison with the model in every run
