@@ -46,6 +46,15 @@ module ebc_lane (
     .gated_clk   (clk)
   );
 
+  // the reset port feeds one register on the free-running clock, which then fans out through the lane;
+  // it releases one edge later than the port, and registers behind the gate keep their reset values
+  // until their clock returns
+  reg reset_n;
+
+  always @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
   // tile buffers
   wire        load_free;
   wire        block_ready;
@@ -58,7 +67,7 @@ module ebc_lane (
 
   ebc_tile_store u_tile_store (
     .core_clk           (clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (reset_n),
     .tile_valid         (tile_valid),
     .tile_data          (tile_data),
     .tile_last          (tile_last),
@@ -74,7 +83,7 @@ module ebc_lane (
   );
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       tile_free <= 1'b0;
     end else begin
       tile_free <= load_free;
@@ -120,7 +129,7 @@ module ebc_lane (
 
   ebc_lane_ctrl u_ctrl (
     .core_clk            (clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (reset_n),
     .load_done           (tile_valid & tile_last),
     .block_ready         (block_ready),
     .block_magnitude_or  (block_magnitude_or),
@@ -158,7 +167,7 @@ module ebc_lane (
 
   ebc_modeler u_modeler (
     .core_clk           (clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (reset_n),
     .block_start        (block_start),
     .pass_start         (pass_start),
     .pass_kind          (pass_kind),
@@ -191,7 +200,7 @@ module ebc_lane (
 
   ebc_step_fifo u_step_fifo (
     .core_clk   (clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (reset_n),
     .push_count (push_count),
     .push_data  (push_data),
     .count      (fifo_count),
@@ -216,7 +225,7 @@ module ebc_lane (
 
   ebc_mq_coder u_coder (
     .core_clk     (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (reset_n),
     .block_start  (block_start),
     .step_valid   (step_valid),
     .step_data    (step_data),
@@ -243,7 +252,7 @@ module ebc_lane (
 
   ebc_recorder u_recorder (
     .core_clk       (clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (reset_n),
     .pass_valid     (pass_valid),
     .pass_last      (coder_pass_last),
     .pass_plane     (coder_pass_plane),
@@ -266,7 +275,7 @@ module ebc_lane (
   wire ring_in_ready;
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       zero_close <= 1'b0;
     end else if (block_zero) begin
       zero_close <= 1'b1;
@@ -281,7 +290,7 @@ module ebc_lane (
 
   ebc_ring u_ring (
     .core_clk        (clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (reset_n),
     .in_valid        (out_valid | zero_close),
     .in_count        (out_count),
     .in_bytes        (out_bytes),

@@ -155,6 +155,13 @@ module ebc_lane_ctrl (
     (pass_kind == REFINEMENT) ? refinement_flag :
     significance_flag;
 
+  // the mask is data for the modeler, which reads it only with pass_start
+  always @(posedge core_clk) begin
+    if (state == PASS_SETUP) begin
+      word_mask <= mask;
+    end
+  end
+
   // block and pass sequence
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -169,7 +176,6 @@ module ebc_lane_ctrl (
       pass_plane <= 4'd0;
       pass_last <= 1'b0;
       pass_first <= 1'b0;
-      word_mask <= 64'd0;
     end else begin
       block_start <= 1'b0;
       block_zero <= 1'b0;
@@ -199,7 +205,6 @@ module ebc_lane_ctrl (
         end
         PASS_SETUP: begin
           pass_start <= 1'b1;
-          word_mask <= mask;
           state <= PASS_WAIT;
         end
         PASS_WAIT: begin

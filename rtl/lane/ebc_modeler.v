@@ -250,14 +250,20 @@ module ebc_modeler (
     end
   end
 
-  // pass weight
+  // pass weight, added a cycle late to keep the adder off the column path
   reg [11:0] weight;
+  reg [4:0]  weight_step;
+
+  wire [4:0]  column_weight = {1'b0, new_significant, 1'b0} + {2'b00, new_significant} + {2'b00, refinements};
+  wire [11:0] pass_weight = weight + {7'd0, weight_step};
 
   always @(posedge core_clk) begin
     if (!core_rst_n | pass_start) begin
       weight <= 12'd0;
-    end else if (processing) begin
-      weight <= weight + {9'd0, new_significant, 1'b0} + {9'd0, new_significant} + {9'd0, refinements};
+      weight_step <= 5'd0;
+    end else begin
+      weight <= pass_weight;
+      weight_step <= processing ? column_weight : 5'd0;
     end
   end
 
@@ -279,7 +285,7 @@ module ebc_modeler (
   end
 
   // step stage: slots of one column, or a pass end
-  wire [17:0] pass_end_entry = {1'b1, last, plane, weight};
+  wire [17:0] pass_end_entry = {1'b1, last, plane, pass_weight};
 
   integer slot;
   integer position;
@@ -292,7 +298,7 @@ module ebc_modeler (
     for (slot = 0; slot < 5; slot = slot + 1) begin
       if (slot_valid[slot] & (step_count != 3'd4)) begin
         for (position = 0; position < 4; position = position + 1) begin
-          if (step_count == position) begin
+          if (step_count == position[2:0]) begin
             steps_out[18*position +: 18] = slot_data[18*slot +: 18];
           end
         end

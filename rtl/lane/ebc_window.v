@@ -108,7 +108,7 @@ module ebc_window (
     end
   end
 
-  // bottom rows of stripes 0 to 6 for the stripe below
+  // bottom rows of stripes 0 to 6 for the stripe below, written as a word leaves the window
   reg [31:0] line_sigma [0:6];
   reg [31:0] line_sign [0:6];
 
@@ -121,10 +121,10 @@ module ebc_window (
         line_sigma[stripe] <= 32'd0;
         line_sign[stripe] <= 32'd0;
       end
-    end else if (write_back & (write_back_word[5:3] != 3'd7)) begin
+    end else if (cur_valid & (advance | retire) & (cur_word[5:3] != 3'd7)) begin
       for (index = 0; index < 4; index = index + 1) begin
-        line_sigma[write_back_word[5:3]][4*write_back_word[2:0] + index] <= write_back_data[16*index + 12];
-        line_sign[write_back_word[5:3]][4*write_back_word[2:0] + index] <= write_back_data[16*index + 13];
+        line_sigma[cur_word[5:3]][4*cur_word[2:0] + index] <= merged[16*index + 12];
+        line_sign[cur_word[5:3]][4*cur_word[2:0] + index] <= merged[16*index + 13];
       end
     end
   end
@@ -180,6 +180,13 @@ module ebc_window (
 
   wire [223:0] sigma_lines = {line_sigma[6], line_sigma[5], line_sigma[4], line_sigma[3],
                               line_sigma[2], line_sigma[1], line_sigma[0]};
+
+  // the next word may lie below the current one, whose bottom row is not in the lines yet
+  wire [3:0]   merged_bottom = {merged[60], merged[44], merged[28], merged[12]};
+  wire [223:0] cur_bottom = {220'd0, merged_bottom} << {cur_word[5:3], 5'd0} << {cur_word[2:0], 2'd0};
+  wire [223:0] cur_bottom_mask = {220'd0, 4'hf} << {cur_word[5:3], 5'd0} << {cur_word[2:0], 2'd0};
+  wire [223:0] next_sigma_lines = (cur_valid & (cur_word[5:3] != 3'd7)) ?
+                                  ((sigma_lines & ~cur_bottom_mask) | cur_bottom) : sigma_lines;
   wire [223:0] sign_lines = {line_sign[6], line_sign[5], line_sign[4], line_sign[3],
                              line_sign[2], line_sign[1], line_sign[0]};
 
@@ -215,7 +222,7 @@ module ebc_window (
       end
 
       wire [3:0] cur_above = above_bits(cur_word[5:3], cur_word[2:0], column, sigma_lines, sign_lines);
-      wire [3:0] next_above = above_bits(next_word[5:3], next_word[2:0], column, sigma_lines, sign_lines);
+      wire [3:0] next_above = above_bits(next_word[5:3], next_word[2:0], column, next_sigma_lines, sign_lines);
 
       assign cur_neighbourhood[36*column +: 36] = {cur_data[16*column +: 16], cur_left, cur_right, cur_above};
       assign next_neighbourhood[36*column +: 36] = {next_data[16*column +: 16], next_left, next_right, next_above};

@@ -30,6 +30,15 @@ def blocks_for(name, seed):
         yield shapes.sparse(rng, 0, 3), 11
         for _ in range(6):
             yield shapes.random_block(rng), rng.randrange(1, 12)
+    elif name == 'random':
+        for _ in range(25):
+            kind = rng.randrange(3)
+            if kind == 0:
+                yield shapes.random_block(rng), rng.randrange(1, 12)
+            elif kind == 1:
+                yield shapes.sparse(rng, rng.randrange(1, 40), rng.randrange(0, 15)), rng.randrange(1, 12)
+            else:
+                yield shapes.smooth(rng, rng.randrange(0, 15)), 11
     else:
         raise SystemExit('unknown set ' + name)
 
@@ -41,7 +50,7 @@ def record_word(record):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('set', choices=('worst', 'mixed'))
+    parser.add_argument('set', choices=('worst', 'mixed', 'random'))
     parser.add_argument('directory')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()

@@ -61,7 +61,7 @@ module tb_lane;
 
   // expected data
   reg [67:0] beats [0:256*64-1];
-  reg [17:0] steps [0:65535];
+  reg [17:0] steps [0:1048575];
   reg [26:0] records [0:1023];
   reg [11:0] cuts [0:63];
   reg [7:0]  stored [0:2048*64-1];
