@@ -289,11 +289,12 @@ membership directly. In the significance propagation pass, a word with both sign
 always holds an insignificant coefficient next to a significant one, because the 16 positions of a word are connected,
 and a word without significant coefficients is visited only when a boundary register shows a significant neighbour.
 
-Membership in the significance propagation pass changes during the pass. When the column being evaluated could give a
-member to the column that the window would select next (its right neighbour, or a column below it in the next stripe),
-and that column holds no member as the state stands, the select waits for the evaluation. It waits one cycle, or two
-when the next column lies in a word that was not fetched. The column under evaluation could give a member when it holds
-an insignificant coefficient whose bit of the plane is 1.
+Membership in the significance propagation pass changes during the pass. The column under evaluation can give a member
+to a column that the window would otherwise skip, namely its right neighbour, or a column below it when the scan passes
+into the next stripe. It can do so when it holds an insignificant coefficient whose bit of the plane is 1 (in row 3 for
+the stripe below). The select then waits one cycle for the evaluation, while the word fetch goes on with the next
+visited word. If the evaluation gives the skipped column a member and its word is not the one fetched, the fetch of that
+word adds a second cycle.
 
 Context unit and step FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,11 +368,11 @@ by the register's own index, in parallel with the interval arithmetic, so only a
 no table lookup lies in the loop.
 
 For the first decision of a step, and then for the second with the result of the first, the loop selects the context
-register by its number, forms ``A - Qe`` and compares it with 0x8000 and with ``Qe``, chooses the new A (``A - Qe``, or
-``Qe`` after a conditional exchange or an LPS) and its shift (0, 1 or 2 from the top bits of ``A - Qe``, or the stored
-shift of ``Qe``), shifts A, and chooses the new index and MPS. The two decisions of a step always use different contexts
-(see "Steps"), so the second never reads a context that the first is writing. The next step reads both writes from the
-registers.
+register by its number, forms ``A - Qe`` and compares it with 0x8000 and with ``Qe``, chooses the new A (``A - Qe`` or
+``Qe``, as the decision and the conditional exchange select) and its shift (0, 1 or 2 from the top bits of ``A - Qe``,
+or the stored shift of ``Qe``), shifts A, and chooses the new index and MPS. The two decisions of a step always use
+different contexts (see "Steps"), so the second never reads a context that the first is writing. The next step reads
+both writes from the registers.
 
 An MPS decision changes its context's state only when A renormalizes, that is when ``A - Qe`` falls below 0x8000.
 Context 16 in state 1 (``Qe`` = 0x3401) moves to state 2 when A is 0xB000 (``A - Qe`` = 0x7BFF) but stays in state 1
@@ -425,8 +426,8 @@ columns, and this holds for the whole block, not for each plane. A block has at 
 its planes. The limit is reached: a block whose even columns have magnitude 1,024 in row 0 and whose other coefficients
 have magnitude 1 breaks in row 0 in all 16 even columns of every stripe in its top plane.
 
-With ``Z`` run-length columns of four zeros in the block, the steps of an 11-plane block are at most ``11 x 1,024 + 128
-- 3*Z = 11,392 - 3*Z``.
+With ``Z`` run-length columns of four zeros in the block, the steps of an 11-plane block are at most
+``11 x 1,024 + 128 - 3*Z``, which is ``11,392 - 3*Z``.
 
 Modeler cycles
 ~~~~~~~~~~~~~~
@@ -445,17 +446,20 @@ cycles of a five-step column push four and one. The modeler makes the coder wait
      - once a non-empty pass, since the first word of the next pass is fetched in the cycle after the last column is
        evaluated, when the flags are complete
    * - deferred selection
-     - 1, or 2 with a word fetch
+     - 1, or 2 when it gives a member in a word not fetched
      - in a significance propagation pass, for a column that was all insignificant with no significant neighbour when
        the pass began
 
 An empty pass costs the modeler one cycle for its pass end, as it costs the coder, and loses nothing.
 
-A deferred selection is paid for by a saving. The column that it waits for was all insignificant with no significant
-neighbour at the start of the pass of plane ``p``. Significance never ends, so in the cleanup pass of plane ``p+1`` the
-same column had four insignificant, uncoded coefficients with context 0 and no 1 bit. It was coded as one run-length
-step for four zeros, three steps fewer than one a coefficient. Each deferral is charged to a different column and plane,
-so the steps and deferrals together are at most ``11,392 - 3*Z + 2*Z``, which never exceeds 11,392.
+A deferred selection is paid for by a saving. The column that it waits for holds no member and is not all significant,
+so by the connectedness of a column it is all insignificant with no significant neighbour, and it was so at the start of
+the pass of plane ``p``. Significance never ends, so in the cleanup pass of plane ``p+1`` the same column had four
+insignificant, uncoded coefficients with context 0 and no 1 bit. It was coded as one run-length step for four zeros,
+three steps fewer than one a coefficient. A column is waited for at most twice in a pass, once when the scan passes into
+its stripe and once when its left neighbour is evaluated, and a wait of two cycles gives it a member and ends its waits.
+The waits charged to one column and plane therefore come to at most three cycles, and the steps and deferrals together
+are at most ``11,392 - 3*Z + 3*Z``, which is 11,392.
 
 Without the skipping of columns inside a word, a visited word costs four cycles whatever its members. A sparse pass then
 costs up to three modeler cycles a step and 11,500 cycles cannot be held. With the skipping of words alone, the block
