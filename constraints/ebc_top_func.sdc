@@ -51,10 +51,22 @@ set_output_delay {*}$link -min 0 $packet_outputs
 # scan chains
 # scan pins are static in function and have no budget in this mode, so they get a bound instead of a clock relation
 set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out*]
 # the bound above stands for the hold check of a static pin
 set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+
+set stitched_scan_outputs {}
+foreach port [get_ports scan_out*] {
+  set starts [get_fanin -to $port -startpoints_only -flat]
+  if {[llength $starts] != 1 || [get_full_name $starts] ne [get_full_name $port]} {
+    lappend stitched_scan_outputs $port
+  }
+}
+if {[llength $stitched_scan_outputs]} {
+  # scan outputs are tied low until the chains are stitched in the layout, and a stitched one is static in function,
+  # so it gets a bound instead of a budget and no hold check
+  set_max_delay 1250 -ignore_clock_latency -to $stitched_scan_outputs
+  set_false_path -hold -to $stitched_scan_outputs
+}
 
 # resets
 # both raw resets are asynchronous to every clock and reach only the reset synchronizers, so they get a bound instead

@@ -324,7 +324,7 @@ foreach bterm [$block getBTerms] {
       set ended "stops at [$net getName]"
       break
     }
-    lassign [lindex $scan 0] kind object index
+    lassign [lindex $scan 0] kind object pin_index
     if {$kind eq "port"} {
       set ended $object
       break
@@ -333,8 +333,8 @@ foreach bterm [$block getBTerms] {
       set last [$object getName]
       set net [output_net $object {QN Q}]
     } else {
-      set last "[$object getName]/scan_out\[$index\]"
-      set net [output_net $object [list "scan_out\[$index\]"]]
+      set last "[$object getName]/scan_out\[$pin_index\]"
+      set net [output_net $object [list "scan_out\[$pin_index\]"]]
     }
   }
   if {$ended ne "scan_out\[$index\]"} {
