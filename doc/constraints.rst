@@ -124,7 +124,8 @@ either would remove the bound on a crossing.
    * - from ``scan_in``, to ``scan_out``
      - ``func``
      - ``set_max_delay 1250 -ignore_clock_latency``, no hold check
-     - The scan pins are static in function and have no budget in that mode.
+     - The scan pins are static in function and have no budget in that mode. At the top a scan output is bound only
+       once the layout has stitched its chain, since it is tied low before.
    * - from and to the functional ports
      - ``shift``
      - ``set_max_delay 1250 -ignore_clock_latency``, no hold check
