@@ -82,9 +82,10 @@ module ebc_lane (
     .read_data          (tile_read_data)
   );
 
+  // both buffers are free after a reset, and the clock may stop before another edge
   always @(posedge clk) begin
     if (!reset_n) begin
-      tile_free <= 1'b0;
+      tile_free <= 1'b1;
     end else begin
       tile_free <= load_free;
     end

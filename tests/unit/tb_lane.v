@@ -29,17 +29,51 @@ module tb_lane;
   wire        status_coding;
   wire [1:0]  scan_out;
 
+  // clock enable as the top drives it, or always on
+  reg  gated = 1'b0;
+  reg  loading = 1'b0;
+  reg  active_before = 1'b0;
+  reg  [2:0] drain_tail = 3'd0;
+  wire clk_en = !gated | !rst_n | loading | cut_valid | drain_req | (drain_tail != 3'd0) | active_before;
+  integer enabled = 0;
+
+  always @(posedge clk) begin
+    active_before <= status_active;
+    drain_tail <= drain_req ? 3'd3 : (drain_tail != 3'd0) ? drain_tail - 3'd1 : 3'd0;
+    if (clk_en) begin
+      enabled = enabled + 1;
+    end
+  end
+
+  // inputs change a little after the edge, as they would behind the top's registers, so that the
+  // gated lane clock, a delta cycle late in simulation, does not see them early
+  wire        tile_valid_in;
+  wire [63:0] tile_data_in;
+  wire        tile_last_in;
+  wire [3:0]  plane_limit_in;
+  wire        cut_valid_in;
+  wire [11:0] cut_bytes_in;
+  wire        drain_req_in;
+
+  assign #0.1 tile_valid_in = tile_valid;
+  assign #0.1 tile_data_in = tile_data;
+  assign #0.1 tile_last_in = tile_last;
+  assign #0.1 plane_limit_in = cfg_plane_limit;
+  assign #0.1 cut_valid_in = cut_valid;
+  assign #0.1 cut_bytes_in = cut_bytes;
+  assign #0.1 drain_req_in = drain_req;
+
   ebc_lane dut (
     .core_clk        (clk),
     .core_rst_n      (rst_n),
-    .clk_en          (1'b1),
+    .clk_en          (clk_en),
     .scan_en         (1'b0),
     .scan_in         (2'b00),
     .scan_out        (scan_out),
-    .tile_valid      (tile_valid),
-    .tile_data       (tile_data),
-    .tile_last       (tile_last),
-    .cfg_plane_limit (cfg_plane_limit),
+    .tile_valid      (tile_valid_in),
+    .tile_data       (tile_data_in),
+    .tile_last       (tile_last_in),
+    .cfg_plane_limit (plane_limit_in),
     .tile_free       (tile_free),
     .rec_valid       (rec_valid),
     .rec_pass        (rec_pass),
@@ -48,9 +82,9 @@ module tb_lane;
     .rec_level       (rec_level),
     .rec_passes      (rec_passes),
     .rec_plane       (rec_plane),
-    .cut_valid       (cut_valid),
-    .cut_bytes       (cut_bytes),
-    .drain_req       (drain_req),
+    .cut_valid       (cut_valid_in),
+    .cut_bytes       (cut_bytes_in),
+    .drain_req       (drain_req_in),
     .drain_data_in   (64'd0),
     .drain_valid_in  (1'b0),
     .drain_data_out  (drain_data_out),
@@ -161,10 +195,16 @@ module tb_lane;
     end
   end
 
+  integer cut_delay = 0;
+
   initial begin
+    if (!$value$plusargs("cut_delay=%d", cut_delay)) begin
+      cut_delay = 0;
+    end
     wait (rst_n);
     while (drained < block_count) begin
       wait (ended > drained);
+      repeat (cut_delay) @(posedge clk);
       @(posedge clk);
       cut_valid <= 1'b1;
       cut_bytes <= cuts[drained];
@@ -193,6 +233,7 @@ module tb_lane;
   integer beat;
 
   initial begin
+    gated = $test$plusargs("gated");
     if (!$value$plusargs("dir=%s", directory)) begin
       directory = "build/lane";
     end
@@ -214,6 +255,8 @@ module tb_lane;
       while (!tile_free) begin
         @(posedge clk);
       end
+      loading <= 1'b1;
+      @(posedge clk);
       for (beat = 0; beat < 256; beat = beat + 1) begin
         tile_valid <= 1'b1;
         tile_data <= beats[256*block + beat][63:0];
@@ -223,11 +266,15 @@ module tb_lane;
       end
       tile_valid <= 1'b0;
       tile_last <= 1'b0;
+      @(posedge clk);
+      loading <= 1'b0;
       repeat (3) @(posedge clk);
     end
   end
 
   // finish
+  integer cycle_limit;
+
   initial begin
     wait (rst_n);
     while (!(drained == block_count || cycles > 20000 * block_count + 5000)) begin
@@ -238,7 +285,12 @@ module tb_lane;
       $display("stopped after %0d cycles: %0d of %0d steps, %0d of %0d records, %0d of %0d blocks drained",
                cycles, next_step, step_count, next_record, record_count, drained, block_count);
     end
+    if ($value$plusargs("cycle_limit=%d", cycle_limit) && most_cycles > cycle_limit) begin
+      errors = errors + 1;
+      $display("a block took %0d cycles, more than %0d", most_cycles, cycle_limit);
+    end
     $display("FIGURE block_cycles %0d", most_cycles);
+    $display("clock enabled in %0d of %0d cycles", enabled, cycles);
     if (errors == 0) begin
       $display("PASS %0s", directory);
     end else begin

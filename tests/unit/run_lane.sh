@@ -1,0 +1,27 @@
+#!/bin/sh
+# lane testbench: model vectors, one build, each set with the clock always on and gated
+set -e
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+WORK=${WORK:-$ROOT/build/unit/lane}
+mkdir -p "$WORK"
+
+cd "$ROOT"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_lane -Mdir "$WORK/obj" \
+  rtl/common/ebc_clock_gate.v rtl/lane/*.v sim/macros/*.v tests/unit/tb_lane.v > "$WORK/build.log" 2>&1 ||
+  { tail -n 20 "$WORK/build.log"; exit 1; }
+
+passed=0
+failed=0
+for set in worst mixed random; do
+  python3 tests/unit/lane_vectors.py $set "$WORK/$set"
+  for mode in "+cycle_limit=11500" "+gated +cut_delay=3000"; do
+    if "$WORK/obj/Vtb_lane" +dir="$WORK/$set" $mode > "$WORK/$set.log" 2>&1 && grep -q '^PASS' "$WORK/$set.log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    grep -E '^(FIGURE|PASS|FAIL)' "$WORK/$set.log" | sed "s|^|$set $mode: |"
+  done
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
