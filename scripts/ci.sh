@@ -75,8 +75,10 @@ floorplan_check() {
 }
 turned_macro_caught() {
   sed -E '/ fakeram_256x64 \+ (FIXED|PLACED|FIRM)/s/\) FN ;/) N ;/' build/ebc_lane/global.def >"$out/turned.def"
-  ! floorplan_check "$out/turned.def" | tee "$out/turned.txt" >/dev/null
-  grep -q "^FAIL macro_orientation" "$out/turned.txt"
+  if floorplan_check "$out/turned.def" >"$out/turned.txt" 2>&1; then
+    return 1
+  fi
+  grep "^FAIL macro_orientation" "$out/turned.txt"
 }
 step lane-floorplan floorplan_check build/ebc_lane/global.def
 step lane-floorplan-turned turned_macro_caught
