@@ -14,8 +14,8 @@ module ebc_tb;
   // clocks and resets
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic link_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic link_rst_n = 1'b1;
   real core_period = 1.25;
   real link_period = 2.0;
   real link_offset = 0.37;
@@ -89,6 +89,7 @@ module ebc_tb;
   int unsigned seed = 1;
   int error_count = 0;
   bit finished = 1'b0;
+  bit trace = 1'b0;
 
   // random numbers of the bench, one generator a domain
   int unsigned random_core = 32'h1234_5678;
@@ -169,6 +170,8 @@ module ebc_tb;
   int core_fall_edges = 0;
   int core_rise_edges = 1000;
   int link_fall_edges = 0;
+  int link_rise_edges = 1000;
+  bit link_released = 1'b0;
   int link_core_fall_edges = 0;
   int link_both_edges = 1000;
   bit core_released = 1'b0;
@@ -180,7 +183,6 @@ module ebc_tb;
   int stall_left = 0;
   int stall_index = -1;
   int coef_transfers = 0;
-  int stream_restarts = 0;
   real last_progress = 0.0;
 
   // link side state
@@ -306,7 +308,6 @@ module ebc_tb;
   always @(posedge core_clk) begin
     bit hold;
     bit valid;
-    int position;
 
     if (core_reset_seen && !finished) begin
       if (!core_rst_n && core_fall_edges >= 2 && coef_tready !== 1'b0) begin
@@ -355,7 +356,6 @@ module ebc_tb;
     // next beat
     hold = coef_tvalid && !coef_tready && core_rst_n;
     if (!hold) begin
-      position = stream_index % BLOCK_BEATS;
       if (stall_left > 0) begin
         stall_left--;
       end else if (tile_stalls && stall_index != stream_index && stream_on) begin
@@ -379,8 +379,7 @@ module ebc_tb;
       end
     end
 
-    // reset edge counts; the core reset counts as released at the second edge, as the link side can
-    // only see it from there
+    // reset edge counts; releases count from the second edge, where the synchronizers let go
     core_released = core_rst_n && core_rise_edges >= 1;
     if (!core_rst_n) begin
       core_fall_edges++;
@@ -541,11 +540,16 @@ module ebc_tb;
       pkt_tready <= !ready_force_low;
     end
 
-    // reset edge counts
+    // reset edge counts; releases count from the second edge, where the synchronizers let go
+    link_released = link_rst_n && link_rise_edges >= 1;
     if (!link_rst_n) begin
       link_fall_edges++;
+      link_rise_edges = 0;
     end else begin
       link_fall_edges = 0;
+      if (link_rise_edges < 1000) begin
+        link_rise_edges++;
+      end
     end
     if (old_stream_open) begin
       old_stream_edges++;
@@ -555,7 +559,7 @@ module ebc_tb;
     end else begin
       link_core_fall_edges = 0;
     end
-    if (!core_released || !link_rst_n) begin
+    if (!core_released || !core_rst_n || !link_released || !link_rst_n) begin
       link_both_edges = 0;
       budget_ready_seen = 1'b0;
     end else if (link_both_edges < 1000) begin
@@ -580,6 +584,11 @@ module ebc_tb;
     int beat;
 
     last_progress = $realtime;
+    if (trace) begin
+      $display("%0.3f ns beat keep %h last %b user %b data %h, expected packet %0d beat %0d, old %b edges %0d",
+               $realtime, pkt_tkeep, pkt_tlast, pkt_tuser, pkt_tdata, expected_packet, expected_beat,
+               old_stream_open, old_stream_edges);
+    end
     if (budget_garbage) begin
       return;
     end
@@ -690,6 +699,9 @@ module ebc_tb;
   endfunction
 
   task automatic pulse_reset(input bit core, input bit link, input real length);
+    if (trace) begin
+      $display("%0.3f ns reset core %b link %b for %0.3f ns", $realtime, core, link, length);
+    end
     if (core) begin
       core_rst_n = 1'b0;
       core_reset_seen = 1'b1;
@@ -707,8 +719,10 @@ module ebc_tb;
     end
   endtask
 
-  // first reset from power-up: outputs are not judged before it
+  // first reset from power-up, as a falling edge before the first clock edge; outputs are not judged
+  // before it has acted
   task automatic power_up();
+    #(0.2);
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     #(link_offset + 1.3);
@@ -817,7 +831,7 @@ module ebc_tb;
   endtask
 
   task automatic run_outage();
-    load_case(case_name == "" ? "sparse" : case_name);
+    load_case(case_name == "" ? "zeros" : case_name);
     ready_force_low = 1'b1;
     compare_on = 1'b1;
     stream_on = 1'b1;
@@ -988,6 +1002,7 @@ module ebc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($value$plusargs("ready_rise_edges=%d", ready_rise_edges));
     test_number = test_name.len();
     for (int index = 0; index < test_name.len(); index++) begin
