@@ -81,9 +81,9 @@ module ebc_xcheck_tb;
     end
   end
 
-  // both resets together at the minimum length: 16 core_clk cycles covers 8 link_clk cycles
+  // both resets from power-up at the minimum length: 16 core_clk cycles cover 8 link_clk cycles
   initial begin
-    #(10.3);
+    #(0.2);
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     #(16.0 * CORE_PERIOD);
