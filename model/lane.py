@@ -88,6 +88,7 @@ class Pass:
         self.new_significant = 0
         self.refinements = 0
         self.byteouts = None
+        self.counter = None
         self.length = None
         self.rate = None
         self.level = None
@@ -265,7 +266,7 @@ def model_passes(words, plane_limit):
 class Block:
     """Lane result for one code block, with the steps as the modeler pushes them."""
 
-    def __init__(self, words, plane_limit=11, margin=MARGIN, ring=RING_BYTES):
+    def __init__(self, words, plane_limit=11, margin=None, ring=RING_BYTES):
         self.words = list(words)
         self.plane_limit = plane_limit
         self.top, self.passes = model_passes(self.words, plane_limit)
@@ -276,7 +277,7 @@ class Block:
         self.recorded = 0
         self.stored = b''
         if self.passes:
-            self.code(margin, ring)
+            self.code(MARGIN if margin is None else margin, ring)
         else:
             self.records.append(Record(0, 1, 0, 0, 0, 0))
 
@@ -293,6 +294,7 @@ class Block:
                 if (entry >> 16) & 1:
                     encoder.encode((entry >> 5) & 31, (entry >> 4) & 1)
             item.byteouts = encoder.byteouts
+            item.counter = encoder.ct
             if last:
                 self.stream = encoder.flush()
                 length = len(self.stream)

@@ -14,7 +14,8 @@ import gen_cases  # noqa: E402
 from model import trace  # noqa: E402
 from model.decoder import check_block, decode_block, decode_packet  # noqa: E402
 from model.ingress import block_beats, read_stream  # noqa: E402
-from model.lane import RING_BYTES, Block, split_step  # noqa: E402
+from model import lane  # noqa: E402
+from model.lane import Block, split_step  # noqa: E402
 from model.mq import CONTEXTS, Decoder, Encoder  # noqa: E402
 from model.top import choose_cuts, cut_table, header_length, run  # noqa: E402
 
@@ -84,14 +85,26 @@ def directed_blocks(rng):
     ]
 
 
+def replayed_block(seed, trial):
+    rng = random.Random(seed)
+    for _ in range(trial + 1):
+        words = blocks.random_block(rng)
+        limit = rng.choice([11, 11, rng.randrange(1, 12)])
+    return words, limit
+
+
+# random blocks whose truncation needs n+4 bytes at one pass end
+MARGIN_CASES = [(23757, 23, 6), (31676, 379, 5), (31676, 384, 0)]
+
+
 class TruncationStudy:
-    def __init__(self):
+    def __init__(self, margins):
+        self.margins = margins
         self.cuts = 0
         self.cut_failures = []
-        self.margin_failures = {0: 0, 1: 0, 2: 0}
-        self.margin_cuts = 0
+        self.needed = {}
 
-    def block(self, name, words, limit, margins):
+    def block(self, name, words, limit):
         block = Block(words, limit)
         if block.top < 0:
             check(name + ' zero record', block.records == [(0, 1, 0, 0, 0, 0)])
@@ -108,36 +121,39 @@ class TruncationStudy:
         for length, passes, _ in block.cuts():
             self.cuts += 1
             decoded = decode_block(block.stored[:length], block.top, passes)
-            if check_block(words, decoded):
+            wrong = check_block(words, decoded)
+            if wrong:
                 self.cut_failures.append((name, passes))
-        check(name + ' cuts', not [item for item in self.cut_failures if item[0] == name])
+            check('%s cut after pass %d' % (name, passes - 1), not wrong,
+                  '(length %d, %d coefficients wrong)' % (length, len(wrong)))
 
-        if margins:
-            final = block.final_length
+        if self.margins:
             for number, item in enumerate(block.passes[:block.recorded - 1]):
-                self.margin_cuts += 1
-                for margin in (2, 1, 0):
-                    length = min(item.byteouts + margin, final)
+                margin = 0
+                while True:
+                    length = min(item.byteouts + margin, block.final_length)
                     decoded = decode_block(block.stored[:length], block.top, number + 1)
-                    if check_block(words, decoded):
-                        self.margin_failures[margin] += 1
+                    if not check_block(words, decoded) or length == block.final_length:
+                        break
+                    margin += 1
+                self.needed[margin] = self.needed.get(margin, 0) + 1
         return block
 
 
 def test_lane(rng, count, margins):
-    study = TruncationStudy()
+    study = TruncationStudy(margins)
     for name, words, limit in directed_blocks(rng):
-        study.block(name, words, limit, margins)
+        study.block(name, words, limit)
+    for seed, trial, _ in MARGIN_CASES:
+        words, limit = replayed_block(seed, trial)
+        study.block('margin case %d/%d' % (seed, trial), words, limit)
     for trial in range(count):
-        study.block('random %d' % trial, blocks.random_block(rng), rng.choice([11, 11, 11, rng.randrange(1, 12)]),
-                    margins)
-    print('truncation: %d pass cuts at L = min(n+3, 2048), %d failed to decode' % (
-        study.cuts, len(study.cut_failures)))
+        study.block('random %d' % trial, blocks.random_block(rng), rng.choice([11, 11, 11, rng.randrange(1, 12)]))
+    print('truncation: %d pass cuts at L = min(n+%d, 2048), %d failed to decode' % (
+        study.cuts, lane.MARGIN, len(study.cut_failures)))
     if margins:
-        for margin in (2, 1, 0):
-            print('truncation: L = n+%d fails at %d of %d pass ends' % (
-                margin, study.margin_failures[margin], study.margin_cuts))
-    return study
+        for margin in sorted(study.needed):
+            print('truncation: %d pass ends need L = n+%d' % (study.needed[margin], margin))
 
 
 def test_steps_format(rng):
@@ -157,7 +173,7 @@ def test_steps_format(rng):
 def test_ring_limit(rng):
     words = blocks.dense(rng, top=12)
     full = Block(words, 11)
-    raw = [item.byteouts + 3 for item in full.passes[:-1]] + [full.final_length]
+    raw = [item.byteouts + lane.MARGIN for item in full.passes[:-1]] + [full.final_length]
     for ring in (0, 40, 300, max(raw[:-1]) - 1, full.final_length - 1, max(raw)):
         block = Block(words, 11, ring=ring)
         fitting = next((number for number, length in enumerate(raw) if length > ring), len(raw))
@@ -229,7 +245,7 @@ def test_budget_pairing(rng):
 
 # generated cases
 
-def test_cases():
+def test_cases(compare):
     config = gen_cases.config()
     top, packets = run(config.beats, config.budgets)
     check('config frame ids', [item.frame_id for item in top.rounds] == [0x1234, 0xBEEF, 0x0042])
@@ -253,10 +269,12 @@ def test_cases():
                 top, packets = case.write()
             finally:
                 gen_cases.CASES = saved
-            for file_name in ('stream.hex', 'budgets.hex', 'packets.hex', 'counts.hex'):
-                with open(os.path.join(directory, case.name, file_name)) as fresh:
-                    with open(os.path.join(gen_cases.CASES, case.name, file_name)) as committed:
-                        check('%s %s up to date' % (case.name, file_name), fresh.read() == committed.read())
+            # cases made with another truncation margin cannot match the committed ones
+            if compare:
+                for file_name in ('stream.hex', 'budgets.hex', 'packets.hex', 'counts.hex'):
+                    with open(os.path.join(directory, case.name, file_name)) as fresh:
+                        with open(os.path.join(gen_cases.CASES, case.name, file_name)) as committed:
+                            check('%s %s up to date' % (case.name, file_name), fresh.read() == committed.read())
             check('%s beats read back' % case.name,
                   read_stream(os.path.join(directory, case.name, 'stream.hex')) == case.beats)
             round_blocks = {item.number: item.blocks for item in top.rounds}
@@ -288,9 +306,13 @@ def main():
     parser.add_argument('--blocks', type=int, default=60, help='random blocks for the lane tests')
     parser.add_argument('--rounds', type=int, default=6, help='random rounds for the packet tests')
     parser.add_argument('--margins', action='store_true', help='also try truncation lengths n, n+1 and n+2')
+    parser.add_argument('--margin', type=int, default=lane.MARGIN,
+                        help='bytes added to the BYTEOUT count for a pass truncation length')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()
     rng = random.Random(options.seed)
+    committed_margin = lane.MARGIN
+    lane.MARGIN = options.margin
 
     test_mq_known_answer()
     test_mq_round_trips(rng, 40)
@@ -299,7 +321,7 @@ def main():
     test_ring_limit(rng)
     test_rounds(rng, options.rounds)
     test_budget_pairing(rng)
-    test_cases()
+    test_cases(options.margin == committed_margin)
     test_trace()
 
     print('%d passed, %d failed' % (results['passed'], results['failed']))
