@@ -113,7 +113,6 @@ module ebc_lane (
   // block and pass control
   wire        block_start;
   wire        block_zero;
-  wire [3:0]  top_plane;
   wire        pass_start;
   wire [1:0]  pass_kind;
   wire [3:0]  pass_plane;
@@ -138,7 +137,6 @@ module ebc_lane (
     .block_release       (block_release),
     .block_start         (block_start),
     .block_zero          (block_zero),
-    .top_plane           (top_plane),
     .pass_start          (pass_start),
     .pass_kind           (pass_kind),
     .pass_plane          (pass_plane),
@@ -249,8 +247,6 @@ module ebc_lane (
   assign backend_empty = (fifo_count == 6'd0) & !step_valid & !coder_active & !zero_close;
 
   // records
-  wire block_overflow;
-
   ebc_recorder u_recorder (
     .core_clk       (clk),
     .core_rst_n     (reset_n),
@@ -268,7 +264,7 @@ module ebc_lane (
     .rec_level      (rec_level),
     .rec_passes     (rec_passes),
     .rec_plane      (rec_plane),
-    .block_overflow (block_overflow)
+    .block_overflow ()
   );
 
   // an all-zero block closes an empty block in the ring, so that its cut pairs with it

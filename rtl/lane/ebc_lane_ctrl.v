@@ -10,7 +10,6 @@ module ebc_lane_ctrl (
 
   output reg         block_start,
   output reg         block_zero,
-  output reg  [3:0]  top_plane,
 
   output reg         pass_start,
   output reg  [1:0]  pass_kind,
@@ -48,6 +47,7 @@ module ebc_lane_ctrl (
   localparam FINISH = 3'd4;
 
   reg [2:0] state;
+  reg [3:0] top_plane;
   reg [3:0] planes_left;
   reg [1:0] uncut;
   reg       end_seen;

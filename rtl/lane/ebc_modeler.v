@@ -139,6 +139,7 @@ module ebc_modeler (
 
   wire [2:0] slot_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} + {2'b00, slot_valid[2]} +
                           {2'b00, slot_valid[3]} + {2'b00, slot_valid[4]};
+  // the column in evaluation must find room after the entries still in the step stage
   wire       room = {1'b0, fifo_count} + {4'd0, slot_count} + 7'd5 <= {1'b0, FIFO_DEPTH};
   wire       hold = bubble | !room;
 
@@ -168,6 +169,7 @@ module ebc_modeler (
     .refinements     (refinements)
   );
 
+  // a run that breaks in row 0 gives five entries, pushed four and one, so the next column waits a cycle
   wire five = &column_slot_valid;
 
   // members of the columns still to visit
@@ -267,7 +269,7 @@ module ebc_modeler (
     end
   end
 
-  // pass end once every word is written back
+  // pass end once the last word has left the window
   wire pass_complete = pass_running & !pass_start & stream_empty & !cur_valid & !selected & !bubble & room;
 
   assign pass_done = pass_complete;

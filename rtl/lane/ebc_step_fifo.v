@@ -11,6 +11,8 @@ module ebc_step_fifo (
   input  wire        step_ready
 );
 
+  // a modeler that stops for room leaves at least 22 entries, more than the dead cycles of several
+  // pass turnarounds in a row; 16 entries cost the worst blocks about six cycles more
   localparam DEPTH = 32;
 
   reg [17:0] entry [0:DEPTH-1];

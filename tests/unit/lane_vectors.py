@@ -22,6 +22,13 @@ def blocks_for(name, seed):
         yield shapes.one_zero_per_word(rng), 11
         yield shapes.row_zero_breaks(rng), 11
         yield shapes.dense(rng, top=10), 11
+    elif name == 'bound':
+        for _ in range(3):
+            yield shapes.all_top_plane(rng), 11
+            yield shapes.one_zero_per_word(rng), 11
+            yield shapes.row_zero_breaks(rng), 11
+            yield shapes.dense(rng, top=rng.randrange(10, 15)), 11
+            yield shapes.smooth(rng, rng.randrange(10, 15)), 11
     elif name == 'mixed':
         yield shapes.dense(rng, top=6), 11
         yield shapes.zero(), 11
@@ -50,7 +57,7 @@ def record_word(record):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('set', choices=('worst', 'mixed', 'random'))
+    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random'))
     parser.add_argument('directory')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()
