@@ -331,6 +331,9 @@ module ebc_tb;
         busy_run[lane]++;
       end else if (busy_run[lane] > 0) begin
         if (measure_on) begin
+          if (trace) begin
+            $display("%0.3f ns lane %0d busy for %0d cycles", $realtime, lane, busy_run[lane]);
+          end
           busy_blocks++;
           if (busy_run[lane] > busy_max) begin
             busy_max = busy_run[lane];
