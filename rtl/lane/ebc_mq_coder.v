@@ -210,43 +210,38 @@ module ebc_mq_coder (
   wire        state2_switch = forward21 ? written1_switch : forward22 ? written2_switch : held2_switch;
 
   // interval through both decisions
-  wire [15:0] interval1;
+  wire [15:0] interval_next;
   wire        add1;
   wire [3:0]  shift1;
   wire        renormalize1;
   wire        lps1;
-  wire [15:0] interval2;
   wire        add2;
   wire [3:0]  shift2;
   wire        renormalize2;
   wire        lps2;
 
-  ebc_mq_decision u_decision1 (
+  ebc_mq_interval u_interval (
     .interval      (interval),
-    .bit_value     (loaded_bit1),
-    .mps           (state1_mps),
-    .qe            (state1_qe),
-    .qe_shifted    (state1_qe_shifted),
-    .qe_shift      (state1_shift),
-    .interval_next (interval1),
-    .add_qe        (add1),
-    .shift         (shift1),
-    .renormalize   (renormalize1),
-    .lps           (lps1)
-  );
-
-  ebc_mq_decision u_decision2 (
-    .interval      (interval1),
-    .bit_value     (loaded_bit2),
-    .mps           (state2_mps),
-    .qe            (state2_qe),
-    .qe_shifted    (state2_qe_shifted),
-    .qe_shift      (state2_shift),
-    .interval_next (interval2),
-    .add_qe        (add2),
-    .shift         (shift2),
-    .renormalize   (renormalize2),
-    .lps           (lps2)
+    .two           (loaded_two),
+    .bit1          (loaded_bit1),
+    .mps1          (state1_mps),
+    .qe1           (state1_qe),
+    .qe1_shifted   (state1_qe_shifted),
+    .qe1_shift     (state1_shift),
+    .bit2          (loaded_bit2),
+    .mps2          (state2_mps),
+    .qe2           (state2_qe),
+    .qe2_shifted   (state2_qe_shifted),
+    .qe2_shift     (state2_shift),
+    .interval_next (interval_next),
+    .add1          (add1),
+    .shift1        (shift1),
+    .renormalize1  (renormalize1),
+    .lps1          (lps1),
+    .add2          (add2),
+    .shift2        (shift2),
+    .renormalize2  (renormalize2),
+    .lps2          (lps2)
   );
 
   always @(posedge core_clk) begin
@@ -255,7 +250,7 @@ module ebc_mq_coder (
     end else if (initialize) begin
       interval <= 16'h8000;
     end else if (fire_decisions) begin
-      interval <= loaded_two ? interval2 : interval1;
+      interval <= interval_next;
     end
   end
 
