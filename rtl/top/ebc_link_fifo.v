@@ -60,6 +60,7 @@ module ebc_link_fifo (
 
   // read side and output slice, link clock
   reg        packet_open;
+  reg        stream_reset;
   wire [4:0] write_gray_link;
 
   wire [4:0]  read_pointer_next = read_pointer + 5'd1;
@@ -68,8 +69,9 @@ module ebc_link_fifo (
   wire        accepted   = pkt_tvalid && pkt_tready;
   wire        slot_free  = !pkt_tvalid || pkt_tready;
   wire        open_after = accepted ? !pkt_tlast : packet_open;
-  wire        abort      = !link_live_n && open_after;
-  wire        load       = link_live_n && !link_empty;
+  wire        ending     = stream_reset || !link_live_n;
+  wire        abort      = ending && open_after;
+  wire        load       = link_live_n && !stream_reset && !link_empty;
 
   ebc_sync #(
     .WIDTH (5)
@@ -91,7 +93,18 @@ module ebc_link_fifo (
   end
 
   // a core reset closes a packet already started on the port with one marked beat; a beat on the port that has
-  // not been taken yet stays as it is until it is taken
+  // not been taken yet stays as it is until it is taken, and the reset is remembered until then, since it may
+  // have ended long before
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      stream_reset <= 1'b0;
+    end else if (!link_live_n) begin
+      stream_reset <= 1'b1;
+    end else if (slot_free) begin
+      stream_reset <= 1'b0;
+    end
+  end
+
   always @(posedge link_clk) begin
     if (!link_rst_n) begin
       pkt_tvalid  <= 1'b0;
