@@ -55,7 +55,7 @@ place-lane: synth-lane lane-inputs
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" \
 	  $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane) $(DETAIL_STAGES)
 	mkdir -p $(LANE_DIR)/reports
-	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_STRICT=0 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/placed.log \
+	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_STRICT=0 CHECK_LEGAL=1 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/placed.log \
 	  $(ROOT)/flow/common/check_placed.tcl
 	DEF_DB=$(LANE_RESULTS)/3_place.odb DEF_OUT=$(LANE_DIR)/placed.def $(ROUTER) $(ROOT)/flow/common/write_def.tcl
 
@@ -64,7 +64,7 @@ ci-flow: synth-lane lane-inputs
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" \
 	  $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane)
 	mkdir -p $(LANE_DIR)/reports
-	CHECK_DB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_STRICT=1 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/global.log \
+	CHECK_DB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_STRICT=1 CHECK_LEGAL=0 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/global.log \
 	  $(ROOT)/flow/common/check_placed.tcl
 	DEF_DB=$(LANE_RESULTS)/3_3_place_gp.odb DEF_OUT=$(LANE_DIR)/global.def $(ROUTER) $(ROOT)/flow/common/write_def.tcl
 
@@ -110,7 +110,7 @@ define place_top
 	cp $(TOP_SDC) $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.sdc
 	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" \
 	  $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_LEF) $(LANE_LIB),top) $(DETAIL_STAGES)
-	CHECK_DB=$(TOP_DIR)/results/asap7/ebc_top/$(1)/3_place.odb CHECK_STRICT=0 $(TOP_CHECK) \
+	CHECK_DB=$(TOP_DIR)/results/asap7/ebc_top/$(1)/3_place.odb CHECK_STRICT=0 CHECK_LEGAL=1 $(TOP_CHECK) \
 	  $(ROUTER) -log $(TOP_DIR)/reports/placed_$(1).log $(ROOT)/flow/common/check_placed.tcl
 endef
 

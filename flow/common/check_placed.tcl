@@ -75,8 +75,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# before legalization cells sit off the rails, so only the grid and the fixed cells are judged
+set grid_options {}
+if {$::env(CHECK_LEGAL) == 0} {
+  set grid_options -floorplanning
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     lappend failures "grid $net: $message"
   }
 }

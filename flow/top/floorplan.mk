@@ -5,11 +5,12 @@ export TOP_MARGIN = 2.16
 export TOP_MIN_CHANNEL = 6.0
 export TOP_MAX_CHANNEL = 12.0
 export TOP_CUT_SHARE = 0.07
-# horizontal layers with the share their power straps take, the router's reserve on every layer,
-# and the share of what is left that wires along the spine may take from the local logic
-export TOP_SPINE_LAYERS = M2 0.0 M4 0.0 M6 0.15
-export TOP_ROUTE_RESERVE = 0.25
-export TOP_ROUTE_SHARE = 0.6
+
+# east-west layers: the share of tracks that rails and straps leave (M2 has 6 free tracks in a
+# 0.27 um row, M6 loses 14% under its straps) and the share of those for through wires, the
+# router's reserve included; the spine's own long wires add a tenth to those at the lanes' pins
+export TOP_SPINE_LAYERS = M2 0.80 0.20 M4 1.0 0.60 M6 0.86 0.60
+export TOP_OWN_WIRES = 0.10
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)size.tcl
 
 # pins and scan flops
@@ -19,7 +20,10 @@ export POST_FLOORPLAN_TCL = $(LEVEL_DIR)../common/scan_swap.tcl
 # lanes and the spine's units, west to east
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)regions.tcl
-export TOP_SPINE_UNITS = *ingress* *config* *distributor* | *rate_ctrl* *status* | *assembler* | *link_fifo* *budget_cdc* *pkt_* *budget_ready*
+export TOP_SPINE_UNITS = 0.0 *ingress* *config* *distributor* | 0.5 *rate_ctrl* *status* | 0.75 *assembler* | \
+  1.0 *link_fifo* *budget_cdc* *pkt_* *budget_ready*
+export TOP_REGION_DENSITY = 0.6
+export TOP_REGION_DEPTH = 12
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -50,14 +50,15 @@ foreach net [$block getNets] {
 }
 set crossing [expr {$crossing + $links / max(1, $per_row - 1)}]
 
-# horizontal tracks a micron on the signal layers, less the router's reserve and the power straps
-set tracks_per_um 0.0
-foreach {layer strap_share} $::env(TOP_SPINE_LAYERS) {
+# horizontal tracks a micron on each signal layer: the share of its tracks that rails and straps
+# leave free, and the share of those that through wires may take beside the router's reserve
+set wires_per_um 0.0
+foreach {layer free share} $::env(TOP_SPINE_LAYERS) {
   set pitch [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / 1000.0}]
-  set tracks_per_um [expr {$tracks_per_um + (1.0 - $strap_share) / $pitch}]
+  set wires_per_um [expr {$wires_per_um + $free * $share / $pitch}]
 }
-set tracks_per_um [expr {$tracks_per_um * (1.0 - $::env(TOP_ROUTE_RESERVE))}]
-set wiring_spine [expr {$crossing / ($tracks_per_um * $::env(TOP_ROUTE_SHARE))}]
+set crossing [expr {int(ceil($crossing * (1.0 + $::env(TOP_OWN_WIRES))))}]
+set wiring_spine [expr {$crossing / $wires_per_um}]
 
 set margin $::env(TOP_MARGIN)
 set halo $::env(MACRO_ROWS_HALO_Y)
@@ -101,8 +102,8 @@ set ::env(DIE_AREA) [format "0 %.3f %.3f %.3f" $bottom $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin [expr {$bottom + $margin}] [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 puts [format "top sizing: %d lanes of %.3f x %.3f um, cells %.1f um2, taps %.1f um2" $lanes $lane_width $lane_height $cell_area $tap_area]
-puts [format "top sizing: narrowed spine %.2f um for the cells, %.2f um for %d wires across its middle (%.1f tracks/um)" \
-  $logic_spine $wiring_spine $crossing $tracks_per_um]
+puts [format "top sizing: narrowed spine %.2f um for the cells, %.2f um for %d wires across its middle (%.1f wires/um)" \
+  $logic_spine $wiring_spine $crossing $wires_per_um]
 puts [format "top sizing: die %.3f x %.3f um, spine %.2f um (%.2f narrowed), cut %.2f um, channels %.2f um" \
   $die_width $die_height $spine [expr {$spine - $cut}] $cut $channel]
 puts "top sizing: outline $::env(TOP_OUTLINE), die $::env(DIE_AREA)"

@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something. Timing is at the slow corner (SS) with 5% OCV derates,
+38 ps setup uncertainty, ideal clocks and the placer's wire estimate, with scan flops and clock gates in. The top is
+timed with the lane's early Liberty view, so its figures are estimates. Overflow is that of global routing where it
+was run. No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`lane-01`
+     - 2026-12-25
+     - 18d6a93
+     - detailed placement
+     - +65.1
+     - 0
+     - +13.6
+     - not run
+     - not run
+     - die 105.624 x 87.480 um, cells 3,552 um2 (53.1%)
+   * - :doc:`top-01`
+     - 2026-12-25
+     - 18d6a93
+     - global placement (detailed placement failed)
+     - -1,430 (placer)
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - die 454.680 x 227.340 um
+   * - :doc:`top-02`
+     - 2026-12-25
+     - 18d6a93
+     - detailed placement; narrowed outline globally routed
+     - -1,938.0
+     - -2,099,744
+     - +39.3
+     - 1,846,471 tracks (narrowed)
+     - not run
+     - die 461.160 x 230.580 um, spine cells 7,252 um2
+   * - :doc:`top-03`
+     - 2026-12-25
+     - 18d6a93
+     - detailed placement; narrowed outline globally routed
+     - -888.6
+     - -564,773
+     - +39.7
+     - 133,278 tracks (narrowed)
+     - not run
+     - die 461.160 x 230.580 um, spine cells 6,823 um2
+
+Cell counts
+-----------
+
+The first synthesis of each level at commit 18d6a93 gave the counts below. Placed counts include taps, port buffers
+and the placer's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Placed cells
+   * - ``ebc_lane``
+     - 22,194 (5 macros and the root clock gate included)
+     - 4,489
+     - 24,625
+   * - ``ebc_top`` without its lanes
+     - 39,885
+     - 8,855
+     - 46,035 (top-03)
+
+With eight lanes the placed total is 8 x 24,625 + 46,035 = 243,035 cells, and 7 x 24,625 + 46,035 = 218,410 with
+seven (the top's own count shrinks a little with ``LANES``, which has not been synthesized). Seven lanes come nearer
+224,000 by placed cells, and eight by synthesized cells (217,437). The choice is open until the rate controller's size
+settles (see :doc:`top-03`), and runs so far use eight.
