@@ -154,6 +154,8 @@ module ebc_lane (
     .block_end           (rec_valid & rec_end),
     .backend_empty       (backend_empty),
     .cut_valid           (cut_valid),
+    .cut_bytes           (cut_bytes),
+    .drain_req           (drain_req),
     .ring_active         (ring_active),
     .status_active       (status_active),
     .status_coding       (status_coding)
@@ -191,6 +193,10 @@ module ebc_lane (
     .push_data          (push_data),
     .fifo_count         (fifo_count)
   );
+
+  // all-zero block close in the ring, below
+  reg  zero_close;
+  wire ring_in_ready;
 
   // steps to the coder
   wire        step_valid;
@@ -268,9 +274,6 @@ module ebc_lane (
   );
 
   // an all-zero block closes an empty block in the ring, so that its cut pairs with it
-  reg  zero_close;
-  wire ring_in_ready;
-
   always @(posedge clk) begin
     if (!reset_n) begin
       zero_close <= 1'b0;

@@ -30,6 +30,8 @@ module ebc_lane_ctrl (
   input  wire        block_end,
   input  wire        backend_empty,
   input  wire        cut_valid,
+  input  wire [11:0] cut_bytes,
+  input  wire        drain_req,
   input  wire        ring_active,
 
   output reg         status_active,
@@ -63,17 +65,26 @@ module ebc_lane_ctrl (
 
   wire finished = (end_seen | block_end) & backend_empty;
 
-  // blocks started and not yet cut
+  // blocks started and not yet cut, and rows of the cut block still to drain
+  reg  [8:0] drain_rows;
   wire [1:0] uncut_next = uncut + {1'b0, block_start} - {1'b0, cut_valid};
-  wire       may_start = block_ready & (uncut <= 2'd1);
+  wire [8:0] cut_rows = {1'b0, cut_bytes[11:3]} + {8'd0, |cut_bytes[2:0]};
+  wire [8:0] drain_rows_next = cut_valid ? cut_rows : (drain_rows - {8'd0, drain_req & (drain_rows != 9'd0)});
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       uncut <= 2'd0;
+      drain_rows <= 9'd0;
     end else begin
       uncut <= uncut_next;
+      drain_rows <= drain_rows_next;
     end
   end
+
+  // a block starts once the ring is empty, so that no ring wait falls inside its coding time
+  wire ring_clear = (uncut == 2'd0) & (drain_rows == 9'd0);
+  wire ring_clear_next = (uncut_next == 2'd0) & (drain_rows_next == 9'd0);
+  wire may_start = block_ready & ring_clear;
 
   // top plane and plane count of a new block
   wire [3:0] magnitude_top =
@@ -238,7 +249,7 @@ module ebc_lane_ctrl (
   end
 
   // status
-  wire starting = (state == IDLE) & !block_start & (block_ready | load_done) & (uncut_next <= 2'd1);
+  wire starting = (state == IDLE) & !block_start & (block_ready | load_done) & ring_clear_next;
   wire stuck = backend_stalled & (!modeler_busy | modeler_blocked);
   wire working = (state != IDLE) & !stuck & !((state == FINISH) & finished);
 

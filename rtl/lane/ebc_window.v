@@ -69,6 +69,7 @@ module ebc_window (
   reg  [63:0] cur_data;
   reg  [7:0]  previous_column3;
   wire [63:0] merged;
+  wire [7:0]  next_left_halo;
 
   genvar column;
   generate
@@ -194,7 +195,7 @@ module ebc_window (
   wire       next_follows = cur_valid & (next_word == cur_word + 6'd1);
   wire [7:0] cur_left_halo = previous_column3;
   wire [7:0] cur_right_halo = (cur_word[2:0] != 3'd7) ? edge_first[cur_word + 6'd1] : 8'd0;
-  wire [7:0] next_left_halo = (next_word[2:0] == 3'd0) ? 8'd0 :
+  assign next_left_halo = (next_word[2:0] == 3'd0) ? 8'd0 :
                               next_follows ? column_sigma_sign(merged[63:48]) : edge_last[next_word - 6'd1];
   wire [7:0] next_right_halo = (next_word[2:0] != 3'd7) ? edge_first[next_word + 6'd1] : 8'd0;
 
