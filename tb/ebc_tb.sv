@@ -450,6 +450,7 @@ module ebc_tb;
     // the link side takes the core reset at its third edge: a beat waiting there is still taken, then
     // the old stream ends unless a packet must be closed
     if (!core_rst_n && link_core_fall_edges == 0) begin
+      need_budget = 1'b1;
       old_stream_open = 1'b1;
       old_stream_edges = 0;
       cut_pending = 1'b0;
@@ -576,7 +577,6 @@ module ebc_tb;
     expected_packet = 0;
     expected_beat = 0;
     packet_seen = 1'b0;
-    need_budget = 1'b1;
   endtask
 
   // one accepted beat on pkt_*
@@ -612,8 +612,9 @@ module ebc_tb;
       if (cut_pending) begin
         cut_pending = 1'b0;
       end else begin
-        fail($sformatf("beat of packet %0d after the core reset reached the link side, not a closing beat",
-                       expected_packet));
+        fail($sformatf({"packet %0d beat %0d after the core reset reached the link side: expected a closing beat, ",
+                        "got keep %h last %b user %b data %h"},
+                       expected_packet, expected_beat, pkt_tkeep, pkt_tlast, pkt_tuser, pkt_tdata));
         start_new_stream();
         return;
       end
