@@ -81,9 +81,12 @@ module ebc_lane_ctrl (
     end
   end
 
-  // a block starts once the ring is empty, so that no ring wait falls inside its coding time
+  // a block starts once the ring is empty, so that no ring wait falls inside its coding time;
+  // the look-ahead for status_active avoids the drain row adder, which follows a late input
   wire ring_clear = (uncut == 2'd0) & (drain_rows == 9'd0);
-  wire ring_clear_next = (uncut_next == 2'd0) & (drain_rows_next == 9'd0);
+  wire drains_done_next = cut_valid ? (cut_bytes == 12'd0) :
+                          ((drain_rows == 9'd0) | ((drain_rows == 9'd1) & drain_req));
+  wire ring_clear_next = (uncut_next == 2'd0) & drains_done_next;
   wire may_start = block_ready & ring_clear;
 
   // top plane and plane count of a new block

@@ -15,30 +15,47 @@ module ebc_step_fifo (
   // pass turnarounds in a row; 16 entries cost the worst blocks about six cycles more
   localparam DEPTH = 32;
 
-  reg [17:0] entry [0:DEPTH-1];
-  reg [4:0]  write_pointer;
-  reg [4:0]  read_pointer;
+  reg [17:0]      entry [0:DEPTH-1];
+  reg [DEPTH-1:0] write_select;
+  reg [4:0]       read_pointer;
 
   wire load_output = (count != 6'd0) & (!step_valid | step_ready);
 
-  // storage
+  // storage; the write position is kept one-hot, so each entry sees its slot without an adder
+  wire [DEPTH-1:0] select_rotated [0:4];
+
+  assign select_rotated[0] = write_select;
+
+  genvar shift;
+  generate
+    for (shift = 1; shift < 5; shift = shift + 1) begin : rotate
+      assign select_rotated[shift] = {select_rotated[shift-1][DEPTH-2:0], select_rotated[shift-1][DEPTH-1]};
+    end
+  endgenerate
+
   integer index;
+  integer slot;
 
   always @(posedge core_clk) begin
-    for (index = 0; index < 4; index = index + 1) begin
-      if (index < push_count) begin
-        entry[write_pointer + index[4:0]] <= push_data[18*index +: 18];
+    for (index = 0; index < DEPTH; index = index + 1) begin
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (select_rotated[slot][index] & (slot < push_count)) begin
+          entry[index] <= push_data[18*slot +: 18];
+        end
       end
     end
   end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      write_pointer <= 5'd0;
+      write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
       read_pointer <= 5'd0;
       count <= 6'd0;
     end else begin
-      write_pointer <= write_pointer + {2'b00, push_count};
+      write_select <= (push_count == 3'd0) ? write_select :
+                      (push_count == 3'd1) ? select_rotated[1] :
+                      (push_count == 3'd2) ? select_rotated[2] :
+                      (push_count == 3'd3) ? select_rotated[3] : select_rotated[4];
       read_pointer <= read_pointer + {4'd0, load_output};
       count <= count + {3'd0, push_count} - {5'd0, load_output};
     end
