@@ -1,5 +1,6 @@
 import argparse
 import os
+import signal
 import sys
 
 from .ingress import blocks_with_limits, parse, read_stream
@@ -57,6 +58,8 @@ def main(argv=None):
     parser.add_argument('--format', choices=('text', 'steps', 'records', 'bytes'), default='text')
     parser.add_argument('--output', help='file to write instead of stdout')
     options = parser.parse_args(argv)
+    if not options.output:
+        signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 
     path = options.stream or os.path.join(CASES, options.case, 'stream.hex')
     blocks = list(blocks_with_limits(parse(read_stream(path))))
