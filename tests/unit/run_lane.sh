@@ -6,7 +6,7 @@ WORK=${WORK:-$ROOT/build/unit/lane}
 mkdir -p "$WORK"
 
 cd "$ROOT"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_lane -Mdir "$WORK/obj" \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_lane -Mdir "$WORK/obj" \
   rtl/common/ebc_clock_gate.v rtl/lane/*.v sim/macros/*.v tests/unit/tb_lane.v > "$WORK/build.log" 2>&1 ||
   { tail -n 20 "$WORK/build.log"; exit 1; }
 
