@@ -40,15 +40,22 @@ module ebc_recorder (
   wire        first = pass_count == 5'd0;
 
   reg [3:0] weight_msb;
-  integer i;
 
   always @(*) begin
-    weight_msb = 4'd0;
-    for (i = 0; i < 12; i = i + 1) begin
-      if (pass_weight[i]) begin
-        weight_msb = i[3:0];
-      end
-    end
+    casez (pass_weight)
+      12'b1???????????: weight_msb = 4'd11;
+      12'b01??????????: weight_msb = 4'd10;
+      12'b001?????????: weight_msb = 4'd9;
+      12'b0001????????: weight_msb = 4'd8;
+      12'b00001???????: weight_msb = 4'd7;
+      12'b000001??????: weight_msb = 4'd6;
+      12'b0000001?????: weight_msb = 4'd5;
+      12'b00000001????: weight_msb = 4'd4;
+      12'b000000001???: weight_msb = 4'd3;
+      12'b0000000001??: weight_msb = 4'd2;
+      12'b00000000001?: weight_msb = 4'd1;
+      default: weight_msb = 4'd0;
+    endcase
   end
 
   always @(posedge core_clk) begin
@@ -106,12 +113,20 @@ module ebc_recorder (
   reg [3:0] rate_bit;
 
   always @(*) begin
-    rate_bit = 4'd0;
-    for (i = 0; i < 12; i = i + 1) begin
-      if (rate[i]) begin
-        rate_bit = i[3:0];
-      end
-    end
+    casez (rate)
+      12'b1???????????: rate_bit = 4'd11;
+      12'b01??????????: rate_bit = 4'd10;
+      12'b001?????????: rate_bit = 4'd9;
+      12'b0001????????: rate_bit = 4'd8;
+      12'b00001???????: rate_bit = 4'd7;
+      12'b000001??????: rate_bit = 4'd6;
+      12'b0000001?????: rate_bit = 4'd5;
+      12'b00000001????: rate_bit = 4'd4;
+      12'b000000001???: rate_bit = 4'd3;
+      12'b0000000001??: rate_bit = 4'd2;
+      12'b00000000001?: rate_bit = 4'd1;
+      default: rate_bit = 4'd0;
+    endcase
   end
 
   always @(posedge core_clk) begin
@@ -147,9 +162,9 @@ module ebc_recorder (
   reg [3:0] previous_level;
   reg       zero_pending;
 
-  wire signed [7:0] slope = $signed({3'b000, rate_plane, 1'b0}) + $signed({4'b0000, rate_weight_msb})
-                          - $signed({4'b0000, rate_msb}) - 8'sd8;
-  wire [3:0] slope_clamped = slope[7] ? 4'd0 : (slope > 8'sd15) ? 4'd15 : slope[3:0];
+  // 2p + msb(W) - msb(D) - 8, offset by 27 to stay positive
+  wire [5:0] slope = {1'b0, rate_plane, 1'b0} + {2'b00, rate_weight_msb} + 6'd19 - {2'b00, rate_msb};
+  wire [3:0] slope_clamped = (slope < 6'd27) ? 4'd0 : (slope > 6'd42) ? 4'd15 : slope[3:0] - 4'd11;
   wire [3:0] level_pass = rate_zero ? 4'd15 : rate_weight_zero ? 4'd0 : slope_clamped;
   wire [3:0] level_bound = rate_first ? 4'd15 : previous_level;
   wire [3:0] level = (level_pass < level_bound) ? level_pass : level_bound;

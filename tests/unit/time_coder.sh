@@ -1,11 +1,12 @@
 #!/bin/sh
-# Setup slack of the coder alone at the slow corner (SS, 0.63 V, 100 C), mapped to the given threshold flavours
-# (default RVT; for example "RVT SLVT"), with no wires. Reports go to the build folder.
+# Setup slack of the coder (or UNIT=ebc_recorder) alone at the slow corner (SS, 0.63 V, 100 C), mapped to the given
+# threshold flavours (default RVT; for example "RVT SLVT"), with no wires. Reports go to the build folder.
 set -e
 cd "$(dirname "$0")/../.."
 flavours=${*:-RVT}
 tag=$(echo $flavours | tr ' ' '_')
-build=${BUILD:-build/unit/time_coder}/$tag
+unit=${UNIT:-ebc_mq_coder}
+build=${BUILD:-build/unit/time_coder}/$unit/$tag
 mkdir -p "$build"
 build=$(cd "$build" && pwd -P)
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -45,7 +46,7 @@ END
 
 # delay mapping with sizing, aimed below the period since the mapper sees no register, wire or uncertainty
 # delay; the default script of this Yosys build crashes ABC on these libraries
-target=${TARGET:-900}
+target=${TARGET:-700}
 cat > "$build/speed.abc" <<END
 strash
 &get -n
@@ -64,16 +65,25 @@ dnsize -c -D $target
 stime -p
 END
 
+if [ "$unit" = ebc_mq_coder ]; then
+  sources="rtl/lane/ebc_mq_coder.v rtl/lane/ebc_mq_interval.v rtl/lane/ebc_mq_outcome.v rtl/lane/ebc_mq_state_rom.v"
+  sources="$sources rtl/lane/ebc_mq_queue.v rtl/lane/ebc_mq_byte_out.v"
+  groups="interval interval* contexts context_* written written* code u_byte_out.code* count u_byte_out.count*"
+else
+  sources=rtl/lane/$unit.v
+  groups=""
+fi
+
 cat > "$build/synth.ys" <<END
-read_verilog rtl/lane/ebc_mq_coder.v rtl/lane/ebc_mq_interval.v rtl/lane/ebc_mq_outcome.v rtl/lane/ebc_mq_state_rom.v rtl/lane/ebc_mq_queue.v rtl/lane/ebc_mq_byte_out.v
-synth -top ebc_mq_coder -flatten -extra-map +/choices/han-carlson.v
+read_verilog $sources
+synth -top $unit -flatten -noabc -extra-map +/choices/kogge-stone.v
 dfflibmap -liberty $registers
 abc -script $build/speed.abc -constr $build/abc.constr $liberty_options -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*
 opt_clean
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$suffix H -locell TIELOx1_ASAP7_75t_$suffix L
 setundef -zero
 stat $liberty_options -liberty $registers
-write_verilog -noattr $build/ebc_mq_coder.v
+write_verilog -noattr $build/$unit.v
 END
 TMPDIR=/tmp yosys -q -l "$build/synth.log" "$build/synth.ys" > /dev/null
 
@@ -81,8 +91,8 @@ cat > "$build/timing.tcl" <<END
 foreach file {$libraries} {
   read_liberty \$file
 }
-read_verilog $build/ebc_mq_coder.v
-link_design ebc_mq_coder
+read_verilog $build/$unit.v
+link_design $unit
 create_clock -name core_clk -period 1250 [get_ports core_clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_input_delay 250 -clock core_clk [delete_from_list [all_inputs] [get_ports core_clk]]
@@ -105,7 +115,7 @@ proc register_inputs {pattern} {
   }
   return \$pins
 }
-foreach {name pattern} {interval interval* contexts context_* forwarded written* code u_byte_out.code* count u_byte_out.count*} {
+foreach {name pattern} {$groups} {
   puts "to \$name"
   report_checks -path_delay max -to [register_inputs \$pattern] -format full -digits 1
 }
@@ -114,7 +124,7 @@ report_wns -digits 1
 report_tns -digits 1
 END
 sta -no_splash -exit "$build/timing.tcl" > "$build/timing.rpt" 2>&1
-grep -A3 "Chip area" "$build/synth.log" | head -4
-grep -m1 -B2 -A0 "slack" "$build/timing.rpt"
+grep "cells$\|Chip area" "$build/synth.log" | tail -n 2
+grep "^to \|slack (" "$build/timing.rpt" | paste -s -d ' ' | sed 's/ *slack ([A-Z]*)/\n/g; s/  */ /g'
 grep "^wns\|^tns" "$build/timing.rpt"
 echo "report: $build/timing.rpt"
