@@ -229,6 +229,10 @@ def test_rounds(rng, count):
             cuts, chosen, fill = choose_cuts(top.rounds[0].blocks, budget)
             larger = [H + sum(table[0][threshold] for table in tables) for threshold in range(chosen)]
             check('round %d budget %d threshold' % (trial, budget), all(total > budget for total in larger))
+            whole = all((cut.length, cut.passes) in [(0, 0)] + [item[:2] for item in block.cuts()]
+                        for cut, block in zip(cuts, top.rounds[0].blocks))
+            check('round %d budget %d whole passes' % (trial, budget), whole)
+            check('round %d budget %d total' % (trial, budget), H + sum(cut.length for cut in cuts) + fill == budget)
 
 
 def test_budget_pairing(rng):
