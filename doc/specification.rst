@@ -131,9 +131,11 @@ Pass records
 
 At the end of pass ``k`` (``k`` = 0 for the top plane's cleanup pass) of plane ``p`` the lane records:
 
-* its truncation length ``L_k``: ``min(n + 3, 2048)``, where ``n`` is the number of ``BYTEOUT`` calls so far in the
-  block. For the block's last pass ``L_k`` is the flushed length of the whole stream instead. The top also limits every
-  ``L_k`` of a block to the block's final length.
+* its truncation length ``L_k = n + 4``, where ``n`` is the number of ``BYTEOUT`` calls so far in the block. For the
+  block's last pass ``L_k`` is the flushed length of the whole stream instead. The top also limits every ``L_k`` of a
+  block to the block's final length. At a pass end the code register still holds ``19 - CT`` bits below byte ``n``, so
+  with ``CT`` of 1 or 2 the pass's interval reaches into byte ``n + 3``; ``n + 3`` bytes then fail to decode in about one
+  pass end in 6,000, and ``n + 4`` bytes always cover the register.
 * its distortion weight ``W_k = 3*S + R``, where ``S`` counts coefficients that became significant in the pass and ``R``
   counts refinement decisions in it.
 * its rate ``D_k = L_k - L_{k-1}``, with ``L_{-1}`` = 0, or 0 where that is negative.
