@@ -262,7 +262,7 @@ module ebc_lane_ctrl (
       status_coding <= 1'b0;
     end else begin
       status_active <= starting | working | ring_active;
-      if (block_start) begin
+      if (((state == PASS_SETUP) & pass_first) | ((state == SETUP) & (planes_left == 4'd0))) begin
         status_coding <= 1'b1;
       end else if ((state == FINISH) & finished) begin
         status_coding <= 1'b0;
