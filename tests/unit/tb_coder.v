@@ -119,6 +119,8 @@ module tb_coder;
   integer extra_cycles = 0;
   integer loop_stalls = 0;
   integer ring_stalls = 0;
+  integer near_boundary = 0;
+  integer forwarded = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -135,6 +137,13 @@ module tb_coder;
       end
       if (out_valid && !out_ready) begin
         ring_stalls <= ring_stalls + 1;
+      end
+      if (coder.fire_decisions && !coder.lps1 && coder.u_interval.difference1 >= 16'h7F00
+          && coder.u_interval.difference1 <= 16'h80FF) begin
+        near_boundary <= near_boundary + 1;
+      end
+      if (coder.fire_decisions && (coder.forward11 || coder.forward12 || coder.forward21 || coder.forward22)) begin
+        forwarded <= forwarded + 1;
       end
     end
   end
@@ -264,6 +273,7 @@ module tb_coder;
     end
     $display("FIGURE cycles %0d steps %0d decision_steps %0d extra_cycles %0d loop_stalls %0d ring_stalls %0d",
              cycles, step_count, decision_steps, extra_cycles, loop_stalls, ring_stalls);
+    $display("FIGURE forwarded_steps %0d near_boundary_mps %0d", forwarded, near_boundary);
     if (errors == 0) begin
       $display("PASS %0s", directory);
     end else begin
