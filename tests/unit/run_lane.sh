@@ -14,7 +14,7 @@ passed=0
 failed=0
 for set in worst mixed random; do
   python3 tests/unit/lane_vectors.py $set "$WORK/$set"
-  for mode in "+cycle_limit=11500" "+gated +cut_delay=3000"; do
+  for mode in "+cycle_limit=11500" "+gated +cut_delay=3000" "+gated +reset_after=150"; do
     if "$WORK/obj/Vtb_lane" +dir="$WORK/$set" $mode > "$WORK/$set.log" 2>&1 && grep -q '^PASS' "$WORK/$set.log"; then
       passed=$((passed + 1))
     else

@@ -4,6 +4,7 @@ module tb_lane;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
+  reg checking = 1'b0;
 
   always #0.625 clk = !clk;
 
@@ -112,7 +113,7 @@ module tb_lane;
   integer next_step = 0;
 
   always @(posedge clk) begin
-    if (rst_n && dut.step_valid && dut.step_ready) begin
+    if (checking && dut.step_valid && dut.step_ready) begin
       if (next_step >= step_count || dut.step_data !== steps[next_step]) begin
         errors = errors + 1;
         if (errors < 10) begin
@@ -151,7 +152,7 @@ module tb_lane;
     if (status_coding && !coding_before) begin
       start_cycle = cycles;
     end
-    if (rst_n && rec_valid) begin
+    if (checking && rec_valid) begin
       if (next_record >= record_count || record_word !== records[next_record]) begin
         errors = errors + 1;
         $display("record %0d: got %07x expected %07x", next_record, record_word,
@@ -180,7 +181,7 @@ module tb_lane;
   integer lane;
 
   always @(posedge clk) begin
-    if (rst_n && drain_valid_out) begin
+    if (checking && drain_valid_out) begin
       for (lane = 0; lane < 8; lane = lane + 1) begin
         byte_index = 8 * words_seen + lane;
         if (byte_index < cuts[drained] && drain_data_out[8*lane +: 8] !== stored[2048*drained + byte_index]) begin
@@ -201,7 +202,7 @@ module tb_lane;
     if (!$value$plusargs("cut_delay=%d", cut_delay)) begin
       cut_delay = 0;
     end
-    wait (rst_n);
+    wait (checking);
     while (drained < block_count) begin
       wait (ended > drained);
       repeat (cut_delay) @(posedge clk);
@@ -231,6 +232,7 @@ module tb_lane;
   // tile beats
   integer block;
   integer beat;
+  integer reset_after;
 
   initial begin
     gated = $test$plusargs("gated");
@@ -250,6 +252,32 @@ module tb_lane;
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
+
+    // optionally a core reset in the middle of coding the set's last block, then the set from the first
+    if ($value$plusargs("reset_after=%d", reset_after)) begin
+      while (!tile_free) begin
+        @(posedge clk);
+      end
+      loading <= 1'b1;
+      @(posedge clk);
+      for (beat = 0; beat < 256; beat = beat + 1) begin
+        tile_valid <= 1'b1;
+        tile_data <= beats[256*(block_count-1) + beat][63:0];
+        tile_last <= beat == 255;
+        cfg_plane_limit <= beats[256*(block_count-1) + beat][67:64];
+        @(posedge clk);
+      end
+      tile_valid <= 1'b0;
+      tile_last <= 1'b0;
+      @(posedge clk);
+      loading <= 1'b0;
+      repeat (reset_after) @(posedge clk);
+      rst_n <= 1'b0;
+      repeat (16) @(posedge clk);
+      rst_n <= 1'b1;
+      @(posedge clk);
+    end
+    checking <= 1'b1;
 
     for (block = 0; block < block_count; block = block + 1) begin
       while (!tile_free) begin
@@ -276,7 +304,7 @@ module tb_lane;
   integer cycle_limit;
 
   initial begin
-    wait (rst_n);
+    wait (checking);
     while (!(drained == block_count || cycles > 20000 * block_count + 5000)) begin
       @(posedge clk);
     end
