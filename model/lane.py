@@ -5,7 +5,7 @@ from .mq import CONTEXT_MR, CONTEXT_RL, CONTEXT_UNI, Encoder
 SIZE = 32
 STRIPES = 8
 RING_BYTES = 2048
-MARGIN = 3
+MARGIN = 4
 
 SIGNIFICANCE = 'significance'
 REFINEMENT = 'refinement'

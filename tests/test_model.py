@@ -149,7 +149,7 @@ def test_lane(rng, count, margins):
         study.block('margin case %d/%d' % (seed, trial), words, limit)
     for trial in range(count):
         study.block('random %d' % trial, blocks.random_block(rng), rng.choice([11, 11, 11, rng.randrange(1, 12)]))
-    print('truncation: %d pass cuts at L = min(n+%d, 2048), %d failed to decode' % (
+    print('truncation: %d pass cuts at L = n+%d, %d failed to decode' % (
         study.cuts, lane.MARGIN, len(study.cut_failures)))
     if margins:
         for margin in sorted(study.needed):
