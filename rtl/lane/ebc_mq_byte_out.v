@@ -47,6 +47,9 @@ module ebc_mq_byte_out (
   reg [27:0] bound;
   reg [2:0]  phase;
   reg        discard;
+
+  // the two byte outs of a flush (phases 2 and 3), registered to keep the phase decode off the code register path
+  reg        flush_shift;
   reg [7:0]  out_byte;
 
   assign out_bytes = {24'd0, out_byte};
@@ -55,8 +58,7 @@ module ebc_mq_byte_out (
   wire step = work_valid & emit_ready;
 
   // flush at the block end, or where the pass would end past the ring
-  wire flush_needed = work_last | (byteouts > 12'd2045);
-  wire flush_shift = work_kind & ((phase == 3'd2) | (phase == 3'd3));
+  wire flush_needed = work_last | (byteouts > 12'd2044);
 
   wire [15:0] op_q1 = flush_shift ? 16'd0 : work_q1;
   wire [15:0] op_q2 = flush_shift ? 16'd0 : work_q2;
@@ -85,7 +87,9 @@ module ebc_mq_byte_out (
   wire        seven = byte_ff | (carry & byte_fe);
   wire [3:0]  count_reload = seven ? 4'd7 : 4'd8;
   wire [4:0]  remaining = op_total - {1'b0, count};
-  wire        single = remaining < {1'b0, count_reload};
+  // An operation ends in this cycle only if its shifts after the byte out stay below seven. Where exactly seven
+  // remain the byte out could allow them, but waiting a cycle keeps the carry out of the pop and load enables.
+  wire        single = remaining < 5'd7;
   wire [7:0]  byte_next = seven ? {byte_ff & at_byte[27], at_byte[26:20]} : at_byte[26:19];
   wire [7:0]  byte_final = byte_ff ? byte_value : byte_value + {7'd0, carry};
   wire [27:0] at_byte_kept = seven ? {8'd0, at_byte[19:0]} : {9'd0, at_byte[18:0]};
@@ -152,7 +156,9 @@ module ebc_mq_byte_out (
       bound <= 28'd0;
       phase <= 3'd0;
       discard <= 1'b0;
+      flush_shift <= 1'b0;
     end else if (step) begin
+      flush_shift <= work_kind & ~discard & ((phase == 3'd1) | (phase == 3'd2));
       if (op_run) begin
         if (!byte_out) begin
           code <= whole[27:0];

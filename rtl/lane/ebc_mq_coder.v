@@ -76,6 +76,10 @@ module ebc_mq_coder (
   reg [5:0]  written2_next_mps;
   reg [5:0]  written2_next_lps;
   reg        written2_switch;
+  reg [4:0]  written1_context;
+  reg [4:0]  written2_context;
+  reg        pending1;
+  reg        pending2;
   reg        forward11;
   reg        forward12;
   reg        forward21;
@@ -147,6 +151,13 @@ module ebc_mq_coder (
     end
   end
 
+  // The context array is written a cycle after the step, from the written registers, so a step read in that
+  // cycle takes its state from them.
+  wire bypass11 = pending1 & (step_context1 == written1_context);
+  wire bypass12 = pending2 & (step_context1 == written2_context);
+  wire bypass21 = pending1 & (step_context2 == written1_context);
+  wire bypass22 = pending2 & (step_context2 == written2_context);
+
   always @(posedge core_clk) begin
     if (load) begin
       loaded_kind <= step_kind;
@@ -156,22 +167,62 @@ module ebc_mq_coder (
       loaded_context1 <= step_context1;
       loaded_context2 <= step_context2;
       loaded_payload <= step_data[16:0];
-      held1_mps <= read1_mps;
-      held1_index <= read1_index;
-      held1_qe <= read1_qe;
-      held1_qe_shifted <= read1_qe_shifted;
-      held1_shift <= read1_shift;
-      held1_next_mps <= read1_next_mps;
-      held1_next_lps <= read1_next_lps;
-      held1_switch <= read1_switch;
-      held2_mps <= read2_mps;
-      held2_index <= read2_index;
-      held2_qe <= read2_qe;
-      held2_qe_shifted <= read2_qe_shifted;
-      held2_shift <= read2_shift;
-      held2_next_mps <= read2_next_mps;
-      held2_next_lps <= read2_next_lps;
-      held2_switch <= read2_switch;
+      if (bypass11) begin
+        held1_mps <= written1_mps;
+        held1_index <= written1_index;
+        held1_qe <= written1_qe;
+        held1_qe_shifted <= written1_qe_shifted;
+        held1_shift <= written1_shift;
+        held1_next_mps <= written1_next_mps;
+        held1_next_lps <= written1_next_lps;
+        held1_switch <= written1_switch;
+      end else if (bypass12) begin
+        held1_mps <= written2_mps;
+        held1_index <= written2_index;
+        held1_qe <= written2_qe;
+        held1_qe_shifted <= written2_qe_shifted;
+        held1_shift <= written2_shift;
+        held1_next_mps <= written2_next_mps;
+        held1_next_lps <= written2_next_lps;
+        held1_switch <= written2_switch;
+      end else begin
+        held1_mps <= read1_mps;
+        held1_index <= read1_index;
+        held1_qe <= read1_qe;
+        held1_qe_shifted <= read1_qe_shifted;
+        held1_shift <= read1_shift;
+        held1_next_mps <= read1_next_mps;
+        held1_next_lps <= read1_next_lps;
+        held1_switch <= read1_switch;
+      end
+      if (bypass21) begin
+        held2_mps <= written1_mps;
+        held2_index <= written1_index;
+        held2_qe <= written1_qe;
+        held2_qe_shifted <= written1_qe_shifted;
+        held2_shift <= written1_shift;
+        held2_next_mps <= written1_next_mps;
+        held2_next_lps <= written1_next_lps;
+        held2_switch <= written1_switch;
+      end else if (bypass22) begin
+        held2_mps <= written2_mps;
+        held2_index <= written2_index;
+        held2_qe <= written2_qe;
+        held2_qe_shifted <= written2_qe_shifted;
+        held2_shift <= written2_shift;
+        held2_next_mps <= written2_next_mps;
+        held2_next_lps <= written2_next_lps;
+        held2_switch <= written2_switch;
+      end else begin
+        held2_mps <= read2_mps;
+        held2_index <= read2_index;
+        held2_qe <= read2_qe;
+        held2_qe_shifted <= read2_qe_shifted;
+        held2_shift <= read2_shift;
+        held2_next_mps <= read2_next_mps;
+        held2_next_lps <= read2_next_lps;
+        held2_switch <= read2_switch;
+      end
     end
   end
 
@@ -325,6 +376,7 @@ module ebc_mq_coder (
 
   always @(posedge core_clk) begin
     if (fire_decisions) begin
+      written1_context <= loaded_context1;
       written1_mps <= new1_mps;
       if (!renormalize1) begin
         written1_index <= state1_index;
@@ -356,6 +408,7 @@ module ebc_mq_coder (
 
   always @(posedge core_clk) begin
     if (fire_decisions && loaded_two) begin
+      written2_context <= loaded_context2;
       written2_mps <= new2_mps;
       if (!renormalize2) begin
         written2_index <= state2_index;
@@ -385,7 +438,17 @@ module ebc_mq_coder (
     end
   end
 
-  // context write back
+  // context write back, a cycle late
+  always @(posedge core_clk) begin
+    if (!core_rst_n || initialize) begin
+      pending1 <= 1'b0;
+      pending2 <= 1'b0;
+    end else begin
+      pending1 <= fire_decisions;
+      pending2 <= fire_decisions & loaded_two;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n || initialize) begin
       for (i = 0; i < CONTEXTS; i = i + 1) begin
@@ -395,12 +458,14 @@ module ebc_mq_coder (
       context_index[0] <= 6'd4;
       context_index[17] <= 6'd3;
       context_index[18] <= 6'd46;
-    end else if (fire_decisions) begin
-      context_index[loaded_context1] <= renormalize1 ? (lps1 ? state1_next_lps : state1_next_mps) : state1_index;
-      context_mps[loaded_context1] <= new1_mps;
-      if (loaded_two) begin
-        context_index[loaded_context2] <= renormalize2 ? (lps2 ? state2_next_lps : state2_next_mps) : state2_index;
-        context_mps[loaded_context2] <= new2_mps;
+    end else begin
+      if (pending1) begin
+        context_index[written1_context] <= written1_index;
+        context_mps[written1_context] <= written1_mps;
+      end
+      if (pending2) begin
+        context_index[written2_context] <= written2_index;
+        context_mps[written2_context] <= written2_mps;
       end
     end
   end

@@ -35,7 +35,7 @@ module ebc_recorder (
   reg        length_weight_zero;
   reg [3:0]  length_weight_msb;
 
-  wire [12:0] truncation = pass_last ? {1'b0, flush_length} : {1'b0, pass_bytes} + 13'd3;
+  wire [12:0] truncation = pass_last ? {1'b0, flush_length} : {1'b0, pass_bytes} + 13'd4;
   wire        over = truncation > 13'd2048;
   wire        first = pass_count == 5'd0;
 

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspa
 
 from model.ingress import blocks_with_limits, parse, read_stream  # noqa: E402
 from model.lane import MARGIN, Block, Pass, decision  # noqa: E402
+from model.mq import Encoder  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'cases')
 
@@ -78,6 +79,25 @@ def rare_symbols(generator):
     return steps
 
 
+def at_limit(generator):
+    """Passes that end with exactly 2,044 byte outs (length 2,048, recorded) and then 2,045 (ended)."""
+    steps = context_pairs(generator, 12000, [18, 12], 0.5)
+    targets = [1044, 1544, 2044, 2045]
+    encoder = Encoder()
+    ends = []
+    for number, entry in enumerate(steps):
+        encoder.encode((entry >> 11) & 31, (entry >> 10) & 1)
+        if (entry >> 16) & 1:
+            encoder.encode((entry >> 5) & 31, (entry >> 4) & 1)
+        if encoder.byteouts == targets[len(ends)]:
+            ends.append(number + 1)
+            if len(ends) == len(targets):
+                break
+    bounds = [0] + ends + [len(steps)]
+    return [synthetic_pass(10 - number // 3, steps[start:end], number) for number, (start, end) in
+            enumerate(zip(bounds, bounds[1:]))]
+
+
 def blocks_for(name, seed):
     generator = random.Random(seed)
     if name == 'blocks':
@@ -101,6 +121,7 @@ def blocks_for(name, seed):
         passes = [synthetic_pass(10, context_pairs(generator, 11500, [18, 12], 0.5), 100)]
         yield block_from_passes(passes)
         yield block_from_words(dense_words(generator, 0, 0x800))
+        yield block_from_passes(at_limit(generator))
     elif name == 'workload':
         for words, limit in blocks_with_limits(parse(read_stream(os.path.join(CASES, name, 'stream.hex')))):
             yield block_from_words(words, limit)
