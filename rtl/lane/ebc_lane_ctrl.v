@@ -65,11 +65,31 @@ module ebc_lane_ctrl (
 
   wire finished = (end_seen | block_end) & backend_empty;
 
+  // cuts and drain requests are counted a cycle after the port, which leaves the port only a
+  // register; status_active wakes the clock for that cycle
+  reg        cut_taken;
+  reg [11:0] cut_length;
+  reg        drain_taken;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cut_taken <= 1'b0;
+      cut_length <= 12'd0;
+      drain_taken <= 1'b0;
+    end else begin
+      cut_taken <= cut_valid;
+      cut_length <= cut_bytes;
+      drain_taken <= drain_req;
+    end
+  end
+
   // blocks started and not yet cut, and rows of the cut block still to drain
   reg  [8:0] drain_rows;
-  wire [1:0] uncut_next = uncut + {1'b0, block_start} - {1'b0, cut_valid};
-  wire [8:0] cut_rows = {1'b0, cut_bytes[11:3]} + {8'd0, |cut_bytes[2:0]};
-  wire [8:0] drain_rows_next = cut_valid ? cut_rows : (drain_rows - {8'd0, drain_req & (drain_rows != 9'd0)});
+  wire [1:0] uncut_next = uncut + {1'b0, block_start} - {1'b0, cut_taken};
+  wire [8:0] cut_rows = cut_length[11:3] + {8'd0, |cut_length[2:0]};
+  wire [8:0] drain_rows_less = drain_rows - 9'd1;
+  wire [8:0] drain_rows_next = cut_taken ? cut_rows :
+                               (drain_taken & (drain_rows != 9'd0)) ? drain_rows_less : drain_rows;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -81,11 +101,10 @@ module ebc_lane_ctrl (
     end
   end
 
-  // a block starts once the ring is empty, so that no ring wait falls inside its coding time;
-  // the look-ahead for status_active avoids the drain row adder, which follows a late input
+  // a block starts once the ring is empty, so that no ring wait falls inside its coding time
   wire ring_clear = (uncut == 2'd0) & (drain_rows == 9'd0);
-  wire drains_done_next = cut_valid ? (cut_bytes == 12'd0) :
-                          ((drain_rows == 9'd0) | ((drain_rows == 9'd1) & drain_req));
+  wire drains_done_next = cut_taken ? (cut_length == 12'd0) :
+                          ((drain_rows == 9'd0) | ((drain_rows == 9'd1) & drain_taken));
   wire ring_clear_next = (uncut_next == 2'd0) & drains_done_next;
   wire may_start = block_ready & ring_clear;
 
@@ -261,7 +280,7 @@ module ebc_lane_ctrl (
       status_active <= 1'b0;
       status_coding <= 1'b0;
     end else begin
-      status_active <= starting | working | ring_active;
+      status_active <= starting | working | ring_active | cut_valid | drain_req | cut_taken | drain_taken;
       if (((state == PASS_SETUP) & pass_first) | ((state == SETUP) & (planes_left == 4'd0))) begin
         status_coding <= 1'b1;
       end else if ((state == FINISH) & finished) begin

@@ -139,8 +139,18 @@ module ebc_modeler (
 
   wire [2:0] slot_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} + {2'b00, slot_valid[2]} +
                           {2'b00, slot_valid[3]} + {2'b00, slot_valid[4]};
-  // the column in evaluation must find room after the entries still in the step stage
-  wire       room = {1'b0, fifo_count} + {4'd0, slot_count} + 7'd5 <= {1'b0, FIFO_DEPTH};
+  // room is registered, so it assumes no pop, four entries in the push register and a full step
+  // stage: the column in evaluation must still find room for its five entries
+  reg room;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= {1'b0, fifo_count} + {4'd0, push_count} + 7'd14 <= {1'b0, FIFO_DEPTH};
+    end
+  end
+
   wire       hold = bubble | !room;
 
   assign processing = selected & !hold;
@@ -309,8 +319,22 @@ module ebc_modeler (
     end
   end
 
-  assign push_count = step_count;
-  assign push_data = steps_out;
+  // packed entries are registered before the FIFO, to keep the packing off the FIFO's write path
+  reg [2:0]  pushed_count;
+  reg [71:0] pushed_data;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pushed_count <= 3'd0;
+      pushed_data <= 72'd0;
+    end else begin
+      pushed_count <= step_count;
+      pushed_data <= steps_out;
+    end
+  end
+
+  assign push_count = pushed_count;
+  assign push_data = pushed_data;
 
   integer index;
   reg [89:0] column_slots;
@@ -336,7 +360,7 @@ module ebc_modeler (
     end
   end
 
-  assign busy = pass_running | (slot_valid != 5'd0);
+  assign busy = pass_running | (slot_valid != 5'd0) | (pushed_count != 3'd0);
   assign blocked = !room;
 
 endmodule

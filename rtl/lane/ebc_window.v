@@ -68,8 +68,10 @@ module ebc_window (
   // current word, with the column just processed merged in
   reg  [63:0] cur_data;
   reg  [7:0]  previous_column3;
+  reg  [7:0]  following_column0;
   wire [63:0] merged;
   wire [7:0]  next_left_halo;
+  wire [7:0]  next_right_halo;
 
   genvar column;
   generate
@@ -84,11 +86,13 @@ module ebc_window (
       cur_word <= 6'd0;
       cur_data <= 64'd0;
       previous_column3 <= 8'd0;
+      following_column0 <= 8'd0;
     end else if (advance) begin
       cur_valid <= 1'b1;
       cur_word <= next_word;
       cur_data <= next_data;
       previous_column3 <= next_left_halo;
+      following_column0 <= next_right_halo;
     end else begin
       if (retire) begin
         cur_valid <= 1'b0;
@@ -184,20 +188,48 @@ module ebc_window (
 
   // the next word may lie below the current one, whose bottom row is not in the lines yet
   wire [3:0]   merged_bottom = {merged[60], merged[44], merged[28], merged[12]};
-  wire [223:0] cur_bottom = {220'd0, merged_bottom} << {cur_word[5:3], 5'd0} << {cur_word[2:0], 2'd0};
-  wire [223:0] cur_bottom_mask = {220'd0, 4'hf} << {cur_word[5:3], 5'd0} << {cur_word[2:0], 2'd0};
-  wire [223:0] next_sigma_lines = (cur_valid & (cur_word[5:3] != 3'd7)) ?
-                                  ((sigma_lines & ~cur_bottom_mask) | cur_bottom) : sigma_lines;
+  reg  [55:0]  cur_line_word;
+  wire [223:0] next_sigma_lines;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cur_line_word <= 56'd0;
+    end else if (advance) begin
+      cur_line_word <= (next_word[5:3] != 3'd7) ? (56'd1 << next_word) : 56'd0;
+    end else if (retire) begin
+      cur_line_word <= 56'd0;
+    end
+  end
+
+  genvar line_word;
+  generate
+    for (line_word = 0; line_word < 56; line_word = line_word + 1) begin : bottom
+      assign next_sigma_lines[4*line_word +: 4] = cur_line_word[line_word] ? merged_bottom :
+                                                  sigma_lines[4*line_word +: 4];
+    end
+  endgenerate
   wire [223:0] sign_lines = {line_sign[6], line_sign[5], line_sign[4], line_sign[3],
                              line_sign[2], line_sign[1], line_sign[0]};
+
+  // the stripe above a word is complete before the word enters the window, so its bits are taken then
+  wire [15:0] next_above_bits;
+  reg  [15:0] cur_above_bits;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cur_above_bits <= 16'd0;
+    end else if (advance) begin
+      cur_above_bits <= next_above_bits;
+    end
+  end
 
   // the word before the next one is either the current word or one not visited in this pass
   wire       next_follows = cur_valid & (next_word == cur_word + 6'd1);
   wire [7:0] cur_left_halo = previous_column3;
-  wire [7:0] cur_right_halo = (cur_word[2:0] != 3'd7) ? edge_first[cur_word + 6'd1] : 8'd0;
+  wire [7:0] cur_right_halo = following_column0;
   assign next_left_halo = (next_word[2:0] == 3'd0) ? 8'd0 :
                               next_follows ? column_sigma_sign(merged[63:48]) : edge_last[next_word - 6'd1];
-  wire [7:0] next_right_halo = (next_word[2:0] != 3'd7) ? edge_first[next_word + 6'd1] : 8'd0;
+  assign next_right_halo = (next_word[2:0] != 3'd7) ? edge_first[next_word + 6'd1] : 8'd0;
 
   generate
     for (column = 0; column < 4; column = column + 1) begin : bundle
@@ -222,8 +254,10 @@ module ebc_window (
         assign next_right = column_sigma_sign(next_data[16*column+16 +: 16]);
       end
 
-      wire [3:0] cur_above = above_bits(cur_word[5:3], cur_word[2:0], column, sigma_lines, sign_lines);
+      wire [3:0] cur_above = cur_above_bits[4*column +: 4];
       wire [3:0] next_above = above_bits(next_word[5:3], next_word[2:0], column, next_sigma_lines, sign_lines);
+
+      assign next_above_bits[4*column +: 4] = next_above;
 
       assign cur_neighbourhood[36*column +: 36] = {cur_data[16*column +: 16], cur_left, cur_right, cur_above};
       assign next_neighbourhood[36*column +: 36] = {next_data[16*column +: 16], next_left, next_right, next_above};
