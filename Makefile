@@ -26,6 +26,15 @@ define place_stages
 endef
 DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
 
+# tree and repair at both corners, routing, fill and the final report; global routing stops on overflow
+define route_stages
+"cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl" \
+"grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk" \
+"drt|do-5_2_route|" \
+"fill|do-5_3_fillcell,do-5_route,do-5_route.sdc|" \
+"final|do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc,do-6_report|$(ROOT)/flow/common/final_corners.tcl"
+endef
+
 # lane
 LANE_DIR := $(BUILD)/ebc_lane
 LANE_SDC := $(call sdc_for,ebc_lane)
@@ -36,7 +45,7 @@ LANE_FLOW = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk W
 
 LANE_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(SRAM_LIBS)" CHECK_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: synth-lane lane-inputs place-lane ci-flow abstract-lane
+.PHONY: synth-lane lane-inputs place-lane ci-flow abstract-lane route-lane gds-lane views-lane
 synth-lane:
 	mkdir -p $(LANE_DIR)/synth/reports
 	SYNTH_TOP=ebc_lane SYNTH_OUT=$(LANE_DIR)/synth/next.v SYNTH_REPORTS=$(LANE_DIR)/synth/reports \
@@ -78,6 +87,33 @@ abstract-lane: place-lane
 	ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb TIMING_VIEWS=1 ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ABSTRACT_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_fast \
 	ABSTRACT_LEF= $(ROUTER) -log $(LANE_ABSTRACT)/fast.log $(ROOT)/flow/common/abstract.tcl
+
+LANE_STAGES = $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane) $(DETAIL_STAGES) $(call route_stages,lane)
+route-lane: place-lane
+	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES)
+
+gds-lane: route-lane
+	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES) "gds|do-gds|"
+
+# final views for the top: each Liberty corner in its own session, timed on the extracted wires
+LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+define lane_view
+	ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(LANE_RESULTS)/6_final.spef TIMING_VIEWS=1 \
+	ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIBS)" \
+	ABSTRACT_CORNER=$(1) ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_$(1) ABSTRACT_LEF=$(3) \
+	$(ROUTER) -log $(LANE_ABSTRACT)/$(1).log $(ROOT)/flow/common/abstract.tcl
+endef
+
+views-lane: gds-lane
+	mkdir -p $(LANE_ABSTRACT)
+	$(call lane_view,slow,SS,$(LANE_ABSTRACT)/ebc_lane.lef)
+	$(call lane_view,typical,TT,)
+	$(call lane_view,fast,FF,)
+	cp $(LANE_RESULTS)/6_final.v $(LANE_ABSTRACT)/ebc_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_ABSTRACT)/ebc_lane.spef
+	PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_OUT=$(LANE_DIR)/reports/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(LANE_DIR)/reports/picture.log 2>&1
 
 # top: LANES copies of the lane's early abstract around the spine
 TOP_DIR := $(BUILD)/ebc_top

@@ -3,9 +3,18 @@ foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DB)
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed block is timed on its extracted wires and its built tree, a placed one on estimates
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ABSTRACT_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(ABSTRACT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) -cell_name $design $::env(ABSTRACT_OUT).lib

@@ -10,6 +10,11 @@ export SDC_FILE = $(LEVEL_SDC)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
+# repair at both corners, the macros' typical views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -24,3 +29,5 @@ export MAX_ROUTING_LAYER = M6
 
 include $(LEVEL_DIR)floorplan.mk
 include $(LEVEL_DIR)place.mk
+include $(LEVEL_DIR)cts.mk
+include $(LEVEL_DIR)route.mk

@@ -16,24 +16,27 @@ proc macros_of {cell} {
   return [lsort -dictionary $names]
 }
 
+# place_macro moves each macro onto the tracks of its pins, so no position is taken as exact;
+# stacked macros keep a gap, because a pin next to the corner of the macro below leaves no room for its wire
+set step [expr {42.0 + $::env(SRAM_STACK_GAP)}]
 set y $core_y0
 foreach name [macros_of fakeram_256x64] {
-  place_macro -macro_name $name -location [list $core_x0 $y] -orientation MY -exact
-  set y [expr {$y + 42.0}]
+  place_macro -macro_name $name -location [list $core_x0 $y] -orientation MY
+  set y [expr {$y + $step}]
 }
 
 set ring_x [expr {$core_x1 - $::env(RING_BUFFER_WIDTH)}]
 set y $core_y0
 foreach name [macros_of fakeram7_256x32] {
-  place_macro -macro_name $name -location [list $ring_x $y] -orientation R0 -exact
-  set y [expr {$y + 42.0}]
+  place_macro -macro_name $name -location [list $ring_x $y] -orientation R0
+  set y [expr {$y + $step}]
 }
 
 # the gap to the tile buffers keeps the rows between them wide enough for taps
 set state_x [expr {$core_x0 + $::env(TILE_BUFFER_WIDTH) + $::env(STATE_FILE_GAP)}]
 set state_y [expr {$core_y1 - 28.0}]
 foreach name [macros_of fakeregfile_64x64] {
-  place_macro -macro_name $name -location [list $state_x $state_y] -orientation MY -exact
+  place_macro -macro_name $name -location [list $state_x $state_y] -orientation MY
 }
 
 foreach inst [$block getInsts] {
