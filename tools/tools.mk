@@ -10,3 +10,6 @@ ROUTER_THREADS := 4
 ROUTER = $(ROUTER_EXE) -no_init -threads $(ROUTER_THREADS) -exit
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(ROUTER_THREADS) OR_SEED=1 SKIP_REPORT_METRICS=1
+
+# the tree builder's own bound on skew, which flow/*/cts.mk set in CTS_MAX_SKEW
+export CTS_SKEW_FLAG := -max_skew
