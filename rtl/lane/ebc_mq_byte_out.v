@@ -87,8 +87,8 @@ module ebc_mq_byte_out (
   wire        seven = byte_ff | (carry & byte_fe);
   wire [3:0]  count_reload = seven ? 4'd7 : 4'd8;
   wire [4:0]  remaining = op_total - {1'b0, count};
-  // An operation ends in this cycle only if its shifts after the byte out stay below seven. Where exactly seven
-  // remain the byte out could allow them, but waiting a cycle keeps the carry out of the pop and load enables.
+  // an operation ends in this cycle only if fewer than seven shifts follow its byte out; with exactly seven the
+  // byte out could allow them, but waiting a cycle keeps the carry out of the pop and load enables
   wire        single = remaining < 5'd7;
   wire [7:0]  byte_next = seven ? {byte_ff & at_byte[27], at_byte[26:20]} : at_byte[26:19];
   wire [7:0]  byte_final = byte_ff ? byte_value : byte_value + {7'd0, carry};

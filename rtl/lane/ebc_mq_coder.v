@@ -151,8 +151,8 @@ module ebc_mq_coder (
     end
   end
 
-  // The context array is written a cycle after the step, from the written registers, so a step read in that
-  // cycle takes its state from them.
+  // the context array is written a cycle after the step, from the written registers, so a step read in that
+  // cycle takes its state from them
   wire bypass11 = pending1 & (step_context1 == written1_context);
   wire bypass12 = pending2 & (step_context1 == written2_context);
   wire bypass21 = pending1 & (step_context2 == written1_context);

@@ -42,9 +42,9 @@ module ebc_mq_interval (
     .shift         (shift1)
   );
 
-  // The second decision is worked out for each interval the first can leave, so no subtraction waits for the
-  // first decision: the difference unchanged, shifted once or twice, or the first state's renormalized Qe.
-  // Three-operand sums are carry-save, and a + b + 1 is written as a - ~b so that it maps to one adder.
+  // the second decision is worked out for each interval the first can leave (the difference unchanged, shifted
+  // once or twice, or the first state's renormalized qe), so no subtraction waits for the first decision;
+  // three-operand sums are carry-save, and a + b + 1 is written as a - ~b so that it maps to one adder
   wire [17:0] wide = {2'b00, interval};
   wire [17:0] wide_qe1 = {2'b00, qe1};
   wire [17:0] wide_qe2 = {2'b00, qe2};

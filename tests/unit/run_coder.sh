@@ -1,6 +1,5 @@
 #!/bin/sh
-# Coder, recorder and ring against the reference model: each vector set once with steps and drains back to back,
-# and once with random gaps on both.
+# coder, recorder and ring against the reference model, back to back and with random gaps
 set -e
 cd "$(dirname "$0")/../.."
 build=${BUILD:-build/unit/coder}

@@ -1,6 +1,5 @@
 #!/bin/sh
-# Setup slack of the coder (or UNIT=ebc_recorder) alone at the slow corner (SS, 0.63 V, 100 C), mapped to the given
-# threshold flavours (default RVT; for example "RVT SLVT"), with no wires. Reports go to the build folder.
+# coder (or UNIT=ebc_recorder) alone at the slow corner, without wires; arguments are threshold flavours, RVT by default
 set -e
 cd "$(dirname "$0")/../.."
 flavours=${*:-RVT}
