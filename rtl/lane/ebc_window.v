@@ -185,11 +185,15 @@ module ebc_window (
 
   wire [223:0] sigma_lines = {line_sigma[6], line_sigma[5], line_sigma[4], line_sigma[3],
                               line_sigma[2], line_sigma[1], line_sigma[0]};
+  wire [223:0] sign_lines = {line_sign[6], line_sign[5], line_sign[4], line_sign[3],
+                             line_sign[2], line_sign[1], line_sign[0]};
 
   // the next word may lie below the current one, whose bottom row is not in the lines yet
   wire [3:0]   merged_bottom = {merged[60], merged[44], merged[28], merged[12]};
   reg  [55:0]  cur_line_word;
+  wire [3:0]   merged_bottom_sign = {merged[61], merged[45], merged[29], merged[13]};
   wire [223:0] next_sigma_lines;
+  wire [223:0] next_sign_lines;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -206,10 +210,10 @@ module ebc_window (
     for (line_word = 0; line_word < 56; line_word = line_word + 1) begin : bottom
       assign next_sigma_lines[4*line_word +: 4] = cur_line_word[line_word] ? merged_bottom :
                                                   sigma_lines[4*line_word +: 4];
+      assign next_sign_lines[4*line_word +: 4] = cur_line_word[line_word] ? merged_bottom_sign :
+                                                 sign_lines[4*line_word +: 4];
     end
   endgenerate
-  wire [223:0] sign_lines = {line_sign[6], line_sign[5], line_sign[4], line_sign[3],
-                             line_sign[2], line_sign[1], line_sign[0]};
 
   // the stripe above a word is complete before the word enters the window, so its bits are taken then
   wire [15:0] next_above_bits;
@@ -255,7 +259,7 @@ module ebc_window (
       end
 
       wire [3:0] cur_above = cur_above_bits[4*column +: 4];
-      wire [3:0] next_above = above_bits(next_word[5:3], next_word[2:0], column, next_sigma_lines, sign_lines);
+      wire [3:0] next_above = above_bits(next_word[5:3], next_word[2:0], column, next_sigma_lines, next_sign_lines);
 
       assign next_above_bits[4*column +: 4] = next_above;
 

@@ -12,16 +12,27 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-
 
 passed=0
 failed=0
+run() {
+  if "$WORK/obj/Vtb_lane" +dir="$WORK/$1" $2 > "$WORK/$1.log" 2>&1 && grep -q '^PASS' "$WORK/$1.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -E '^(FIGURE|PASS|FAIL)' "$WORK/$1.log" | sed "s|^|$1 $2: |"
+}
+
 for set in worst mixed random; do
   python3 tests/unit/lane_vectors.py $set "$WORK/$set"
   for mode in "+cycle_limit=11500" "+gated +cut_delay=3000" "+gated +reset_after=150"; do
-    if "$WORK/obj/Vtb_lane" +dir="$WORK/$set" $mode > "$WORK/$set.log" 2>&1 && grep -q '^PASS' "$WORK/$set.log"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
-    grep -E '^(FIGURE|PASS|FAIL)' "$WORK/$set.log" | sed "s|^|$set $mode: |"
+    run $set "$mode"
   done
 done
+
+# more random blocks, with the clock gated
+for seed in 2 3 4 5 6 7 8 18; do
+  python3 tests/unit/lane_vectors.py random "$WORK/random$seed" --seed $seed
+  run random$seed "+gated"
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
