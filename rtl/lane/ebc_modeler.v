@@ -155,7 +155,15 @@ module ebc_modeler (
 
   assign processing = selected & !hold;
 
-  wire [35:0] selected_neighbourhood = cur_neighbourhood[36*selected_column +: 36];
+  // neighbourhood of the selected column, taken when it is selected; a column right of the one in
+  // evaluation takes its left neighbour's new state from a register of its own
+  reg  [35:0] selected_taken;
+  reg  [7:0]  selected_left;
+  reg         selected_follows;
+
+  wire [35:0] selected_neighbourhood = {selected_taken[35:20],
+                                        selected_follows ? selected_left : selected_taken[19:12],
+                                        selected_taken[11:0]};
   wire [4:0]  column_slot_valid;
   wire [84:0] column_slot_data;
   wire [2:0]  new_significant;
@@ -213,11 +221,12 @@ module ebc_modeler (
   // the column right of the processed one sees its new state
   wire [1:0]  right_column = selected_column + 2'd1;
   wire [35:0] right_neighbourhood = cur_neighbourhood[36*right_column +: 36];
+  wire [35:0] right_updated = {right_neighbourhood[35:20], sigma_sign(new_state), right_neighbourhood[11:0]};
   wire        right_member;
 
   ebc_member u_right (
     .pass_kind     (kind),
-    .neighbourhood ({right_neighbourhood[35:20], sigma_sign(new_state), right_neighbourhood[11:0]}),
+    .neighbourhood (right_updated),
     .member        (right_member)
   );
 
@@ -248,16 +257,24 @@ module ebc_modeler (
   assign tile_read_enable = !hold & select_next;
   assign tile_read_address = {next_column_word, next_column};
 
+  wire [35:0] next_selection = stay ? cur_neighbourhood[36*next_column +: 36] : next_neighbourhood[36*next_column +: 36];
+
   always @(posedge core_clk) begin
     if (!core_rst_n | pass_start) begin
       selected <= 1'b0;
       selected_column <= 2'd0;
+      selected_taken <= 36'd0;
+      selected_left <= 8'd0;
+      selected_follows <= 1'b0;
       bubble <= 1'b0;
     end else begin
       bubble <= processing & five;
       if (!hold) begin
         selected <= select_next;
         selected_column <= next_column;
+        selected_taken <= next_selection;
+        selected_left <= sigma_sign(new_state);
+        selected_follows <= stay & (next_column == right_column);
       end
     end
   end
