@@ -62,7 +62,11 @@ set_output_delay {*}$core -max 650 [get_ports status_*]
 set_output_delay {*}$core -min 0 [get_ports status_*]
 
 # scan chains
-# scan pins are static in function and have no budget in this mode, so they get a bound instead of a clock relation
+# the first flop of each chain still has a setup check on its scan input with scan_en low, and a port without an input
+# delay launches nothing, so scan_in takes the budget of the other inputs to leave no endpoint unconstrained
+set_input_delay {*}$core -max 600 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# scan pins are static in function, so the bound below takes the place of the clock relation
 set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out*]
 # the bound above stands for the hold check of a static pin
