@@ -3,6 +3,7 @@ module ebc_rate_ctrl #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
 
   input  wire [LANES-1:0]    rec_valid,
   input  wire [LANES-1:0]    rec_pass,
@@ -47,23 +48,27 @@ module ebc_rate_ctrl #(
 
   localparam [31:0] HEADER_SIZE = 8 + 3 * LANES;
   localparam [15:0] HEADER = HEADER_SIZE[15:0];
-  localparam NORTH  = LANES / 2;
   localparam [31:0] LAST = LANES - 1;
   localparam [2:0] LAST_LANE = LAST[2:0];
-  localparam [31:0] LANE_COUNT = LANES;
-  localparam [3:0] LANE_LIMIT = LANE_COUNT[3:0];
+  localparam SOURCES = 2 * LANES;
 
-  localparam STATE_IDLE   = 3'd0;
-  localparam STATE_SUM    = 3'd1;
-  localparam STATE_THRESH = 3'd2;
-  localparam STATE_ROOM   = 3'd3;
-  localparam STATE_TOPUP  = 3'd4;
-  localparam STATE_ISSUE  = 3'd5;
+  // a row: 16 lengths, 16 pass counts, final length, top plane
+  localparam ROW_PASSES = 16 * 12;
+  localparam ROW_FINAL  = ROW_PASSES + 16 * 5;
+  localparam ROW_PLANE  = ROW_FINAL + 12;
+  localparam ROW_BITS   = ROW_PLANE + 4;
+
+  localparam STATE_IDLE  = 3'd0;
+  localparam STATE_SUM   = 3'd1;
+  localparam STATE_ROOM  = 3'd2;
+  localparam STATE_TOPUP = 3'd3;
+  localparam STATE_ISSUE = 3'd4;
 
   reg [2:0] state;
   reg [7:0] round_number;
 
   wire shift = (state == STATE_ISSUE);
+  wire slot  = round_number[0];
 
   assign rounds_decided = round_number[2:0];
 
@@ -94,21 +99,21 @@ module ebc_rate_ctrl #(
     end
   end
 
-  wire        round_queued  = (queue_count != 3'd0);
-  wire [15:0] round_frame_q = queue_frame[queue_read];
+  wire        round_queued   = (queue_count != 3'd0);
+  wire [15:0] round_frame_q  = queue_frame[queue_read];
   wire [3:0]  round_blocks_q = queue_blocks[queue_read];
-  wire        round_flush_q = queue_flushed[queue_read];
+  wire        round_flush_q  = queue_flushed[queue_read];
 
-  // record tables of the oldest undecided round and the one after it
-  wire [LANES*16*12-1:0] cur_len_all;
-  wire [LANES*16*5-1:0]  cur_passes_all;
-  wire [LANES*12-1:0]    cur_final_all;
-  wire [LANES*4-1:0]     cur_plane_all;
-  wire [LANES-1:0]       cur_done_all;
-  wire [LANES-1:0]       present;
-  wire [LANES-1:0]       overflow_lane;
+  // rows of both round slots; slot s of lane k is source s*LANES+k
+  wire [SOURCES*ROW_BITS-1:0] rows;
+  wire [SOURCES-1:0]          done;
+  reg  [SOURCES-1:0]          added;
+  wire [SOURCES-1:0]          take;
+  wire [LANES-1:0]            present;
+  wire [LANES-1:0]            overflow_lane;
 
   genvar k;
+  genvar s;
   genvar t;
   generate
     for (k = 0; k < LANES; k = k + 1) begin : gen_lane
@@ -170,214 +175,265 @@ module ebc_rate_ctrl #(
         end
       end
 
-      wire to_cur  = record_valid && record_known && (record_round == round_number[1:0]);
-      wire to_next = record_valid && record_known && (record_round == round_number[1:0] + 2'd1);
+      // records of the undecided round and the one after it; others are dropped
+      wire accept = record_valid && record_known &&
+                    ((record_round == round_number[1:0]) || (record_round == round_number[1:0] + 2'd1));
 
-      reg [11:0] cur_final;
-      reg [11:0] next_final;
-      reg [3:0]  cur_plane;
-      reg [3:0]  next_plane;
-      reg        cur_done;
-      reg        next_done;
+      for (s = 0; s < 2; s = s + 1) begin : gen_slot
+        // a decided round's slot is cleared for the round two later, and a late record of it is dropped
+        wire clear = shift && (slot == s);
+        wire write = accept && (record_round[0] == s);
 
-      // final length clamps every entry; all ones until the block has ended
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          cur_final  <= 12'hfff;
-          next_final <= 12'hfff;
-          cur_plane  <= 4'd0;
-          next_plane <= 4'd0;
-          cur_done   <= 1'b0;
-          next_done  <= 1'b0;
-        end else if (shift) begin
-          cur_final  <= (to_next && record_end) ? record_length : next_final;
-          cur_plane  <= to_next ? record_plane : next_plane;
-          cur_done   <= (to_next && record_end) || next_done;
-          next_final <= 12'hfff;
-          next_plane <= 4'd0;
-          next_done  <= 1'b0;
-        end else begin
-          if (to_cur) begin
-            cur_plane <= record_plane;
-          end
-          if (to_cur && record_end) begin
-            cur_final <= record_length;
-            cur_done  <= 1'b1;
-          end
-          if (to_next) begin
-            next_plane <= record_plane;
-          end
-          if (to_next && record_end) begin
-            next_final <= record_length;
-            next_done  <= 1'b1;
+        reg [11:0] final_length;
+        reg [3:0]  plane;
+        reg        ended;
+
+        // the final length clamps every entry; all ones until the block has ended
+        always @(posedge clk) begin
+          if (!rst_n || clear) begin
+            final_length <= 12'hfff;
+            plane        <= 4'd0;
+            ended        <= 1'b0;
+          end else if (write) begin
+            plane <= record_plane;
+            if (record_end) begin
+              final_length <= record_length;
+              ended        <= 1'b1;
+            end
           end
         end
-      end
 
-      for (t = 0; t < 16; t = t + 1) begin : gen_threshold
-        wire level_reached;
-        if (t == 0) begin : gen_any_level
-          assign level_reached = 1'b1;
-        end else begin : gen_level
-          assign level_reached = (record_level >= t);
+        for (t = 0; t < 16; t = t + 1) begin : gen_entry
+          wire reached;
+          if (t == 0) begin : gen_any_level
+            assign reached = 1'b1;
+          end else begin : gen_level
+            assign reached = (record_level >= t);
+          end
+
+          // each entry's clock runs only for its record, its clear and the reset
+          wire entry_clk;
+
+          ebc_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (!rst_n || clear || (write && record_pass && reached)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+          );
+
+          reg [11:0] length;
+          reg [4:0]  passes;
+
+          always @(posedge entry_clk) begin
+            if (!rst_n || clear) begin
+              length <= 12'd0;
+              passes <= 5'd0;
+            end else begin
+              length <= record_length;
+              passes <= record_passes;
+            end
+          end
+
+          assign rows[(s*LANES+k)*ROW_BITS + t*12 +: 12]            = length;
+          assign rows[(s*LANES+k)*ROW_BITS + ROW_PASSES + t*5 +: 5] = passes;
         end
-        wire write_entry = record_pass && level_reached;
-
-        reg [11:0] cur_len;
-        reg [4:0]  cur_passes;
-        reg [11:0] next_len;
-        reg [4:0]  next_passes;
 
         always @(posedge clk) begin
-          if (!rst_n) begin
-            cur_len     <= 12'd0;
-            cur_passes  <= 5'd0;
-            next_len    <= 12'd0;
-            next_passes <= 5'd0;
-          end else if (shift) begin
-            if (to_next && write_entry) begin
-              cur_len    <= record_length;
-              cur_passes <= record_passes;
-            end else begin
-              cur_len    <= next_len;
-              cur_passes <= next_passes;
-            end
-            next_len    <= 12'd0;
-            next_passes <= 5'd0;
-          end else begin
-            if (to_cur && write_entry) begin
-              cur_len    <= record_length;
-              cur_passes <= record_passes;
-            end
-            if (to_next && write_entry) begin
-              next_len    <= record_length;
-              next_passes <= record_passes;
-            end
+          if (!rst_n || clear) begin
+            added[s*LANES+k] <= 1'b0;
+          end else if (take[s*LANES+k]) begin
+            added[s*LANES+k] <= 1'b1;
           end
         end
 
-        assign cur_len_all[(k*16+t)*12 +: 12]  = cur_len;
-        assign cur_passes_all[(k*16+t)*5 +: 5] = cur_passes;
+        assign rows[(s*LANES+k)*ROW_BITS + ROW_FINAL +: 12] = final_length;
+        assign rows[(s*LANES+k)*ROW_BITS + ROW_PLANE +: 4]  = plane;
+        assign done[s*LANES+k]                              = ended;
       end
 
-      assign cur_final_all[k*12 +: 12] = cur_final;
-      assign cur_plane_all[k*4 +: 4]   = cur_plane;
-      assign cur_done_all[k]           = cur_done;
-      assign present[k]                = (round_blocks_q > k);
-      assign overflow_lane[k]          = record_valid && record_end && !record_pass &&
-                                         ((record_plane != 4'd0) || (record_passes != 5'd0));
+      assign present[k]       = (round_blocks_q > k);
+      assign overflow_lane[k] = record_valid && record_end && !record_pass &&
+                                ((record_plane != 4'd0) || (record_passes != 5'd0));
     end
   endgenerate
 
   assign overflow_error = |overflow_lane;
 
-  // totals T(t), two stages
-  reg [16*14-1:0] part_north;
-  reg [16*14-1:0] part_south;
-  reg [16*16-1:0] total;
-  reg [16*14-1:0] part_north_next;
-  reg [16*14-1:0] part_south_next;
-  reg [11:0]      clamped;
+  // ended lanes wait for the adder; the current round goes first
+  wire [SOURCES-1:0] pending      = done & ~added;
+  wire [LANES-1:0]   pending_cur  = slot ? pending[SOURCES-1:LANES] : pending[LANES-1:0];
+  wire [LANES-1:0]   pending_next = slot ? pending[LANES-1:0] : pending[SOURCES-1:LANES];
+  wire [LANES-1:0]   done_cur     = slot ? done[SOURCES-1:LANES] : done[LANES-1:0];
 
-  integer ti;
+  // top-up rows are fetched one lane a cycle, a cycle ahead, and take the row path from the adder
+  reg       fetching;
+  reg [2:0] fetch_lane;
+  wire      sums_ready;
+  wire      fetch_go    = ((state == STATE_SUM) && sums_ready) || fetching;
+  wire [2:0] fetch_index = fetching ? fetch_lane : 3'd0;
+
+  reg [LANES-1:0] pick_cur;
+  reg [LANES-1:0] pick_next;
+  reg [LANES-1:0] fetch_pick;
+  reg             found;
+
   integer ki;
+  integer si;
+  integer ti;
 
   always @(*) begin
-    part_north_next = {16*14{1'b0}};
-    part_south_next = {16*14{1'b0}};
-    for (ti = 0; ti < 16; ti = ti + 1) begin
-      for (ki = 0; ki < LANES; ki = ki + 1) begin
-        if (cur_len_all[(ki*16+ti)*12 +: 12] < cur_final_all[ki*12 +: 12]) begin
-          clamped = cur_len_all[(ki*16+ti)*12 +: 12];
-        end else begin
-          clamped = cur_final_all[ki*12 +: 12];
-        end
-        if (ki < NORTH) begin
-          part_north_next[ti*14 +: 14] = part_north_next[ti*14 +: 14] + {2'd0, clamped};
-        end else begin
-          part_south_next[ti*14 +: 14] = part_south_next[ti*14 +: 14] + {2'd0, clamped};
-        end
-      end
+    found = fetch_go;
+    for (ki = 0; ki < LANES; ki = ki + 1) begin
+      pick_cur[ki] = pending_cur[ki] && !found;
+      found        = found || pending_cur[ki];
+    end
+    for (ki = 0; ki < LANES; ki = ki + 1) begin
+      pick_next[ki] = pending_next[ki] && !found;
+      found         = found || pending_next[ki];
+    end
+    for (ki = 0; ki < LANES; ki = ki + 1) begin
+      fetch_pick[ki] = fetch_go && (fetch_index == ki[2:0]);
+    end
+  end
+
+  wire [LANES-1:0]   select_cur = pick_cur | fetch_pick;
+  wire [SOURCES-1:0] select     = slot ? {select_cur, pick_next} : {pick_next, select_cur};
+
+  assign take = slot ? {pick_cur, pick_next} : {pick_next, pick_cur};
+
+  // row stage, loaded in every cycle (zero when nothing is selected), so it needs no reset
+  reg [ROW_BITS-1:0] row_next;
+  reg [ROW_BITS-1:0] row;
+  reg                row_add;
+  reg                row_slot;
+
+  always @(*) begin
+    row_next = {ROW_BITS{1'b0}};
+    for (si = 0; si < SOURCES; si = si + 1) begin
+      row_next = row_next | ({ROW_BITS{select[si]}} & rows[si*ROW_BITS +: ROW_BITS]);
     end
   end
 
   always @(posedge clk) begin
+    row <= row_next;
+  end
+
+  always @(posedge clk) begin
     if (!rst_n) begin
-      part_north <= {16*14{1'b0}};
-      part_south <= {16*14{1'b0}};
-      total      <= {16*16{1'b0}};
+      row_add    <= 1'b0;
+      row_slot   <= 1'b0;
+      fetching   <= 1'b0;
+      fetch_lane <= 3'd0;
     end else begin
-      part_north <= part_north_next;
-      part_south <= part_south_next;
-      for (ti = 0; ti < 16; ti = ti + 1) begin
-        total[ti*16 +: 16] <= {2'd0, part_north[ti*14 +: 14]} + {2'd0, part_south[ti*14 +: 14]} + HEADER;
+      row_add  <= |(pick_cur | pick_next);
+      row_slot <= (|pick_cur) ? slot : !slot;
+      if (fetch_go) begin
+        fetching   <= (fetch_index != LAST_LANE);
+        fetch_lane <= fetch_index + 3'd1;
       end
     end
   end
 
+  wire [11:0] row_final = row[ROW_FINAL +: 12];
+  wire [3:0]  row_plane = row[ROW_PLANE +: 4];
+
+  // each entry clamped once, for the sums and for the top-up
+  reg [16*12-1:0] clamped;
+  reg [11:0]      row_entry;
+
+  always @(*) begin
+    for (ti = 0; ti < 16; ti = ti + 1) begin
+      row_entry = row[ti*12 +: 12];
+      clamped[ti*12 +: 12] = (row_entry < row_final) ? row_entry : row_final;
+    end
+  end
+
+  // sums of both slots, T(t) less the header
+  reg  [15:0]     spare;
+  wire [16*16-1:0] sum_cur;
+  wire [15:0]     fits;
+
+  generate
+    for (t = 0; t < 16; t = t + 1) begin : gen_sum
+      reg  [15:0] sum_even;
+      reg  [15:0] sum_odd;
+      wire [15:0] sum_row = (row_slot ? sum_odd : sum_even) + {4'd0, clamped[t*12 +: 12]};
+
+      always @(posedge clk) begin
+        if (!rst_n || (shift && !slot)) begin
+          sum_even <= 16'd0;
+        end else if (row_add && !row_slot) begin
+          sum_even <= sum_row;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n || (shift && slot)) begin
+          sum_odd <= 16'd0;
+        end else if (row_add && row_slot) begin
+          sum_odd <= sum_row;
+        end
+      end
+
+      assign sum_cur[t*16 +: 16] = slot ? sum_odd : sum_even;
+      assign fits[t]             = (sum_cur[t*16 +: 16] <= spare);
+    end
+  endgenerate
+
+  assign sums_ready = (pending_cur == {LANES{1'b0}}) && !(row_add && (row_slot == slot));
+
   // threshold t*: T(t) never rises with t, and T(16) is the header alone
-  reg [16:0] fits;
   reg [16:0] star_next;
   reg [16:0] upto_next;
   reg        seen;
 
   always @(*) begin
-    for (ti = 0; ti < 16; ti = ti + 1) begin
-      fits[ti] = (total[ti*16 +: 16] <= start_budget);
-    end
-    fits[16] = 1'b1;
     seen = 1'b0;
     for (ti = 0; ti < 17; ti = ti + 1) begin
       upto_next[ti] = !seen;
-      star_next[ti] = fits[ti] && !seen;
-      seen          = seen || fits[ti];
+      star_next[ti] = ((ti == 16) || fits[ti]) && !seen;
+      seen          = seen || (ti == 16) || fits[ti];
     end
   end
 
   reg [16:0] star;
   reg [16:0] upto;
-  reg [15:0] star_total;
   reg [15:0] room;
+  reg [15:0] star_sum;
 
   always @(*) begin
-    star_total = star[16] ? HEADER : 16'd0;
+    star_sum = 16'd0;
     for (ti = 0; ti < 16; ti = ti + 1) begin
-      star_total = star_total | (star[ti] ? total[ti*16 +: 16] : 16'd0);
+      star_sum = star_sum | (star[ti] ? sum_cur[ti*16 +: 16] : 16'd0);
     end
   end
 
-  // row of one lane at a time, clamped and taken relative to len(t*)
-  reg  [2:0]       row_lane;
-  wire [2:0]       row_select = ({1'b0, row_lane} < LANE_LIMIT) ? row_lane : 3'd0;
-  reg  [17*12-1:0] row_len_next;
-  reg  [17*5-1:0]  row_passes_next;
-  reg  [17*12-1:0] row_diff_next;
-  reg  [11:0]      row_base_next;
-  reg  [11:0]      row_entry;
-  wire [11:0]      row_final = cur_final_all[row_select*12 +: 12];
+  // top-up row: lengths relative to len(t*), registered in every cycle like the row stage
+  reg [11:0]      base;
+  reg [16*12-1:0] diff_next;
+  reg [16*12-1:0] topup_diff;
+  reg [16*5-1:0]  topup_passes;
+  reg [11:0]      topup_base;
+  reg [3:0]       topup_plane;
 
   always @(*) begin
+    base = 12'd0;
     for (ti = 0; ti < 16; ti = ti + 1) begin
-      row_entry = cur_len_all[(row_select*16+ti)*12 +: 12];
-      row_len_next[ti*12 +: 12]  = (row_entry < row_final) ? row_entry : row_final;
-      row_passes_next[ti*5 +: 5] = cur_passes_all[(row_select*16+ti)*5 +: 5];
+      base = base | (star[ti] ? clamped[ti*12 +: 12] : 12'd0);
     end
-    row_len_next[16*12 +: 12] = 12'd0;
-    row_passes_next[16*5 +: 5] = 5'd0;
-    row_base_next = 12'd0;
-    for (ti = 0; ti < 17; ti = ti + 1) begin
-      row_base_next = row_base_next | (star[ti] ? row_len_next[ti*12 +: 12] : 12'd0);
-    end
-    for (ti = 0; ti < 17; ti = ti + 1) begin
-      row_diff_next[ti*12 +: 12] = row_len_next[ti*12 +: 12] - row_base_next;
+    for (ti = 0; ti < 16; ti = ti + 1) begin
+      diff_next[ti*12 +: 12] = clamped[ti*12 +: 12] - base;
     end
   end
 
-  reg [17*5-1:0]  row_passes;
-  reg [17*12-1:0] row_diff;
-  reg [11:0]      row_base;
+  always @(posedge clk) begin
+    topup_diff   <= diff_next;
+    topup_passes <= row[ROW_PASSES +: 16*5];
+    topup_base   <= base;
+    topup_plane  <= row_plane;
+  end
 
-  // top-up of one lane: smallest t <= t* whose extra bytes still fit in the room
+  // top-up of one lane: smallest t <= t* whose extra bytes still fit in the room; t = 16 adds nothing
   reg [16:0] takes;
   reg [16:0] chosen;
   reg [11:0] chosen_diff;
@@ -385,9 +441,10 @@ module ebc_rate_ctrl #(
   reg        taken;
 
   always @(*) begin
-    for (ti = 0; ti < 17; ti = ti + 1) begin
-      takes[ti] = upto[ti] && ((room[15:12] != 4'd0) || (row_diff[ti*12 +: 12] <= room[11:0]));
+    for (ti = 0; ti < 16; ti = ti + 1) begin
+      takes[ti] = upto[ti] && ((room[15:12] != 4'd0) || (topup_diff[ti*12 +: 12] <= room[11:0]));
     end
+    takes[16] = upto[16];
     taken = 1'b0;
     for (ti = 0; ti < 17; ti = ti + 1) begin
       chosen[ti] = takes[ti] && !taken;
@@ -395,9 +452,9 @@ module ebc_rate_ctrl #(
     end
     chosen_diff   = 12'd0;
     chosen_passes = 5'd0;
-    for (ti = 0; ti < 17; ti = ti + 1) begin
-      chosen_diff   = chosen_diff | (chosen[ti] ? row_diff[ti*12 +: 12] : 12'd0);
-      chosen_passes = chosen_passes | (chosen[ti] ? row_passes[ti*5 +: 5] : 5'd0);
+    for (ti = 0; ti < 16; ti = ti + 1) begin
+      chosen_diff   = chosen_diff | (chosen[ti] ? topup_diff[ti*12 +: 12] : 12'd0);
+      chosen_passes = chosen_passes | (chosen[ti] ? topup_passes[ti*5 +: 5] : 5'd0);
     end
   end
 
@@ -410,7 +467,7 @@ module ebc_rate_ctrl #(
   wire below_header   = (budget_bytes < HEADER);
   wire zero_budget    = (budget_bytes == 16'd0);
   wire packer_free    = asm_idle && !start;
-  wire round_complete = round_queued && (&(cur_done_all | ~present));
+  wire round_complete = round_queued && (&(done_cur | ~present));
   wire round_ready    = round_complete && budget_valid && !below_header && packer_free;
   wire take_fill      = budget_valid && below_header && !zero_budget && packer_free;
   wire idle_state     = (state == STATE_IDLE);
@@ -429,13 +486,10 @@ module ebc_rate_ctrl #(
       start_flushed <= 1'b0;
       fields_valid  <= 1'b0;
       cut_valid     <= {LANES{1'b0}};
+      spare         <= 16'd0;
       star          <= 17'd0;
       upto          <= 17'd0;
       room          <= 16'd0;
-      row_lane      <= 3'd0;
-      row_passes    <= {17*5{1'b0}};
-      row_diff      <= {17*12{1'b0}};
-      row_base      <= 12'd0;
       topup_lane    <= 3'd0;
       result_len    <= {LANES*12{1'b0}};
       result_passes <= {LANES*5{1'b0}};
@@ -458,34 +512,32 @@ module ebc_rate_ctrl #(
             start_frame   <= round_frame_q;
             start_round   <= round_number;
             start_flushed <= round_flush_q;
+            spare         <= budget_bytes - HEADER;
             state         <= STATE_SUM;
           end
         end
 
-        // the table may have changed in the cycle before; two cycles let both adder stages settle
+        // waits until the last ended lane of the round has been added
         STATE_SUM: begin
-          state <= STATE_THRESH;
-        end
-
-        STATE_THRESH: begin
-          star     <= star_next;
-          upto     <= upto_next;
-          row_lane <= 3'd0;
-          state    <= STATE_ROOM;
+          if (sums_ready) begin
+            star  <= star_next;
+            upto  <= upto_next;
+            state <= STATE_ROOM;
+          end
         end
 
         STATE_ROOM: begin
-          room       <= start_budget - star_total;
+          room       <= spare - star_sum;
           topup_lane <= 3'd0;
           state      <= STATE_TOPUP;
         end
 
         STATE_TOPUP: begin
-          room                                <= room - {4'd0, chosen_diff};
-          result_len[topup_lane*12 +: 12]     <= row_base + chosen_diff;
-          result_passes[topup_lane*5 +: 5]    <= chosen_passes;
-          result_plane[topup_lane*4 +: 4]     <= cur_plane_all[topup_lane*4 +: 4];
-          topup_lane                          <= topup_lane + 3'd1;
+          room                             <= room - {4'd0, chosen_diff};
+          result_len[topup_lane*12 +: 12]  <= topup_base + chosen_diff;
+          result_passes[topup_lane*5 +: 5] <= chosen_passes;
+          result_plane[topup_lane*4 +: 4]  <= topup_plane;
+          topup_lane                       <= topup_lane + 3'd1;
           if (topup_lane == LAST_LANE) begin
             state <= STATE_ISSUE;
           end
@@ -501,13 +553,6 @@ module ebc_rate_ctrl #(
           state <= STATE_IDLE;
         end
       endcase
-
-      if ((state == STATE_ROOM) || (state == STATE_TOPUP)) begin
-        row_passes <= row_passes_next;
-        row_diff   <= row_diff_next;
-        row_base   <= row_base_next;
-        row_lane   <= row_lane + 3'd1;
-      end
     end
   end
 
@@ -517,11 +562,13 @@ module ebc_rate_ctrl #(
   assign field_plane  = result_plane;
   assign busy         = !idle_state || start || round_queued;
 
-  // first beat of a round's packet within 16 cycles of the last of its three events; the count starts at the
-  // cycle in which all three are seen, which is three cycles after the final record left its lane (record
-  // register, table write, this check), and a cycle in which the link FIFO is full does not count
-  localparam FIRST_BEAT_LIMIT = 16 - 3;
+  // both checks count from the cycle in which the round's three events are all seen, three cycles after the final
+  // record left its lane (record register, row write, this check), so their limit is 16 - 3
+  localparam LATENCY_LIMIT = 16 - 3;
 
+  wire round_seen = idle_state && round_ready;
+
+  // first beat of the packet: a cycle in which the link FIFO is full does not count
   reg       first_beat_pending;
   reg [4:0] first_beat_wait;
 
@@ -529,7 +576,7 @@ module ebc_rate_ctrl #(
     if (!rst_n) begin
       first_beat_pending <= 1'b0;
       first_beat_wait    <= 5'd0;
-    end else if (idle_state && round_ready) begin
+    end else if (round_seen) begin
       first_beat_pending <= 1'b1;
       first_beat_wait    <= 5'd0;
     end else if (first_beat_pending && first_beat_written) begin
@@ -539,7 +586,32 @@ module ebc_rate_ctrl #(
     end
   end
 
+  // decision: all cuts and fields; a cycle in which a lane of the round waits for the adder behind another does not
+  // count, which covers lanes that end in the same few cycles
+  wire      adder_queue = ((pending_cur & ~pick_cur) != {LANES{1'b0}});
+  reg       decision_pending;
+  reg [4:0] decision_wait;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      decision_pending <= 1'b0;
+      decision_wait    <= 5'd0;
+    end else if (round_seen) begin
+      decision_pending <= 1'b1;
+      decision_wait    <= 5'd0;
+    end else if (decision_pending && fields_valid) begin
+      decision_pending <= 1'b0;
+    end else if (decision_pending && !adder_queue && (decision_wait != 5'd31)) begin
+      decision_wait <= decision_wait + 5'd1;
+    end
+  end
+
+  // both are judged a cycle after the pending one, so that a random start state is dropped by the reset, which
+  // reaches this unit one edge after the synchronizer, before it can fail
   first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    !(first_beat_pending && (first_beat_wait > FIRST_BEAT_LIMIT)));
+    first_beat_pending |=> (first_beat_wait <= LATENCY_LIMIT));
+
+  decision_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    decision_pending |=> (decision_wait <= LATENCY_LIMIT));
 
 endmodule

@@ -234,6 +234,7 @@ module ebc_top #(
   ) u_rate_ctrl (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .rec_valid          (rec_valid),
     .rec_pass           (rec_pass),
     .rec_end            (rec_end),

@@ -151,7 +151,8 @@ def main():
                      % (len(rounds), len(budgets), len(records)))
 
     here = os.path.dirname(os.path.abspath(__file__))
-    sources = [os.path.join(here, 'ebc_rate_ctrl_tb.sv'), os.path.join(ROOT, 'rtl/top/ebc_rate_ctrl.v')]
+    sources = [os.path.join(here, 'ebc_rate_ctrl_tb.sv'), os.path.join(ROOT, 'rtl/top/ebc_rate_ctrl.v'),
+               os.path.join(ROOT, 'rtl/common/ebc_clock_gate.v'), os.path.join(ROOT, 'sim/macros/ICGx2_ASAP7_75t_R.v')]
     subprocess.run(['verilator', '--binary', '--timing', '--assert', '-j', '4', '-Wno-fatal', '-Wno-lint',
                     '-Wno-style', '--top-module', 'ebc_rate_ctrl_tb', '-I' + BUILD, '-Mdir',
                     os.path.join(BUILD, 'obj'), '-o', 'sim'] + sources, check=True,
