@@ -177,45 +177,51 @@ Lane pipeline
 A lane loads one block while it codes another. The load side writes the 256 beats of a block into the free tile buffer
 and ORs the magnitudes of every beat into a 15-bit register kept with that buffer, together with the block's plane
 limit. The block's top plane is therefore known when its last beat is written, and coding starts without a scan of the
-block. The coding side is a modeler, a step FIFO, the arithmetic coder, the recorder and the ring, in that order. The
-modeler runs ahead of the coder by at most the depth of the FIFO and never waits for a coding result, because the
-magnitude bits decide every outcome of the pass state. Sizes in this section are estimates until the first synthesis.
+block. The coding side is the lane controller, the modeler, the step FIFO, the coder and the ring. The modeler never
+waits for a coding result, because the magnitude bits decide every outcome of the pass state. Each stage below takes
+one cycle, and the first step of a block reaches the coder loop eight cycles after its first pass starts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
-     - Stage
+   * - Stage
      - Unit
      - Work
-   * - before ``n``
-     - word fetch
-     - ``ebc_lane_ctrl``, ``ebc_window``
-     - read of the next visited pass-state word, one word ahead of the column being evaluated
-   * - ``n``
-     - select
+   * - word read
+     - ``ebc_modeler``
+     - read of the next word of the pass's word mask from the register file, at most four words ahead of the window
+   * - word queue
      - ``ebc_window``
-     - choice of the next stripe column with a member, tile buffer read of that column
-   * - ``n+1``
-     - evaluate
-     - ``ebc_context``
-     - membership, contexts and decisions of the column, one to four pushes, state write-back
-   * - ``n+2`` or later
-     - loop
+     - the word joins a queue of four, with its ``coded`` bits cleared unless its tag is set
+   * - select
+     - ``ebc_modeler``, ``ebc_window``
+     - first stripe column with a member in the current or the next word, tile buffer read of that column, its
+       neighbourhood registered
+   * - evaluate
+     - ``ebc_context``, ``ebc_member``
+     - membership, contexts and decisions of the column, up to five entries and the new state, and the member test of
+       the column to its right with that state
+   * - pack
+     - ``ebc_modeler``
+     - the column's entries packed into at most four, then a push register
+   * - FIFO
+     - ``ebc_step_fifo``
+     - 32 entries and an output register
+   * - load
      - ``ebc_mq_coder``
-     - one step taken from the FIFO head, A and both context states updated
-   * - loop ``+1``
-     - code
-     - ``ebc_mq_coder``
-     - code register C and bit counter CT
-   * - loop ``+2``
-     - byte
-     - ``ebc_mq_coder``
-     - ``BYTEOUT`` with carry and bit stuffing, up to four bytes
-   * - byte ``+1``
-     - ring
+     - context array read and Table C.2 decoded for both decisions
+   * - loop
+     - ``ebc_mq_coder``, ``ebc_mq_interval``
+     - A and both context states through both decisions
+   * - operation queue
+     - ``ebc_mq_queue``
+     - four operations for the byte stage
+   * - byte
+     - ``ebc_mq_byte_out``
+     - code register C and counter CT, ``BYTEOUT`` with carry and bit stuffing, at most one byte a cycle
+   * - ring
      - ``ebc_ring``
-     - four-word write buffer, SRAM write
+     - bytes packed into 32-bit words through a four-word buffer, SRAM write
 
 Tile store
 ~~~~~~~~~~
@@ -230,87 +236,90 @@ Pass state and word flags
 
 The pass state is kept in the 64x64 register file as given in the section "State": word ``w`` holds stripe ``w/8``,
 columns ``4*(w%8)`` to ``4*(w%8)+3``, with the bits ``{refined, coded, sign, sigma}`` of coefficient (column ``c``, row
-``r``) at ``4*(4*c+r)``. Registers beside the register file hold five flags for each word.
+``r``) at ``4*(4*c+r)``. Every word is read as zero in the block's first pass, so the register file is not cleared
+between blocks. The lane controller keeps four flags and a tag for each word in registers. The flags are written from
+the state write-back of the word and reset at the start of every block.
 
 .. list-table::
    :header-rows: 1
 
    * - Flag
-     - Meaning
-     - Updated
-   * - ``sig``
-     - some coefficient of the word is significant
-     - at every write of the word
-   * - ``full``
-     - all 16 coefficients are significant
-     - at every write of the word
-   * - ``before``
-     - some coefficient was significant before the plane's significance propagation pass
-     - copied from ``sig`` for all words at the start of every plane
-   * - ``open``
-     - some coefficient is insignificant and not coded in this plane
-     - at every write, and set to ``not full`` for all words at the end of every cleanup pass
-   * - ``tag``
-     - the word's ``coded`` bits belong to the current plane
-     - set at a write in a significance propagation pass, cleared for all words at the end of every cleanup pass
+     - Set when the word holds
+     - Value at block start
+   * - significant
+     - a significant coefficient
+     - 0
+   * - insignificant
+     - an insignificant coefficient
+     - 1
+   * - insignificant uncoded
+     - an insignificant coefficient whose ``coded`` bit is 0
+     - 1
+   * - significant uncoded
+     - a significant coefficient whose ``coded`` bit is 0
+     - 0
+   * - tag
+     - ``coded`` bits of the current plane (set at a write in a significance propagation pass)
+     - 0
 
-A word read with ``tag`` clear is taken with all its ``coded`` bits at 0. This clears the ``coded`` bits of the whole
-block in one cycle at the end of a cleanup pass, without 64 writes.
+The tags of all words are cleared when a cleanup pass ends. A word whose tag is clear is read with all its ``coded``
+bits at 0, and its uncoded flags are taken to equal the plain ones. This clears the ``coded`` bits of the whole block in
+one cycle, without 64 writes.
 
-The window also keeps boundary registers, so that the evaluation of a word's columns needs no other word of the register
-file. They hold the ``sigma`` and ``sign`` bits of the first and last column of each word (rows 0 to 2) and of the
-bottom row of each word in stripes 0 to 6, which is all that a neighbouring word or the stripe below reads. That is
-1,120 bits, written from the same data as the state write-back. With vertically causal contexts nothing of the stripe
-below is read, so each visited word costs exactly one read of the register file.
+The window keeps the ``sigma`` and ``sign`` bits of the first and last column of every word (1,024 bits) and of the
+bottom row of stripes 0 to 6 (448 bits), 1,472 bits in all, written as a word leaves the window. A word's neighbours in
+the words beside it and in the stripe above come from these registers, so a word that is skipped is never read just to
+serve as a neighbour, and each visited word costs one read of the register file. With vertically causal contexts
+nothing of the stripe below is read. When the next word follows the current one in its stripe, or lies below it, it
+takes the current word's state with the column just evaluated merged in.
 
-Visits and member columns
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Word mask
+~~~~~~~~~
 
-The lane controller visits only words that hold a member of the pass, and within a visited word the window selects only
-stripe columns that hold a member. A pass in which no word qualifies is empty: the modeler pushes its pass end and
-nothing else.
+At the start of each pass the lane controller forms a mask of the words that can hold members, and the modeler reads
+only those words. A pass whose mask is empty pushes its pass end and nothing else.
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - Word visited when
-     - Column selected when it holds
+     - Word read when
    * - significance propagation
-     - not ``full``, and ``sig`` is set or a boundary register shows a significant coefficient next to the word
-     - an insignificant coefficient with a significant neighbour, in the state left by the columns already evaluated
+     - it holds an insignificant coefficient and its stripe is reached
    * - magnitude refinement
-     - ``before``
-     - a significant coefficient whose ``coded`` bit is 0
+     - significant uncoded
    * - cleanup
-     - ``open``
-     - an insignificant coefficient whose ``coded`` bit is 0
+     - insignificant uncoded
 
-The rules are exact: no visited word is without a member. In the refinement and cleanup passes the flags state the
-membership directly. In the significance propagation pass, a word with both significant and insignificant coefficients
-always holds an insignificant coefficient next to a significant one, because the 16 positions of a word are connected,
-and a word without significant coefficients is visited only when a boundary register shows a significant neighbour.
+A stripe is reached when it holds an insignificant coefficient and either it or the stripe above holds a significant
+coefficient, or the stripe above is reached. Significance can enter a stripe during the pass only from its own
+coefficients or from the stripe above, so no word outside the mask holds a member.
 
-Membership in the significance propagation pass changes during the pass. The column under evaluation can give a member
-to a column that the window would otherwise skip, namely its right neighbour, or a column below it when the scan passes
-into the next stripe. It can do so when it holds an insignificant coefficient whose bit of the plane is 1 (in row 3 for
-the stripe below). The select then waits one cycle for the evaluation, while the word fetch goes on with the next
-visited word. If the evaluation gives the skipped column a member and its word is not the one fetched, the fetch of that
-word adds a second cycle.
+In the refinement and cleanup passes the mask is exact. In the significance propagation pass it is not. A word with
+both significant and insignificant coefficients always holds a member, because its 16 positions are connected, but a
+word of insignificant coefficients in a reached stripe may have no significant neighbour. Such a word passes through
+the window in one cycle without an evaluation. The section "Cycle bound" shows that these cycles are paid for by
+run-length steps.
+
+Within a word the window selects only stripe columns that hold a member. In the significance propagation pass the
+column under evaluation can give a member to its right neighbour. The member test of that neighbour is made in the
+evaluate cycle with the evaluated column's new state, so the next selection never waits for it.
 
 Context unit and step FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The context unit evaluates one stripe column a cycle. It resolves the chain down the column in that cycle, so a
-coefficient that becomes significant changes the contexts of the rows below it at once. It pushes one entry for each
-step of the section "Steps", in scan order. A column gives at most four entries, except a run that breaks in row 0,
-which gives five (the run break, the run position and three zero-coding steps). That column takes two evaluate cycles,
-with four entries in the first.
+coefficient that becomes significant changes the contexts of the rows below it at once. It gives one entry for each step
+of the section "Steps", in scan order, from five slots: one for the run-length decision and one for each row. A column
+gives at most four entries, except a run that breaks in row 0, which gives five (the run break, the run position and
+three zero-coding steps). The pack stage pushes at most four entries a cycle, so that column is pushed over two cycles
+and the next column waits one cycle.
 
-The step FIFO holds at least 16 entries of 18 bits. The modeler holds its pipeline while fewer entries are free than the
-selected and the evaluated column can push (eight), so the FIFO holds at least nine entries whenever the modeler stops.
-A column with more members than one pushes more entries than the coder takes in that cycle, and this builds the lead
-that hides the modeler's turnaround cycles and deferred selections.
+The step FIFO holds 32 entries of 18 bits. The modeler is held while the FIFO's count, the entries in its push register
+and 14 more would exceed 32. The check is registered, and the 14 are the entries still on their way when it takes
+effect: four in the push register, five in the pack stage and five from the column then in evaluation. The FIFO holds
+at least 18 entries whenever the modeler is held. An assertion in ``ebc_step_fifo`` checks that the
+FIFO never overflows.
 
 .. list-table::
    :header-rows: 1
@@ -357,61 +366,88 @@ Contexts are numbered as in the section "Contexts". A sign decision carries ``si
 Coder loop
 ~~~~~~~~~~
 
-The coder takes one step a cycle. The loop is formed by the interval register A (16 bits) and 19 context registers, and
-each context register holds:
+The coder takes one step a cycle. In the load cycle it reads the state index ``I`` and the MPS of both contexts of the
+step from the context array (19 entries of 7 bits) and decodes Table C.2 into the loop's registers. For each decision
+these hold:
 
-* the state index ``I`` (6 bits) and the MPS (1 bit);
-* ``Qe(I)`` (16 bits);
-* the LPS shift of ``I``, the number of doublings that bring ``Qe(I)`` to 0x8000 or above (4 bits);
-* ``SWITCH(I)`` (1 bit).
+* the MPS and ``I``
+* ``Qe(I)`` and ``Qe(I)`` renormalized, which is the interval after an exchange
+* the LPS shift, the number of doublings that bring ``Qe(I)`` to 0x8000 or above
+* ``NMPS(I)``, ``NLPS(I)`` and ``SWITCH(I)``
 
-That is 28 bits a context and 532 flip-flops in all. The records of ``NMPS(I)`` and ``NLPS(I)`` are read from Table C.2
-by the register's own index, in parallel with the interval arithmetic, so only a two-way select follows the decision and
-no table lookup lies in the loop.
-
-For the first decision of a step, and then for the second with the result of the first, the loop selects the context
-register by its number, forms ``A - Qe`` and compares it with 0x8000 and with ``Qe``, chooses the new A (``A - Qe`` or
-``Qe``, as the decision and the conditional exchange select) and its shift (0, 1 or 2 from the top bits of ``A - Qe``,
-or the stored shift of ``Qe``), shifts A, and chooses the new index and MPS. The two decisions of a step always use
-different contexts (see "Steps"), so the second never reads a context that the first is writing. The next step reads
-both writes from the registers.
+No table lookup lies in the loop. In the next cycle the loop forms ``A - Qe`` of the first decision and compares it with
+0x8000 and with ``Qe``. The second decision is worked out at the same time for each interval that the first can leave
+(``A - Qe`` unchanged, shifted once or twice, or the first state's renormalized ``Qe``), and the first decision's
+outcome selects one of the four. The new states of both contexts are decoded beside the loop from the held ``NMPS``
+and ``NLPS``, so only a select follows each decision. The two decisions of a step always use different contexts (see
+"Steps").
 
 An MPS decision changes its context's state only when A renormalizes, that is when ``A - Qe`` falls below 0x8000.
 Context 16 in state 1 (``Qe`` = 0x3401) moves to state 2 when A is 0xB000 (``A - Qe`` = 0x7BFF) but stays in state 1
 when A is 0xB800 (``A - Qe`` = 0x83FF). A depends on every earlier decision of the block, so an A that lags by one stage
-gives the next decision in that context the wrong ``Qe`` and the stream cannot be decoded. A and the context states must
-therefore be updated in the same cycle.
+gives the next decision in that context the wrong ``Qe`` and the stream cannot be decoded. A and the context states are
+therefore updated in the same cycle.
 
-For each decision the loop hands the code stage a flag that adds ``Qe`` to C, the value of ``Qe`` and the shift. The
-code stage updates C and CT, and the byte stage performs ``BYTEOUT`` with carry resolution and bit stuffing. Two shifts
-of at most 15 bits give at most four bytes a cycle. Neither stage feeds back into the loop.
+The context array is written a cycle after the step, from the loop's result registers. A step loaded in that cycle
+takes the state of a context just written from those registers, and a step that fires directly after one using the same
+context takes the new state from them as well.
 
-The loop is the lane's critical path: a 19-way select and two chained 16-bit subtract, compare and shift stages in 1,212
-ps (the period less the setup uncertainty) at the slow corner. It is placed and timed alone first and may use SLVT
-cells. If it cannot close, a sign decision takes a step of its own. Every coefficient becomes significant at most once
-in a block, so this adds at most 1,024 steps, and the cycle bound below becomes 12,488. Seven lanes then carry 459
-million coefficients a second and six only 394 million, so ``LANES`` must be 7 or 8.
+At the slow corner the loop has 297 ps of slack in synthesis on LVT cells and 77 ps on RVT, against the 1,250 ps
+period. The byte stage's code register misses by 66 ps on RVT alone, so the lane is built from LVT cells, which the
+requirements allow.
+
+Byte stage
+~~~~~~~~~~
+
+The loop hands each step to the byte stage as one operation: the ``Qe`` to add to C and the shift of each decision.
+A pass end becomes an operation with its plane, ``W_k`` and the interval A for the flush. A queue of four operations
+lies between the two, and the loop stops while it is full.
+
+The byte stage applies both decisions of an operation to C and CT and performs at most one ``BYTEOUT`` a cycle, with
+carry and bit stuffing. An operation whose shifts leave seven or more after its ``BYTEOUT`` takes a second cycle, and
+more for larger shifts. The largest shift of one step is 30 (two LPS decisions with ``Qe`` = 0x0001), which takes four
+cycles. The extra cycles are rare: 3 in 352,892 steps of the workload blocks, whose largest shift in one step is 10, and
+78 in 35,689 steps of a set of rare symbols.
+
+A pass end takes one cycle. The last pass end of a block flushes (``SETBITS`` and two ``BYTEOUT`` calls) in seven
+cycles. A pass end with ``n`` above 2,044, where ``L_k = n + 4`` would exceed 2,048, flushes in the same way, and the
+byte stage then drops the block's operations up to its last pass end. The modeler and the loop still pass those steps at
+one a cycle.
 
 Recorder and ring
 ~~~~~~~~~~~~~~~~~
 
-At a pass end the coder reports ``n`` and ``W_k``, and for the last pass the flushed length ``F`` once the flush is
-done. The recorder forms ``L_k``, ``D_k`` and ``V_k`` as in the section "Pass records" in two cycles and loads the
-record register, one record a cycle at most. A pass whose ``L_k`` exceeds 2,048 is not recorded: the recorder stops the
-coder, which flushes, and closes the block as that section describes.
+At a pass end the byte stage reports ``n`` and ``W_k``, and for the last pass the flushed length ``F``. The recorder
+forms ``L_k``, ``D_k`` and ``V_k`` as in the section "Pass records" through two register stages and loads the record
+register, one record a cycle at most. A pass whose ``L_k`` exceeds 2,048 is not recorded, and the recorder closes the
+block as that section describes. For an all-zero block the lane sends its single record and closes an empty block in
+the ring, so that its cut pairs with a ring block like every other cut.
 
 The ring stores the coder's bytes as described in *Rasht-EBC interface*, section "Cuts and drains". Each block starts at
-a 64-bit row. The write side packs bytes into 32-bit words through a four-word buffer, a drain read takes both SRAMs in
-one cycle and goes before a coder write, and the coder stalls when the buffer is full or the ring has no room. The link
-FIFO is drained at 8 bytes a ``link_clk`` cycle, so in steady state drain reads take at most 5 of every 8 core cycles
-and the buffer is emptied in the others.
+a 64-bit row. The write side packs bytes into 32-bit words through a four-word buffer and pads the block's last row
+before it closes the block. A drain read takes both SRAMs in one cycle and goes before a buffer write.
+
+Start rule
+~~~~~~~~~~
+
+A lane starts coding a block only when all its earlier blocks are cut and drained. Its ring then holds no other block
+while it codes, no drain read takes the SRAMs, and the coder never waits for the ring. The lane controller counts cuts
+and drain requests a cycle after they reach the port and checks the rule with those counts.
+
+The rule costs throughput, because a lane stays idle from its block-end record until that block's round is decided and
+its bytes have been drained. With the earlier rule, which let a lane start while one earlier block was uncut, the
+workload gave 564 million coefficients a second with eight lanes, but its longest block took 17,825 cycles because it
+waited for ring room while it was coded. With the start rule the workload gives 516 million coefficients a second with
+eight lanes and 11,448 cycles for its longest block. Scaled by the lane count, seven lanes give about 451 million and
+six about 387 million (estimates), against the 398 million required, so ``LANES`` must be 7 or 8.
 
 Cycle bound
 -----------
 
 The throughput target needs at most 11,500 core cycles for an 11-plane block, from the start of its first pass to its
-block-end record. The bound below counts the coder's entries, the cycles in which the coder finds the FIFO empty, and
-the pipeline at both ends. It assumes that the ring takes every byte when it is made and that the lane's clock runs.
+block-end record, and the lane testbench checks that limit on every block of its worst-case, mixed and random sets.
+The bound below counts the coder's entries, the modeler's cycles that the coder can see, the byte stage and the
+pipeline at both ends. The start rule keeps the ring from holding the coder, and the lane's clock runs while it codes.
 
 Step count
 ~~~~~~~~~~
@@ -428,52 +464,69 @@ columns, and this holds for the whole block, not for each plane. A block has at 
 its planes. The limit is reached: a block whose even columns have magnitude 1,024 in row 0 and whose other coefficients
 have magnitude 1 breaks in row 0 in all 16 even columns of every stripe in its top plane.
 
-With ``Z`` run-length columns of four zeros in the block, the steps of an 11-plane block are at most
-``11 x 1,024 + 128 - 3*Z``, which is ``11,392 - 3*Z``.
+With ``Z`` run-length columns of four zeros in the block, the steps of an 11-plane block are at most ``11 x 1,024 + 128
+- 3*Z``, which is ``11,392 - 3*Z``. With one pass-end entry for each of the 31 passes, the coder takes at most ``11,423
+- 3*Z`` entries, one a cycle.
 
 Modeler cycles
 ~~~~~~~~~~~~~~
 
-Every evaluate cycle of the modeler pushes at least one step, because the visit and select rules are exact, and the two
-cycles of a five-step column push four and one. The modeler makes the coder wait only in two cases.
-
 .. list-table::
    :header-rows: 1
 
-   * - Case
-     - Coder cycles lost with an empty FIFO
-     - Occurs
-   * - pass turnaround
+   * - Work
+     - Cycles
+     - Entries pushed
+   * - stripe column with a member
+     - 1, or 2 for a run that breaks in row 0
+     - 1 to 4, or 5
+   * - word read in a significance propagation pass without a member
      - 1
-     - once a non-empty pass, since the first word of the next pass is fetched in the cycle after the last column is
-       evaluated, when the flags are complete
-   * - deferred selection
-     - 1, or 2 when it gives a member in a word not fetched
-     - in a significance propagation pass, for a column that was all insignificant with no significant neighbour when
-       the pass began
+     - 0
+   * - pass end
+     - 1
+     - 1
+   * - turnaround after a pass end: controller set-up, pass start, first word read, first select
+     - 4
+     - 0
+   * - empty pass: set-up, pass start and pass end
+     - 3
+     - 1
 
-An empty pass costs the modeler one cycle for its pass end, as it costs the coder, and loses nothing.
+Every evaluate cycle pushes at least one entry. The modeler's cycles that push nothing are the turnarounds, the empty
+passes and the words read without a member.
 
-A deferred selection is paid for by a saving. The column that it waits for holds no member and is not all significant,
-so by the connectedness of a column it is all insignificant with no significant neighbour, and it was so at the start of
-the pass of plane ``p``. Significance never ends, so in the cleanup pass of plane ``p+1`` the same column had four
-insignificant, uncoded coefficients with context 0 and no 1 bit. It was coded as one run-length step for four zeros,
-three steps fewer than one a coefficient. A column is waited for at most twice in a pass, once when the scan passes into
-its stripe and once when its left neighbour is evaluated, and a wait of two cycles gives it a member and ends its waits.
-The waits charged to one column and plane therefore come to at most three cycles, and the steps and deferrals together
-are at most ``11,392 - 3*Z + 3*Z``, which is 11,392.
+A word read without a member costs no more than the steps it saves. Such a word ``w`` in the significance propagation
+pass of plane ``p`` is all insignificant, and every neighbour position around it (the columns beside it and the row
+above) is insignificant when it is scanned. Significance never ends, so ``w`` and all those positions were insignificant
+throughout the cleanup pass of plane ``p+1``, and ``w`` had no member in the significance propagation pass of plane
+``p+1`` either. Each of its four columns was therefore coded in that cleanup pass as a run-length column of four zeros,
+12 steps fewer than one a coefficient, and each such column is counted once. With ``V`` words read without a member,
+``V <= Z/4``, and the entries and these cycles together are at most ``11,423 - 3*Z + Z/4``, which is at most 11,423.
 
-Without the skipping of columns inside a word, a visited word costs four cycles whatever its members. A sparse pass then
-costs up to three modeler cycles a step and 11,500 cycles cannot be held. With the skipping of words alone, the block
-whose coefficients all become significant in its top plane reads 64 words in each of its 20 empty passes, 1,280 cycles
-in all.
+FIFO lead
+~~~~~~~~~
 
-Fill and pass ends
-~~~~~~~~~~~~~~~~~~
+A block's time is at most the sum over its passes of the larger of the coder's entries and the modeler's cycles, the
+turnaround included, plus the fill and the flush. The FIFO's lead lowers it further: a pass in which the modeler pushes
+more entries than it takes cycles leaves entries queued, and the coder takes them during the next turnaround. The
+coder waits only when a stretch without pushed steps outlasts the lead. Counted in this way with every turnaround in
+full, the block with 128 breaks in row 0 takes 11,471 cycles, and 11,494 with the fill and the flush.
 
-Each of the 31 passes ends with one pass-end entry, which takes one coder cycle. The pipeline adds 10 cycles: the first
-word fetch, select and evaluate before the coder takes its first step (3), and after the last pass-end entry the code
-stage, the flush with ``SETBITS`` and two ``BYTEOUT`` calls, the recorder's two cycles and the record register (7).
+Apart from words read without a member, which are counted in full above, the longest stretch without a pushed step is 11
+cycles: the turnaround after a non-empty pass through two empty passes (a cleanup pass and the next significance
+propagation pass), in which three pass ends are pushed. The coder then needs a lead of eight entries. No three passes in
+a row can be empty. The FIFO holds at least 18 entries whenever the modeler has been held, which happens in a pass that
+pushes at least 18 entries more than it takes cycles.
+
+Every plane has such a pass unless more than about 190 of its 256 columns are run-length columns of four zeros. In each
+plane a column that is not such a run-length column gives at least one entry more than its evaluate cycles, because its
+four members fall in at most three passes or its run break gives more than one entry a cycle. The plane then pushes at
+least ``256 - Z_p`` entries more than it takes evaluate cycles, ``Z_p`` being its run-length columns, and one of its
+passes pushes at least a third of that. Between two such passes lie at most four others. The five turnarounds up to the
+second one take at most 20 entries of a lead of 18, so at most 2 cycles a plane reach the coder, 20 for the block. A
+plane with more run-length columns saves over 570 steps, far more than its turnarounds. This part is argued rather than
+proved in every detail, and the 20 cycles are an estimate.
 
 Bound
 ~~~~~
@@ -483,30 +536,42 @@ Bound
 
    * - Part
      - Cycles
-   * - steps, with deferrals
-     - 11,392
-   * - pass-end entries
-     - 31
-   * - pass turnarounds with an empty FIFO
-     - 31
-   * - pipeline fill and flush
-     - 10
+     - Basis
+   * - coder entries, with words read without a member
+     - 11,423
+     - proved above
+   * - turnarounds that the FIFO's lead does not hide
+     - 20
+     - argued above, estimate
+   * - byte stage cycles that stop the loop
+     - 0
+     - measured, see below
+   * - ring waits
+     - 0
+     - start rule
+   * - fill before the first step and flush after the last pass end
+     - 23
+     - measured 21 to 23: 8 cycles before the first step, the rest through the flush, the ring's last row and the
+       recorder
    * - total
-     - 11,464
+     - 11,466
+     -
 
-The bound is 11,464 cycles, 36 below the target. A block's time is the sum over its passes of the larger of the coder's
-entries and the modeler's cycles, and the FIFO's lead removes most of the turnaround and deferral cycles counted here.
-Two worst cases of the derivation are in the workload: the block whose 1,024 magnitudes lie in 1,024 to 2,047 (11,265
-steps, 20 empty passes, about 11,306 cycles) and the block with 128 breaks in row 0 (11,392 steps).
+The bound is 11,466 cycles, 34 below the target. The lane testbench measures the three worst cases of the derivation
+with the clock always on: the block whose 1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes 11,317
+cycles, the block with one zero in every word 11,318, and the block with 128 breaks in row 0, which reaches the step
+limit, 11,446. That is exactly its 11,423 entries plus 23, so no turnaround reached its coder. With the clock gated it
+takes 11,447. The workload run reports 11,448 as ``FIGURE block_cycles``, counted from ``status_busy``.
 
 The bound is not proved in these cases:
 
-* cycles in which the ring holds the coder, because a drain burst fills the write buffer or the ring has no room;
-* a block that the 2,048-byte rule ends early, which is shorter and is not timed against the bound;
-* the fallback in which a sign takes a step of its own, where the same count gives 12,488.
-
-The bound also rests on two properties of the RTL that the bench run ``workload`` measures through ``FIGURE
-block_cycles``: one column evaluated a cycle, and deferrals of at most two cycles.
+* byte stage cycles on adversarial data. The operation queue absorbs four extra cycles until the loop next waits, and
+  after that each extra cycle stops the loop for a cycle. A step can take up to three extra cycles, and a set of rare
+  symbols gives 78 in 35,689 steps, so a block built to make long shifts can exceed the bound. The workload gives 3 in
+  352,892 steps, which the queue absorbs.
+* a block that the 2,048-byte rule ends early. Its block-end record comes at the flush, and the lane stays busy until
+  the rest of its steps have passed the loop. That time is not timed against the bound.
+* the turnaround estimate of 20 cycles, which rests on the argument above.
 
 Records and headers
 -------------------
@@ -625,7 +690,7 @@ Core reset
    * - top registers, core side of both crossings, ``coef_tready`` cleared, top gates forced open
      - 2
      -
-   * - lanes' own reset registers low (first edge through the forced root gate)
+   * - lanes' own reset registers low
      - 2
      -
    * - lane registers cleared
@@ -653,9 +718,9 @@ Core reset
      -
      - 3 after the synchronizer output rises
 
-Each lane registers its ``core_rst_n`` port once more on its gated clock before it reaches the lane's registers. The top
-holds ``clk_en`` high from the edge at which the lane's port falls until one edge after it rises, so the lane's own
-reset register is both set and released while the root gate is open.
+Each lane registers its ``core_rst_n`` port once more on ``core_clk`` ahead of its root gate, so the lane leaves reset
+one cycle after its port. The top holds ``clk_en`` high from the edge at which the lane's port falls until one edge
+after it rises, so the lane's registers see the reset through an open root gate.
 
 A budget accepted before the third ``link_clk`` edge is written into the budget FIFO and discarded with it at that edge.
 After that edge ``budget_ready`` is low and no handshake completes. The link side's output slice is reset by
