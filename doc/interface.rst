@@ -330,7 +330,7 @@ register of the lane, so each transfer takes one cycle on the wire.
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous reset, active low, from a register of the top
+     - synchronous reset, active low, from a register of the top, registered again in the lane
    * - ``clk_en``
      - in
      - 1
@@ -358,7 +358,7 @@ register of the lane, so each transfer takes one cycle on the wire.
    * - ``tile_free``
      - out
      - 1
-     - the lane can take a whole block
+     - the lane can take a whole block, 1 during and after a reset
    * - ``rec_valid``
      - out
      - 1
@@ -416,6 +416,10 @@ register of the lane, so each transfer takes one cycle on the wire.
      - 1
      - the lane is coding a block, as ``status_busy`` of the top one cycle earlier
 
+The lane registers ``core_rst_n`` once more on ``core_clk`` ahead of its root gate, so its registers leave reset one
+cycle after the port rises. ``tile_free`` resets to 1, since both tile buffers are then free and a gated lane may see no
+clock edge after the reset that would set it.
+
 Records
 ~~~~~~~
 
@@ -429,24 +433,38 @@ order. The top takes a record in every cycle that ``rec_valid`` is 1; there is n
 Cuts and drains
 ~~~~~~~~~~~~~~~
 
-The top sends exactly one cut for every block, in block order, once the block's round is decided. Then, unless
-``cut_bytes`` is 0, it sends ``ceil(cut_bytes/8)`` pulses on ``drain_req``, at most one a cycle. Two cycles after each
-pulse the lane drives the next 64-bit word of the block (byte ``i`` of the block in bits ``8(i%8)+7:8(i%8)``) on its
-drain stage with ``drain_valid_out``. Its stage register takes ``drain_data_in | own`` and ``drain_valid_in | own`` in
-every cycle, so data from lanes upstream pass through with one cycle of delay at each lane. Only one lane of a row drains at
-a time. After the last word, or at once for a cut of 0 bytes, the lane frees the block's part of its ring.
+The top sends exactly one cut for every block, an all-zero block included, in block order, once the block's round is
+decided. Then, unless ``cut_bytes`` is 0, it sends ``ceil(cut_bytes/8)`` pulses on ``drain_req``, at most one a cycle.
+The ring takes a cut and each drain request in the cycle in which it is on the port.
 
-A lane starts coding a block only when at most one of its earlier blocks is still uncut, so the top never holds records of
-more than two rounds of one lane.
+A drain request in cycle ``c`` reads the ring's SRAMs at the end of ``c``, and in cycle ``c+2`` the lane drives the next
+64-bit word of the block (byte ``i`` of the block in bits ``8(i%8)+7:8(i%8)``) on ``drain_data_out`` with
+``drain_valid_out``, from its drain stage register. That register takes ``drain_data_in | own`` and
+``drain_valid_in | own`` in every cycle, so a word passes each lane downstream in the row with one cycle of delay. The
+top registers the output of each row's last lane once more, so a word drained from the lane ``d`` places upstream of its
+row's last lane is in that register in cycle ``c+3+d``. Only one lane of a row drains at a time. After the last word, or
+at once for a cut of 0 bytes, the lane frees the block's part of its ring.
+
+A lane starts coding a block only when all its earlier blocks are cut and drained, so its ring holds no other block
+while it codes. The top therefore holds the records of at most one undecided block of each lane. For this rule the lane
+counts cuts and drain requests a cycle after they are on the port, and it needs a clock edge in that cycle (see "Lane
+clock").
 
 Lane clock
 ~~~~~~~~~~
 
-The top drives ``clk_en`` of lane ``k`` high while ``core_rst_n`` of the lane is low, in every cycle in which it drives a
-tile beat, cut or drain request to the lane, from the cycle before the first beat of a block until the cycle after its last,
-while any lane upstream of ``k`` in its row is draining, and in the cycle after every cycle in which ``status_active`` was
-high. The lane keeps ``status_active`` high while it codes and can progress, and in the cycle in which it drives a record.
-A lane that waits for a cut, for ring room or for its next block drops ``status_active`` and its clock stops.
+The top drives ``clk_en`` of lane ``k`` high:
+
+* while ``core_rst_n`` of the lane is low
+* in every cycle in which it drives a tile beat to the lane, and from the cycle before the first beat of a block until
+  the cycle after its last
+* in every cycle in which it drives a cut or drain request to the lane, and in the cycle after it
+* while any lane upstream of ``k`` in its row is draining
+* in the cycle after every cycle in which ``status_active`` was high
+
+The lane keeps ``status_active`` high while it codes and can progress, in the cycle in which it drives a record, and in
+the two cycles after a cut or drain request. A lane that waits for a cut, a drain request or its next block drops
+``status_active`` and its clock stops.
 
 Concurrent requests
 -------------------
@@ -457,8 +475,8 @@ Concurrent requests
    * - Case
      - Outcome
    * - Coder write and drain read of the ring in one cycle
-     - The drain read goes first; the coder's word waits in a four-word buffer. The coder stalls only when that buffer is
-       full or the ring has no room.
+     - The drain read goes first, and the coder's word waits in a four-word buffer. By the start rule this does not
+       happen while a block is coded.
    * - Tile load into one buffer while the other is read
      - Independent: each buffer is a separate SRAM. A block is loaded only into a free buffer.
    * - Records from several lanes in one cycle
@@ -466,7 +484,8 @@ Concurrent requests
    * - Budget before its round
      - Held in the budget FIFO until the round is decided.
    * - Budget after its round
-     - The round's records stay held; the lanes stall after one more block each.
+     - The round's records stay held, and each lane stops coding until its block is cut and drained. Its tile
+       buffers can still be loaded.
    * - Configuration word during a block
      - Not possible: a configuration packet starts only between blocks. A word applies from the next block on.
    * - ``FLUSH`` with no open round
