@@ -28,7 +28,7 @@ DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_pla
 
 # tree and repair at both corners, routing, fill and the final report; global routing stops on overflow
 define route_stages
-"cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl" \
+"cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(wildcard $(ROOT)/flow/$(1)/scan_hold.sdc) $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl" \
 "grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk" \
 "drt|do-5_2_route|" \
 "fill|do-5_3_fillcell,do-5_route,do-5_route.sdc|" \

@@ -63,9 +63,34 @@ if {[llength $macro_buffers]} {
   set_dont_touch [get_cells $macro_buffers]
 }
 
+# scan inputs are wired to their first flop only when the chains are stitched, after the ports were buffered
+foreach port [get_ports -quiet scan_in*] {
+  set name [get_full_name $port]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [[$block findBTerm $name] getNet]
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set label [regsub -all {[^A-Za-z0-9]} $name _]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${label}_port_buffer \
+      -net_name ${label}_buffered]
+    set_dont_touch $buffer
+  }
+}
+detailed_placement
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
+if {[env_var_exists_and_non_empty POST_CTS_EXTRA_SDC]} {
+  read_sdc $::env(POST_CTS_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -8,5 +8,6 @@ export PRE_CTS_TCL = $(LEVEL_DIR)../common/detach_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)../common/post_cts.tcl
 export POST_CTS_SDC = $(LEVEL_SDC)
+export POST_CTS_EXTRA_SDC = $(LEVEL_DIR)scan_hold.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

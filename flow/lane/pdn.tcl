@@ -14,7 +14,10 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# srams: their M4 supply pins are joined by the M5 straps that cross them
+# srams: their M4 supply pins are joined by M5 straps at a fifth of the core's pitch, because the register file
+# draws 2 mW through the one or two core straps that cross it and dropped 1.15% of the supply
 define_pdn_grid -name srams -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
