@@ -3,8 +3,13 @@ Rasht-EBC design review
 
 The plan was reviewed before design work by reviewers who had no part in it, and each fault was shown with a failing
 case. Later changes to the architecture were reviewed in the same way. Each fault has a fix in the design and a test or
-run that covers it. The derivations are in *Rasht-EBC specification* and the port behaviour in *Rasht-EBC interface*.
-Runs named in code font are runs of the top-level testbench.
+run that covers it, or the row states that no run covers it yet. The derivations are in *Rasht-EBC specification* and
+the port behaviour in *Rasht-EBC interface*.
+
+Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset
+check of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and
+random block sets, the clock always on or gated, cuts delayed and a core reset in mid-block), the coder testbench
+(``tests/unit/run_coder.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
 
 Review of the plan
 ------------------
@@ -23,31 +28,34 @@ Review of the plan
        them adds 1,280 cycles, the block takes about 12,450, and six lanes fall to 395 million coefficients a second.
      - high
      - Word flags in registers skip empty words and passes, and columns without members are skipped inside a visited
-       word. The specification derives a bound of 11,464 cycles.
-     - ``workload``, which holds this block and the block with 128 breaks in row 0, through ``FIGURE block_cycles``
+       word. The specification derives a bound of 11,466 cycles.
+     - ``workload`` through ``FIGURE block_cycles`` (11,448), and the lane testbench's worst-case set with a limit of
+       11,500 cycles (11,317 for this block, 11,446 for the block with 128 breaks in row 0)
    * - R2
      - An MPS moves its context only if A renormalizes. Context 16 in state 1 moves with A = 0xB000 and stays with A =
        0xB800, so an A updated one stage late gives the next decision a wrong ``Qe``.
      - high
-     - A and both contexts of a step are updated in one cycle. Context registers hold ``Qe``, the LPS shift and
-       ``SWITCH``. If the loop cannot close, a sign takes its own step and ``LANES`` stays at 7 or 8.
-     - coder unit test against the model, with long runs in one context and A near ``Qe + 0x8000``, and the loop's slack
-       at the slow corner in the first run record
+     - A and both contexts of a step are updated in one cycle. The loop's registers hold ``Qe``, the renormalized
+       ``Qe``, the LPS shift, the next indices and ``SWITCH``, and the second decision is worked out for every interval
+       the first can leave. The loop has 297 ps of slack at the slow corner in synthesis on LVT cells.
+     - the coder testbench against the model, which counts MPS decisions with ``A - Qe`` near 0x8000 and steps that
+       take a context just written, the lane testbench, and the coder's timing script ``tests/unit/time_coder.sh``
    * - R3
      - With no tiles at power-up every ``clk_en`` is 0, so no lane register sees an edge during reset. The first block
        meets stale pointers and a stale ``rec_valid``, and a core reset in mid-block fails alike.
      - high
      - Every gate enable is forced high during the core reset, and ``clk_en`` stays high until one edge after the lane's
        reset port rises.
-     - four-state reset check from an unknown state at the minimum length, and ``core_reset`` with half the lanes gated
-       and a block in the first cycle after release
+     - the four-state reset check, ``core_reset``, whose first reset falls while lane 3 loads its first block and the
+       lanes above it are gated, and the lane testbench with the clock gated and a core reset in mid-block
    * - R4
      - An all-zero block sends no record, so its round never closes and ``coef_tready`` stays low. A cut inside a pass
        cannot be described to a decoder.
      - high
      - Every block ends with a block-end record. The header gives top plane, pass count and length of each block. Cuts
        fall at pass ends, whole passes that fit are added in lane order, and fill bytes pad the rest.
-     - ``zeros``, and the model's decoder on every packet of every run
+     - ``zeros``, and the model's test, which decodes the packets of random rounds and every pass cut of random
+       blocks
    * - R5
      - With a 6,400-byte budget the previous packet takes about 1,280 core cycles to enter the FIFO, so a sparse block
        finishing soon after a dense one cannot meet 16 cycles from its own record.
@@ -61,14 +69,15 @@ Review of the plan
      - high
      - Both sides of both crossings are reset by both resets, the other domain's through a two-flop synchronizer, and a
        side leaves reset only after the other side's pointers have settled.
-     - ``resets``, with each reset alone in each of eight cycles around a pointer update, and ``link_reset``
+     - ``resets``, with each reset alone at ten offsets after a budget handshake and eight after a packet start, and
+       ``link_reset``
    * - R7
      - ``budget_valid`` and ``budget_ready`` are high when ``core_rst_n`` falls. The link side accepts up to three
        budgets that the core never uses.
      - high
      - ``budget_ready`` is a link register that falls at the third ``link_clk`` edge of a core reset. Budgets accepted
        before that edge are discarded with the rest, as the interface states (revised by S2).
-     - ``core_reset`` at each phase of ``link_clk`` with ``budget_valid`` held high
+     - ``resets``, whose core resets fall from 0.07 to 4.84 ns after a budget handshake, and ``core_reset``
    * - R8
      - A configuration packet arrives after a round's last block is dealt and before that block is coded. Up to two
        rounds are coded or labelled with the new settings.
@@ -81,7 +90,8 @@ Review of the plan
      - medium
      - A lane's clock runs only while it codes and can progress, loads, takes a cut or is drained. A waiting lane is
        gated.
-     - ``idle`` and ``outage`` against the power of ``workload``
+     - ``idle`` and ``outage``, and the lane testbench with the clock gated. No power run compares idle with
+       ``workload`` yet.
    * - R10
      - At 215 um the narrowed spine is about 15 um. Eight drain buses, the tile bus, records and cuts need about 565
        east-west wires against about 685 tracks before the spine's own logic routes, and a frozen netlist cannot be
@@ -89,20 +99,22 @@ Review of the plan
      - high
      - One registered drain bus for each lane row. The spine is sized by its routing (25.92 um narrowed, 41.04 um base),
        and west and east pins lie in the band that is spine in both outlines.
-     - global routing of the narrowed outline from the first top netlist, and the pin-position check on both outlines
+     - global routing of the narrowed outline in run top-03, which still overflows. The pin-position check runs on
+       the lane only.
    * - R11
      - The SRAMs alone draw 120 mW. With one feed point a bump the top's drop is about 2.5%, over a 2.0% share.
      - high
      - The 3% is shared as 0.5% in a lane and 2.5% at the top, and each bump feeds the M9 straps along its 16 um pad.
        The top is estimated at 0.90% and a lane at 0.2%.
-     - sign-off IR on both levels and both outlines with the bump map as sources
+     - none yet. Sign-off IR on both levels and both outlines, with the bump map as sources, has not run.
    * - R12
      - A root gate and lane tree of about 300 ps and a trunk of about 150 ps leave about 450 ps unshared. OCV, the
        lane's skew and corner drift alone come to about 101 ps.
      - medium
      - A trunk to the middle of the spine and an H-tree to the lanes make most of each path common. The 100 ps are split
        as 25 lane, 20 top tree, 40 OCV, 10 corner drift and 5 reserve.
-     - flat timing at the slow and fast corners with derates, over every ``core_clk`` sink
+     - none yet. Flat timing at the slow and fast corners over every ``core_clk`` sink needs a clock tree at the top,
+       which no run has built.
 
 Review of later changes
 -----------------------
@@ -121,9 +133,10 @@ Review of later changes
      - A lane finishes two more blocks while the last lane is still on the first round. Records of a third round arrive
        while the rate controller holds two.
      - high
-     - A lane starts a block only while at most one of its earlier blocks is uncut.
+     - A lane starts a block only when all its earlier blocks are cut and drained (S9 tightened the first fix, which
+       allowed one uncut block).
      - fixed
-     - ``unequal``
+     - ``unequal``, ``workload``
    * - S2
      - A core reset alone makes ``budget_ready`` and other link-side outputs change between ``link_clk`` edges.
      - high
@@ -135,17 +148,18 @@ Review of later changes
      - Skipping whole words alone leaves sparse passes at up to four modeler cycles a step, and 11,500 cycles cannot be
        held.
      - high
-     - Columns without members are skipped inside a visited word, and passes without members are skipped whole. The
-       specification states which cases the bound does not cover.
+     - Columns without members are skipped inside a visited word, the member test of the next column is made in the
+       evaluate cycle, and passes without members are skipped whole. The specification states which cases the bound
+       does not cover.
      - fixed
-     - ``workload``
+     - ``workload``, and the lane testbench with a limit of 11,500 cycles
    * - S4
      - When the previous packet has already left, the truncation decision is not hidden behind it.
      - medium
      - The latency is budgeted from the final record with the assembler idle (15 edges), and ``T(t)`` is kept per level
        as records arrive. The final record is the block-end record in the usual case.
      - fixed
-     - the latency assertion in every run
+     - the latency assertions in ``ebc_rate_ctrl`` in every run
    * - S5
      - A budget below the header length cannot hold a packet.
      - medium
@@ -160,7 +174,7 @@ Review of later changes
      - ``clk_en`` is high from the cycle before the first beat until the cycle after the last, whatever the lane's
        state.
      - fixed
-     - ``unequal``
+     - ``unequal``, and the lane testbench with the clock gated and cuts delayed
    * - S7
      - The plan's window read the state word of the stripe below, up to three reads of the register file for each
        visited word.
@@ -169,3 +183,23 @@ Review of later changes
        one read. Coding efficiency falls slightly.
      - adopted in the specification's coding rules
      - bit-exact comparison with the model in every run
+   * - S8
+     - The model's decoder test cut blocks at ``n + 3`` bytes at every pass end, and about one pass end in 6,000 did not
+       decode. At a pass end the code register still holds ``19 - CT`` bits below byte ``n``, so with ``CT`` of 1 or 2
+       the pass's interval reaches into byte ``n + 3``.
+     - high
+     - The truncation length is ``n + 4`` in the specification, the model and the recorder. A pass that would end with
+       ``n`` above 2,044 is flushed by the coder, which drops the block's remaining steps.
+     - fixed
+     - the model's test, which replays three blocks that need the fourth byte and decodes every pass cut, and the
+       bit-exact comparison with the model in every run and in the lane and coder testbenches
+   * - S9
+     - With a lane allowed to start while one earlier block was uncut, ``workload`` measured 17,825 cycles for its
+       longest block, over the target of 11,500, because the block waited for ring room while it was coded.
+     - high
+     - A lane starts a block only when all its earlier blocks are cut and drained, so its ring is empty and no ring wait
+       falls inside a block's coding time. ``workload`` then gives 11,448 cycles and 516 million coefficients a second
+       with eight lanes (564 before), so ``LANES`` must be 7 or 8.
+     - fixed
+     - ``workload`` through ``FIGURE block_cycles`` and ``FIGURE mcoeff_per_s``, ``unequal``, and the lane testbench
+       with cuts delayed
