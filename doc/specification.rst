@@ -287,9 +287,9 @@ only those words. A pass whose mask is empty pushes its pass end and nothing els
    * - significance propagation
      - it holds an insignificant coefficient and its stripe is reached
    * - magnitude refinement
-     - significant uncoded
+     - its significant uncoded flag is set
    * - cleanup
-     - insignificant uncoded
+     - its insignificant uncoded flag is set
 
 A stripe is reached when it holds an insignificant coefficient and either it or the stripe above holds a significant
 coefficient, or the stripe above is reached. Significance can enter a stripe during the pass only from its own
@@ -317,9 +317,8 @@ and the next column waits one cycle.
 
 The step FIFO holds 32 entries of 18 bits. The modeler is held while the FIFO's count, the entries in its push register
 and 14 more would exceed 32. The check is registered, and the 14 are the entries still on their way when it takes
-effect: four in the push register, five in the pack stage and five from the column then in evaluation. The FIFO holds
-at least 18 entries whenever the modeler is held. An assertion in ``ebc_step_fifo`` checks that the
-FIFO never overflows.
+effect: four in the push register, five in the pack stage and five from the column then in evaluation. The FIFO holds at
+least 18 entries whenever the modeler is held. An assertion in ``ebc_step_fifo`` checks that the FIFO never overflows.
 
 .. list-table::
    :header-rows: 1
