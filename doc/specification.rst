@@ -643,11 +643,12 @@ Clock gating
 
 Each lane's clock is gated at its root by ``ebc_clock_gate`` with the top's ``clk_en`` for that lane, by the rule of
 *Rasht-EBC interface*, "Lane clock". The clock runs while the lane codes and can progress, loads a block, takes a cut or
-a drain request, passes a drain bus word from a lane upstream, and in the cycle after ``status_active`` was high. A lane
-that waits for a decision, a budget or ring room is gated. In a link outage every lane soon waits for a cut with full
-record slots, so all lane trees stop even though the rings hold bytes. What runs then is the top's clock trunk and
-H-tree up to the root gates, the ungated registers of the spine (reset distribution, synchronizers, pointers and status)
-and the link domain. The idle limit is checked in that state as well as with no tiles after reset.
+a drain request and in the cycle after it, passes a drain bus word from a lane upstream, and in the cycle after
+``status_active`` was high. A lane that waits for a decision, a budget, a cut or a drain request is gated. In a link
+outage every lane soon waits for a cut with full record slots, so all lane trees stop even though the rings hold bytes.
+What runs then is the top's clock trunk and H-tree up to the root gates, the ungated registers of the spine (reset
+distribution, synchronizers, pointers and status) and the link domain. The idle limit is checked in that state as well
+as with no tiles after reset.
 
 During a tile load ``clk_en`` is high from the cycle before the first beat until the cycle after the last, whatever the
 lane's state. The extra cycle at each end gives the load side one edge of margin, so that the first beat never meets a
