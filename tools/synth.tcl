@@ -19,7 +19,13 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # instantiated clock gates stay, also where the enable is tied on
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -effort medium
+# inner stages guide the equivalence check and leave the netlist as it is
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  file delete -force $::env(SYNTH_STAGES)
+  set stage_options [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort medium {*}$stage_options
 report_results
 report_cell_usage > $::env(SYNTH_REPORTS)/cell_usage.rpt
 report_design_area > $::env(SYNTH_REPORTS)/area.rpt
