@@ -87,6 +87,9 @@ abstract-lane: place-lane
 	ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb TIMING_VIEWS=1 ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ABSTRACT_LIBS="$(call corner_libs,FF) $(SRAM_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_fast \
 	ABSTRACT_LEF= $(ROUTER) -log $(LANE_ABSTRACT)/fast.log $(ROOT)/flow/common/abstract.tcl
+	ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb TIMING_VIEWS=1 ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ABSTRACT_LIBS="$(call corner_libs,TT) $(SRAM_LIBS)" ABSTRACT_CORNER=typical ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_typical \
+	ABSTRACT_LEF= $(ROUTER) -log $(LANE_ABSTRACT)/typical.log $(ROOT)/flow/common/abstract.tcl
 
 LANE_STAGES = $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane) $(DETAIL_STAGES) $(call route_stages,lane)
 route-lane: place-lane
@@ -159,3 +162,14 @@ place-top-narrow: synth-top
 grt-top-narrow: place-top-narrow
 	GRT_DB=$(TOP_DIR)/results/asap7/ebc_top/narrow/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) GRT_REPORT=$(TOP_DIR)/reports/grt_narrow \
 	  $(ROUTER) -log $(TOP_DIR)/reports/grt_narrow.log $(ROOT)/flow/common/global_route.tcl
+
+# simulation and equivalence
+include $(ROOT)/tools/sim.mk
+include $(ROOT)/tools/equiv.mk
+
+.PHONY: model-test ci
+model-test:
+	cd $(ROOT) && python3 tests/test_model.py
+
+ci:
+	bash $(ROOT)/scripts/ci.sh
