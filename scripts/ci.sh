@@ -7,33 +7,34 @@ rm -rf "$out"
 mkdir -p "$out"
 passed=0
 failed=0
-skipped=0
+began=$SECONDS
 
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   local start=$SECONDS
+  local verdict=PASS
   if "$@" >"$out/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    verdict=FAIL
+  fi
+  local seconds=$((SECONDS - start))
+  echo "$verdict $name ($seconds s)"
+  if [ $verdict = FAIL ]; then
+    echo "last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log"
   fi
-}
-
-skip() {
-  skipped=$((skipped + 1))
-  echo "SKIP $1: $2"
+  printf '%-26s %-4s %5d s\n' "$name" "$verdict" "$seconds" >>"$out/times.txt"
 }
 
 # the verdict line is read too, since a partial run exits 0
 signoff_run() {
   local printed
   printed=$(mktemp)
-  signoff run "$@" 2>&1 | tee "$printed"
+  signoff run "$@" -j 4 2>&1 | tee "$printed"
   local status=${PIPESTATUS[0]}
   if grep -q "^SIGNOFF \(FAIL\|ERROR\)" "$printed"; then
     status=1
@@ -42,30 +43,23 @@ signoff_run() {
   return $status
 }
 
-check_passed() {
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"].get(sys.argv[2], {}).get("status") != "pass")' "$1" "$2" 2>/dev/null
-}
-
 # sources and bench
 for level in ebc_lane ebc_top; do
   step "$level-function" signoff_run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
 done
 
-# mutants, once the bench passes on the level
+# mutants: survivors beyond the bars, or a bench that fails, are open only where signoff/pending lists them
 for level in ebc_lane ebc_top; do
-  if check_passed "$out/$level-function/report.json" bench; then
-    step "$level-mutants" signoff_run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
-  else
-    skip "$level-mutants" "the bench does not pass yet"
-  fi
+  step "$level-mutants" signoff_run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
 done
 
 # lane layout through global placement, and its netlist against the RTL
 step lane-flow make ci-flow
 step lane-equivalence make ci-equiv
 
-# constraints and taps of every level
+# constraints and taps of every level; the top is synthesized against the lane's early views
 step ebc_lane-early signoff_run signoff/ebc_lane.toml --early build/ebc_lane/global.def --out "$out/ebc_lane-early"
+step lane-views make abstract-lane
 step ebc_top-synthesis make synth-top
 step ebc_top-early signoff_run signoff/ebc_top.toml --early build/ebc_top/synth/ebc_top.v --out "$out/ebc_top-early"
 
@@ -83,8 +77,12 @@ turned_macro_caught() {
 step lane-floorplan floorplan_check build/ebc_lane/global.def
 step lane-floorplan-turned turned_macro_caught
 
-# reference model
-step model python3 tests/test_model.py
+# reference model and the four-state reset check
+step model make model-test
+step xcheck make xcheck
 
-echo "$passed passed, $failed failed, $skipped skipped"
+echo "step times:"
+cat "$out/times.txt"
+echo "total $((SECONDS - began)) s"
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
