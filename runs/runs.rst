@@ -4,7 +4,8 @@ Runs
 Each row is one run of the layout flow that decided something. Timing is at the slow corner (SS) with 5% OCV derates,
 38 ps setup uncertainty, ideal clocks and the placer's wire estimate, with scan flops and clock gates in. The top is
 timed with the lane's early Liberty view, so its figures are estimates. Overflow is that of global routing where it
-was run. No run has reached detailed routing, so no DRC count exists yet.
+was run. The lane from lane-02 on is routed, with propagated clocks and extracted wires, and its hold is the worst of
+both corners.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +30,26 @@ was run. No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - not run
      - die 105.624 x 87.480 um, cells 3,552 um2 (53.1%)
+   * - :doc:`lane-02`
+     - 2026-12-25
+     - 6133d23
+     - GDS and sign-off
+     - +66.9
+     - 0
+     - +11.7 (sign-off -51.4 in shift)
+     - 0
+     - 0
+     - die 107.622 x 90.180 um
+   * - :doc:`lane-03`
+     - 2026-12-25
+     - 39a406d
+     - GDS and sign-off
+     - +58.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - die 108.324 x 90.180 um
    * - :doc:`top-01`
      - 2026-12-25
      - 18d6a93
