@@ -62,5 +62,5 @@ all. The drop is now 0.468% on VDD and 0.383% on VSS, worst at the register file
    fail pending/*: nothing fails under the pending row ebc_lane:mutants: remove the row
 
 The two checks that still fail, bench and mutants, fail only because their pending rows no longer match a failure.
-Those rows are kept for their owner. Not checked: the SRAMs' own layout and supplies (black boxes with typical views
+Those rows have since been removed. Not checked: the SRAMs' own layout and supplies (black boxes with typical views
 only), the sign-off DRC outside the 36 of 110 windows that it drew, and the top with these views.
