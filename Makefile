@@ -173,3 +173,43 @@ model-test:
 
 ci:
 	bash $(ROOT)/scripts/ci.sh
+
+# project checks beside the sign-off command; each prints one PASS or FAIL line and fails on a miss
+OWN := $(BUILD)/own
+SIM_MACROS := $(ROOT)/sim/macros/fakeram_256x64.v $(ROOT)/sim/macros/fakeram7_256x32.v $(ROOT)/sim/macros/fakeregfile_64x64.v
+LANE_FINAL_NETLIST := $(LANE_ABSTRACT)/ebc_lane.v
+LANE_FINAL_SPEF := $(LANE_ABSTRACT)/ebc_lane.spef
+LANE_FINAL_DIR := $(LANE_RESULTS)
+OUTLINES := base narrow
+top_final = $(TOP_DIR)/results/asap7/ebc_top/$(1)
+corner_lib_list = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(SRAM_LIBS)
+
+.PHONY: own-checks own-scan own-scan-lane own-flat-timing own-flat-timing-lane own-vt-share own-utilization \
+  own-channels own-pins own-idle-power own-latency signoff
+
+own-scan-lane:
+	python3 $(ROOT)/scripts/scan_shift.py --netlist $(LANE_FINAL_NETLIST) --top ebc_lane --clock core_clk \
+	  --macros $(SIM_MACROS) --out $(OWN)/scan/ebc_lane
+
+own-scan: own-scan-lane
+	status=0; for outline in $(OUTLINES); do \
+	  python3 $(ROOT)/scripts/scan_shift.py --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v --top ebc_top \
+	    --block $(LANE_FINAL_NETLIST) --clock core_clk --clock link_clk --macros $(SIM_MACROS) \
+	    --out $(OWN)/scan/ebc_top_$$outline || status=1; \
+	done; exit $$status
+
+FLAT_CORNERS = --slow-libs "$(call corner_lib_list,SS)" --fast-libs "$(call corner_lib_list,FF)"
+
+own-flat-timing-lane:
+	cd $(ROOT) && python3 scripts/flat_timing.py --top ebc_lane --netlist $(LANE_FINAL_NETLIST) --spef $(LANE_FINAL_SPEF) \
+	  --mode func constraints/ebc_lane_func.sdc --mode shift constraints/ebc_lane_shift.sdc $(FLAT_CORNERS) \
+	  --out $(OWN)/flat/ebc_lane
+
+own-flat-timing: own-flat-timing-lane
+	cd $(ROOT) && status=0; for outline in $(OUTLINES); do \
+	  python3 scripts/flat_timing.py --top ebc_top --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v \
+	    --spef $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.spef \
+	    --block ebc_lane $(LANE_FINAL_NETLIST) $(LANE_FINAL_SPEF) \
+	    --mode func constraints/ebc_top_func.sdc --mode shift constraints/ebc_top_shift.sdc $(FLAT_CORNERS) \
+	    --out $(OWN)/flat/ebc_top_$$outline || status=1; \
+	done; exit $$status
