@@ -22,7 +22,7 @@ define place_stages
 "macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl $(wildcard $(ROOT)/flow/$(4)/regions.tcl)" \
 "taps|do-2_3_floorplan_tapcell|" \
 "grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl" \
-"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl"
+"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(4)/place_repair.tcl)"
 endef
 DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
 
@@ -213,3 +213,70 @@ own-flat-timing: own-flat-timing-lane
 	    --mode func constraints/ebc_top_func.sdc --mode shift constraints/ebc_top_shift.sdc $(FLAT_CORNERS) \
 	    --out $(OWN)/flat/ebc_top_$$outline || status=1; \
 	done; exit $$status
+
+own-vt-share:
+	status=0; for outline in $(OUTLINES); do \
+	  python3 $(ROOT)/scripts/vt_share.py --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v --top ebc_top \
+	    --block $(LANE_FINAL_NETLIST) || status=1; \
+	done; exit $$status
+
+own-utilization:
+	python3 $(ROOT)/scripts/utilization.py --start $(LANE_RESULTS)/2_floorplan.odb --final $(LANE_RESULTS)/6_final.odb \
+	  --router "$(ROUTER)" --out $(OWN)/utilization
+
+own-channels:
+	python3 $(ROOT)/scripts/channels.py --lef $(LANE_LEF) \
+	  $(foreach outline,$(OUTLINES),--def $(TOP_DIR)/results/asap7/ebc_top/$(outline)/6_final.def)
+
+own-pins:
+	python3 $(ROOT)/scripts/pins.py --base $(TOP_DIR)/results/asap7/ebc_top/base/6_final.def \
+	  --narrow $(TOP_DIR)/results/asap7/ebc_top/narrow/6_final.def
+
+# idle against full load from the workload, idle and outage runs of the bench on the final netlists
+POWER_LIBS = $(call corner_lib_list,TT)
+
+own-idle-power-lane:
+	cd $(ROOT) && python3 scripts/idle_power.py --level ebc_lane --out $(OWN)/power/ebc_lane --rtl rtl/common rtl/top \
+	  --sim-netlist $(LANE_FINAL_NETLIST) --macros $(ROOT)/sim/macros/*.v --netlist $(LANE_FINAL_NETLIST) --top ebc_lane \
+	  --sdc constraints/ebc_lane_func.sdc --spef $(LANE_FINAL_SPEF) --libs "$(POWER_LIBS)" \
+	  --scope "activity_probe/bench/dut/gen_lane[0]/u_lane" --router "$(ROUTER)"
+
+own-idle-power: own-idle-power-lane
+	cd $(ROOT) && status=0; for outline in $(OUTLINES); do \
+	  python3 scripts/idle_power.py --level ebc_top_$$outline --out $(OWN)/power/ebc_top_$$outline --rtl rtl/common \
+	    --sim-netlist $(LANE_FINAL_NETLIST) --sim-netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v \
+	    --macros $(ROOT)/sim/macros/*.v --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v --top ebc_top \
+	    --block ebc_lane $(LANE_FINAL_NETLIST) $(LANE_FINAL_SPEF) --sdc constraints/ebc_top_func.sdc \
+	    --spef $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.spef --libs "$(POWER_LIBS)" \
+	    --scope activity_probe/bench/dut --router "$(ROUTER)" || status=1; \
+	done; exit $$status
+
+own-latency:
+	cd $(ROOT) && python3 scripts/latency.py --out $(OWN)/latency
+
+# every check runs, so that one miss does not hide the others
+OWN_CHECKS := own-scan own-flat-timing own-vt-share own-utilization own-channels own-pins own-idle-power own-latency
+own-checks:
+	@mkdir -p $(OWN)
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(OWN)/$$check.log || { echo "FAIL $$check: no verdict, see $(OWN)/$$check.log"; status=1; }; \
+	done; exit $$status
+
+# sign-off from the sources: every level to GDS, the command on each, then the checks above
+# TOP_GDS_TARGETS names the targets that route the top in both outlines and write their final views
+TOP_GDS_TARGETS ?=
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard $(ROOT)/signoff/*.toml))
+signoff:
+	@mkdir -p $(OWN)
+	@status=0; \
+	$(MAKE) --no-print-directory views-lane || status=1; \
+	if [ -n "$(TOP_GDS_TARGETS)" ]; then $(MAKE) --no-print-directory $(TOP_GDS_TARGETS) || status=1; \
+	else echo "FAIL top layout: no target routes the top yet (set TOP_GDS_TARGETS)"; status=1; fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  level=$$(basename $$config .toml); \
+	  signoff run $$config --out $(BUILD)/signoff/$$level -j 4 2>&1 | tee $(OWN)/signoff-$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(OWN)/signoff-$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
