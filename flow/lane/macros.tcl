@@ -34,7 +34,8 @@ foreach name [macros_of fakeram7_256x32] {
 
 # the gap to the tile buffers keeps the rows between them wide enough for taps
 set state_x [expr {$core_x0 + $::env(TILE_BUFFER_WIDTH) + $::env(STATE_FILE_GAP)}]
-set state_y [expr {$core_y1 - 28.0}]
+# one row below the top edge, since the snap to the pins' tracks can move it up by a fraction of a row
+set state_y [expr {$core_y1 - 28.0 - 0.27}]
 foreach name [macros_of fakeregfile_64x64] {
   place_macro -macro_name $name -location [list $state_x $state_y] -orientation MY
 }
