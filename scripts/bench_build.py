@@ -16,7 +16,6 @@ def rtl_files(root, folders):
 
 
 def build(top, files, out_dir, threads=4, extra=()):
-    """Build a simulator binary of the bench; returns its path, or None with the log named in the error."""
     os.makedirs(out_dir, exist_ok=True)
     command = ["verilator"] + VERILATOR_FLAGS + list(extra) + ["-j", str(threads), "--top-module", top,
                "--Mdir", os.path.join(out_dir, "obj"), "-o", top] + files

@@ -33,7 +33,7 @@ def main():
             problems.append(f"{len(lanes)} copies of {args.block} in {path}")
             continue
 
-        # lanes side by side share a row; the channel is the gap between neighbours in it
+        # channels between neighbours in a row
         rows = {}
         for x, y, instance in lanes:
             rows.setdefault(round(y, 3), []).append((x, instance))

@@ -2,7 +2,7 @@ import re
 
 
 class Def:
-    """Die, pins and placed components of a DEF, in microns."""
+    # die, signal pins and placed components, in microns
 
     def __init__(self, path):
         self.unit = 1000.0

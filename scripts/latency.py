@@ -9,7 +9,6 @@ import bench_build  # noqa: E402
 
 
 def judge(text, limit):
-    """Verdict on one workload log: every packet's latency within the limit, and the bench passed."""
     latencies = [int(value) for value in re.findall(r"^LATENCY packet \d+ cycles (\d+)", text, re.M)]
     packets = re.search(r"^case \S+: .*?, (\d+) packets", text, re.M)
     problems = []

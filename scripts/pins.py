@@ -8,7 +8,7 @@ from deflayout import Def  # noqa: E402
 
 
 def sides(layout):
-    """Pins by the edge of the die that they lie nearest to."""
+    # each pin goes to the edge that it lies nearest to
     left, bottom, right, top = layout.die
     found = {"west": {}, "east": {}, "south": {}, "north": {}}
     for pin, (x, y, _) in layout.pins.items():

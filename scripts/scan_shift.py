@@ -16,7 +16,6 @@ class ChainError(Exception):
 
 
 def next_stop(netlist, loads, net, chain, blocks):
-    """Follow a net through buffers and inverters to the scan input or scan output that it feeds."""
     stops = []
     frontier = [(net, 0)]
     seen = set()
@@ -45,7 +44,6 @@ def next_stop(netlist, loads, net, chain, blocks):
 
 
 def trace(netlist, chain, blocks, block_chains=None):
-    """Flops of one chain in shift order, with its inversion parity from scan_in to scan_out."""
     loads = netlist.loads()
     net = f"scan_in[{chain}]"
     if net not in netlist.ports:
@@ -90,7 +88,7 @@ def trace(netlist, chain, blocks, block_chains=None):
 
 
 def latency(flops):
-    """Rising-edge cycles from a change of scan_in, a quarter period after an edge, to scan_out."""
+    # scan_in changes a quarter period after a rising edge, and a falling-edge flop takes it half a period later
     time = 0.25
     for _, edge in flops:
         if edge == "posedge":

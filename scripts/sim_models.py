@@ -114,8 +114,7 @@ def defined_modules(paths):
 
 
 def prepare(netlists, stdcell_dir, macro_files, out_dir):
-    """Write simulation copies of the netlists with every cell on its RVT model, and models for sequential cells
-    that neither the platform's plain files nor the project's macro models define. Returns the file list."""
+    # every cell of the copies is put on its RVT model, since the platform has models of that flavour only
     os.makedirs(out_dir, exist_ok=True)
     platform = [os.path.join(stdcell_dir, name) for name in PLATFORM_FILES]
     for path in platform + list(macro_files):
