@@ -27,12 +27,13 @@ endef
 DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
 
 # tree and repair at both corners, routing, fill and the final report; global routing stops on overflow
+cts_stage = "cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(wildcard $(ROOT)/flow/$(1)/scan_hold.sdc $(ROOT)/flow/$(1)/clock_tree.tcl) $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl"
 define route_stages
-"cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(wildcard $(ROOT)/flow/$(1)/scan_hold.sdc) $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl" \
+$(call cts_stage,$(1)) \
 "grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk" \
 "drt|do-5_2_route|" \
 "fill|do-5_3_fillcell,do-5_route,do-5_route.sdc|" \
-"final|do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc,do-6_report|$(ROOT)/flow/common/final_corners.tcl"
+"final|do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc,do-6_report|$(ROOT)/flow/common/final_corners.tcl $(wildcard $(ROOT)/flow/$(1)/upper_layers.tcl)"
 endef
 
 # lane
@@ -126,9 +127,11 @@ TOP_CHAINS := core_clk:$(shell echo $$((2 * $(LANES)))) core_clk:$(shell echo $$
   link_clk:$(shell echo $$((2 * $(LANES) + 2)))
 LANE_LEF := $(LANE_ABSTRACT)/ebc_lane.lef
 LANE_LIB := $(LANE_ABSTRACT)/ebc_lane_slow.lib
+LANE_LIB_FAST := $(LANE_ABSTRACT)/ebc_lane_fast.lib
+LANE_GDS := $(LANE_RESULTS)/6_final.gds
 top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) FLOW_VARIANT=$(1) \
   TOP_OUTLINE=$(1) LEVEL_NETLIST=$(TOP_DIR)/synth/ebc_top.v LEVEL_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
-  SCAN_CHAINS='$(TOP_CHAINS)'"
+  LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SCAN_CHAINS='$(TOP_CHAINS)'"
 TOP_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(LANE_LIB)" CHECK_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth-top place-top place-top-narrow grt-top-narrow
@@ -143,12 +146,13 @@ synth-top:
 	rm -f $(TOP_DIR)/synth/next.v
 
 # the lane's views are inputs of the synth stage, so a new abstract redoes the top
+TOP_PLACE_STAGES = $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST),top) $(DETAIL_STAGES)
 define place_top
 	mkdir -p $(TOP_DIR)/results/asap7/ebc_top/$(1) $(TOP_DIR)/reports
 	cp $(TOP_DIR)/synth/ebc_top.v $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.sdc
 	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" \
-	  $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_LEF) $(LANE_LIB),top) $(DETAIL_STAGES)
+	  $(TOP_PLACE_STAGES)
 	CHECK_DB=$(TOP_DIR)/results/asap7/ebc_top/$(1)/3_place.odb CHECK_STRICT=0 CHECK_LEGAL=1 $(TOP_CHECK) \
 	  $(ROUTER) -log $(TOP_DIR)/reports/placed_$(1).log $(ROOT)/flow/common/check_placed.tcl
 endef
@@ -158,6 +162,30 @@ place-top: synth-top
 
 place-top-narrow: synth-top
 	$(call place_top,narrow)
+
+# tree, routing, fill and GDS of one outline, from the stage that changed
+define top_stages
+	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" $(TOP_PLACE_STAGES) $(2)
+endef
+
+.PHONY: cts-top route-top gds-top cts-top-narrow route-top-narrow gds-top-narrow
+cts-top: place-top
+	$(call top_stages,base,$(call cts_stage,top))
+
+route-top: cts-top
+	$(call top_stages,base,$(call route_stages,top))
+
+gds-top: route-top
+	$(call top_stages,base,$(call route_stages,top) "gds|do-gds|")
+
+cts-top-narrow: place-top-narrow
+	$(call top_stages,narrow,$(call cts_stage,top))
+
+route-top-narrow: cts-top-narrow
+	$(call top_stages,narrow,$(call route_stages,top))
+
+gds-top-narrow: route-top-narrow
+	$(call top_stages,narrow,$(call route_stages,top) "gds|do-gds|")
 
 grt-top-narrow: place-top-narrow
 	GRT_DB=$(TOP_DIR)/results/asap7/ebc_top/narrow/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) GRT_REPORT=$(TOP_DIR)/reports/grt_narrow \

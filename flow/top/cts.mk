@@ -1,0 +1,14 @@
+# own trunk and H-tree for core_clk, and the tree builder below its leaves
+export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TREE_STEP = 60.0
+export CTS_MAX_SKEW = 20
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+  $(if $(CTS_SKEW_FLAG),$(CTS_SKEW_FLAG) $(CTS_MAX_SKEW))
+export PRE_CTS_TCL = $(LEVEL_DIR)clock_tree.tcl
+
+# repair after the tree, once the port budgets count from the tree's mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)../common/post_cts.tcl
+export POST_CTS_SDC = $(LEVEL_SDC)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
