@@ -25,17 +25,17 @@ def next_stop(netlist, loads, net, chain, blocks):
             continue
         seen.add(net)
         if net == f"scan_out[{chain}]":
-            stops.append(("out", None, parity))
+            stops.append(("out", None, parity, None))
         for name, pin in loads.get(net, []):
             if name is None:
                 if pin == f"scan_out[{chain}]":
-                    stops.append(("out", None, parity))
+                    stops.append(("out", None, parity, None))
                 continue
             master, pins = netlist.instances[name]
             if master.startswith("SDF") and pin == "SI":
-                stops.append(("flop", name, parity))
+                stops.append(("flop", name, parity, pin))
             elif master in blocks and pin.startswith("scan_in["):
-                stops.append(("block", name, parity))
+                stops.append(("block", name, parity, pin))
             elif pin == "A" and BUFFER.match(master) and "Y" in pins:
                 frontier.append((pins["Y"], parity))
             elif pin == "A" and INVERTER.match(master) and "Y" in pins:
@@ -56,7 +56,7 @@ def trace(netlist, chain, blocks, block_chains=None):
         if len(stops) != 1:
             places = ", ".join(stop[1] or "scan_out" for stop in stops) or "nothing"
             raise ChainError(f"{netlist.top} chain {chain} after {len(flops)} flops: net {net} reaches {places}")
-        kind, name, path_parity = stops[0]
+        kind, name, path_parity, pin = stops[0]
         parity ^= path_parity
         if kind == "out":
             return flops, parity
@@ -67,8 +67,7 @@ def trace(netlist, chain, blocks, block_chains=None):
 
         # a block's chain continues from its scan input to the scan output of the same index
         if kind == "block":
-            index = next(pin for pin, value in pins.items() if pin.startswith("scan_in[") and value == net)
-            index = int(index[8:-1])
+            index = int(pin[8:-1])
             key = (master, index)
             if key not in block_chains:
                 block_chains[key] = trace(blocks[master], index, {}, {})
@@ -171,7 +170,7 @@ def main():
     name = f"scan shift {args.top}"
     for path in [args.netlist] + args.block:
         if not os.path.isfile(path):
-            print(f"FAIL {name}: missing netlist {path}")
+            print(f"FAIL {name}: not routed yet, missing netlist {path}")
             return 1
 
     # chains from the netlist
