@@ -30,7 +30,7 @@ DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_pla
 cts_stage = "cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(wildcard $(ROOT)/flow/$(1)/scan_hold.sdc $(ROOT)/flow/$(1)/clock_tree.tcl) $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl"
 define route_stages
 $(call cts_stage,$(1)) \
-"grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk" \
+"grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk $(wildcard $(ROOT)/flow/$(1)/grt_repair.tcl)" \
 "drt|do-5_2_route|" \
 "fill|do-5_3_fillcell,do-5_route,do-5_route.sdc|" \
 "final|do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc,do-6_report|$(ROOT)/flow/common/final_corners.tcl $(wildcard $(ROOT)/flow/$(1)/upper_layers.tcl)"

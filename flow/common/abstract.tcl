@@ -18,6 +18,10 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) -cell_name $design $::env(ABSTRACT_OUT).lib
-if {$::env(ABSTRACT_LEF) ne ""} {
+# a routed block gives its real wires as obstructions: a bloated layer covers the pins too, and the top's router
+# then finds no access to them (DRT-0073)
+if {$::env(ABSTRACT_LEF) ne "" && [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  write_abstract_lef $::env(ABSTRACT_LEF)
+} elseif {$::env(ABSTRACT_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }

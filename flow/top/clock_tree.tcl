@@ -98,16 +98,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the tree builder grows the leaf nets, every gated net behind them and link_clk's own tree
-set tree_nets [dict values $leaves]
+# the gated nets get their trees first, so that the leaf trees balance each gate with the tree behind it; built
+# in one call, the gated registers came 115 ps after the others
+set gated {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
+    lappend gated [[$inst findITerm GCLK] getNet]
   }
 }
-lappend tree_nets [[$block findBTerm link_clk] getNet]
-set names {}
-foreach net $tree_nets {
-  lappend names [$net getName]
-}
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
+
+# then the leaf nets and link_clk's own tree
+set names [dict values $leaves]
+lappend names [[$block findBTerm link_clk] getNet]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $names]]
