@@ -56,7 +56,7 @@ def main():
                + [path for _, netlist, spef in args.block for path in (netlist, spef)]
                if not os.path.isfile(os.path.join(args.root, path))]
     if missing:
-        print(f"FAIL {name}: {args.level} not routed yet, missing {', '.join(missing)}")
+        print(f"FAIL {name}: {args.level} not routed yet, missing {', '.join(dict.fromkeys(missing))}")
         return 1
 
     # bench on the final netlists
