@@ -64,3 +64,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[mutants.keep]]
+module = "ebc_rate_ctrl"
+reason = "its writes at a variable index (result_len, ids) are read for mutation as shifts that write_verilog prints as part-selects starting below bit 0, which the simulator reads as 0, so every run fails on the module as read with no mutant on; it is simulated as written"

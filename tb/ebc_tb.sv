@@ -10,6 +10,7 @@ module ebc_tb;
   localparam int MAX_BUDGETS = 1 << 12;
   localparam int MAX_PACKET_BEATS = 1 << 17;
   localparam int MAX_ERRORS = 20;
+  localparam int BLOCK_CYCLE_LIMIT = 11500;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -73,6 +74,7 @@ module ebc_tb;
   logic [15:0] budget_mem [0:MAX_BUDGETS-1];
   logic [75:0] packet_mem [0:MAX_PACKET_BEATS-1];
   logic [31:0] count_mem [0:2];
+  logic [7:0] status_mem [0:LANES+2];
   int stream_count = 0;
   int budget_count = 0;
   int packet_beat_count = 0;
@@ -82,6 +84,10 @@ module ebc_tb;
   int packet_start [0:MAX_BUDGETS-1];
   int packet_budget [0:MAX_BUDGETS-1];
   int packets_before_budget [0:MAX_BUDGETS];
+  bit status_known = 1'b0;
+  logic [2:0] final_error = '0;
+  logic [2:0] allowed_error = '0;
+  bit final_idle = 1'b0;
 
   // run settings
   string test_name = "workload";
@@ -120,6 +126,7 @@ module ebc_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("status_error %b status_idle %b at the end", status_error, status_idle);
+
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -163,6 +170,8 @@ module ebc_tb;
   bit ready_force_low = 1'b0;
   bit compare_on = 1'b0;
   bit measure_on = 1'b0;
+  bit errors_judged = 1'b1;
+  logic [2:0] errors_reported = '0;
 
   // reset edge counters
   bit core_reset_seen = 1'b0;
@@ -206,6 +215,7 @@ module ebc_tb;
 
   // figures
   int busy_run [0:LANES-1];
+  int busy_starts [0:LANES-1];
   int busy_max = 0;
   int busy_blocks = 0;
   real first_packet_end = 0.0;
@@ -215,6 +225,7 @@ module ebc_tb;
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       busy_run[lane] = 0;
+      busy_starts[lane] = 0;
     end
   end
 
@@ -243,6 +254,12 @@ module ebc_tb;
       path = {"tests/cases/", name, "/packets.hex"};
       $readmemh(path, packet_mem, 0, packet_beat_count - 1);
     end
+    path = {"tests/cases/", name, "/status.hex"};
+    $readmemh(path, status_mem);
+    final_error = status_mem[0][2:0];
+    allowed_error = status_mem[1][2:0];
+    final_idle = status_mem[2][0];
+    status_known = 1'b1;
 
     // packets in the order of their budgets
     packet_count = 0;
@@ -320,6 +337,10 @@ module ebc_tb;
         if ($isunknown({coef_tready, status_error, status_busy, status_idle})) begin
           fail("unknown value on a core_clk output");
         end
+        if (status_known && errors_judged && (status_error & ~allowed_error & ~errors_reported) != 3'b000) begin
+          fail($sformatf("status_error %b, but the case can only set %b", status_error, allowed_error));
+          errors_reported = errors_reported | status_error;
+        end
       end
     end
 
@@ -327,9 +348,17 @@ module ebc_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!core_rst_n) begin
         busy_run[lane] = 0;
+        busy_starts[lane] = 0;
       end else if (status_busy[lane] === 1'b1) begin
+        if (busy_run[lane] == 0) begin
+          busy_starts[lane]++;
+        end
         busy_run[lane]++;
       end else if (busy_run[lane] > 0) begin
+        if (busy_run[lane] > BLOCK_CYCLE_LIMIT) begin
+          fail($sformatf("lane %0d was busy for %0d cycles, over the bound of %0d", lane, busy_run[lane],
+                         BLOCK_CYCLE_LIMIT));
+        end
         if (measure_on) begin
           if (trace) begin
             $display("%0.3f ns lane %0d busy for %0d cycles", $realtime, lane, busy_run[lane]);
@@ -434,6 +463,11 @@ module ebc_tb;
       end
       if (budget_ready === 1'b1) begin
         budget_ready_seen = 1'b1;
+      end
+
+      // the link registers run from the fourth edge after the pin rises, so budget_ready is seen at the fifth
+      if (link_rst_n && link_rise_edges <= 3 && budget_ready === 1'b1) begin
+        fail($sformatf("budget_ready is 1 at link_clk edge %0d after a link reset", link_rise_edges + 1));
       end
       if (link_both_edges == ready_rise_edges && !budget_ready_seen) begin
         fail($sformatf("budget_ready did not rise within %0d link_clk edges of both resets being released",
@@ -758,6 +792,25 @@ module ebc_tb;
     #(settle);
   endtask
 
+  // flags, idle and one busy interval for every block, once the case has run out
+  task automatic check_end();
+    wait_core(64);
+    if (status_error !== final_error) begin
+      fail($sformatf("status_error %b at the end, expected %b", status_error, final_error));
+    end
+    if (status_idle !== final_idle) begin
+      fail($sformatf("status_idle %b at the end, expected %b", status_idle, final_idle));
+    end
+    if (status_busy !== '0) begin
+      fail($sformatf("status_busy %b at the end", status_busy));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (busy_starts[lane] != int'(status_mem[3 + lane])) begin
+        fail($sformatf("lane %0d was busy %0d times, for %0d blocks", lane, busy_starts[lane], status_mem[3 + lane]));
+      end
+    end
+  endtask
+
   task automatic start_traffic();
     compare_on = 1'b1;
     stream_on = 1'b1;
@@ -791,12 +844,6 @@ module ebc_tb;
     measure_on = 1'b1;
     start_traffic();
     wait_done(200.0);
-    if (block_count == LANES * round_packet_count && packet_count == budget_count) begin
-      wait_core(64);
-      if (status_idle !== 1'b1) begin
-        fail("status_idle is not 1 after the last packet of the workload");
-      end
-    end
     $display("FIGURE block_cycles %0d", busy_max);
     if (round_packets_ended > 1 && last_packet_end > first_packet_end) begin
       $display("FIGURE mcoeff_per_s %0d",
@@ -831,6 +878,49 @@ module ebc_tb;
     end
     if (packets_ended != 0 || packet_seen) begin
       fail("a packet appeared with no tiles and no budgets");
+    end
+
+    // budgets with no block: 0 gives nothing, 13 a fill packet, and four of rounds are then held
+    budget_mem[0] = 16'd0;
+    budget_mem[1] = 16'd13;
+    for (int index = 2; index < 7; index++) begin
+      budget_mem[index] = 16'd100 * index[15:0];
+    end
+    budget_count = 7;
+    packet_mem[0] = {8'hff, 4'h0, 64'd0};
+    packet_mem[1] = {8'h1f, 4'h1, 64'd0};
+    packet_beat_count = 2;
+    packet_count = 1;
+    packet_start[0] = 0;
+    packet_budget[0] = 1;
+    compare_on = 1'b1;
+    budget_on = 1'b1;
+    fork
+      wait (budget_index >= 6 && expected_packet >= 1);
+      #(2000.0);
+    join_any
+    disable fork;
+    if (budget_index != 6 || expected_packet != 1) begin
+      fail($sformatf("%0d budgets taken and %0d fill packets with no block, expected 6 and 1",
+                     budget_index, expected_packet));
+    end
+
+    // a fifth held budget must wait
+    #(1000.0);
+    if (budget_index != 6 || budget_ready !== 1'b0) begin
+      fail($sformatf("budget_ready %b with four budgets held (%0d taken)", budget_ready, budget_index));
+    end
+    if (status_idle !== 1'b0) begin
+      fail("status_idle is 1 with four budgets held");
+    end
+
+    // a link reset drops them
+    #(phase_offset());
+    pulse_reset(1'b0, 1'b1, minimum_reset());
+    wait_core(64);
+    if (status_idle !== 1'b1 || budget_ready !== 1'b1) begin
+      fail($sformatf("status_idle %b budget_ready %b after a link reset dropped the held budgets",
+                     status_idle, budget_ready));
     end
   endtask
 
@@ -949,6 +1039,7 @@ module ebc_tb;
     budget_one_at_a_time = 1'b1;
 
     // random start state: garbage on every input
+    errors_judged = 1'b0;
     stream_garbage = 1'b1;
     budget_garbage = 1'b1;
     ready_random = 1'b1;
@@ -957,6 +1048,7 @@ module ebc_tb;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     #(minimum_reset());
+    errors_judged = 1'b1;
     stream_garbage = 1'b0;
     budget_garbage = 1'b0;
     ready_random = 1'b0;
@@ -1048,6 +1140,9 @@ module ebc_tb;
       "unequal": run_unequal();
       default: fail({"unknown run ", test_name});
     endcase
+    if (status_known && !finished) begin
+      check_end();
+    end
     finish_run();
   end
 

@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 
 import blocks  # noqa: E402
-from model.ingress import Beat, block_beats, config_beats, write_beat  # noqa: E402
-from model.top import header_length, run  # noqa: E402
+from model.ingress import Beat, ConfigWord, block_beats, config_beats, parse, write_beat  # noqa: E402
+from model.top import LANES, Top, header_length, run  # noqa: E402
 
 CASES = os.path.join(HERE, 'cases')
 H = header_length()
@@ -39,7 +39,26 @@ class Case:
                     ['%02x%x%016x' % (beat.keep, (beat.user << 1) | beat.last, beat.data) for beat in packet_beats])
         write_lines(os.path.join(directory, 'counts.hex'),
                     ['%08x' % count for count in (len(self.beats), len(self.budgets), len(packet_beats))])
+        write_lines(os.path.join(directory, 'status.hex'), status_lines(self.beats, top))
         return top, packets
+
+
+def status_lines(beats, top):
+    replay = Top()
+    seen = 0
+    for event in parse(beats):
+        if isinstance(event, ConfigWord):
+            replay.configure(event)
+        else:
+            replay.take_block(event)
+        seen |= replay.error
+
+    held = top.rounds + ([top.open] if top.open is not None else [])
+    blocks = [sum(1 for round_ in held if round_.blocks[lane] is not None) for lane in range(LANES)]
+
+    # every round has its budget (write() checks it), so only an open round keeps the top busy
+    idle = int(top.open is None)
+    return ['%x' % top.error, '%x' % seen, '%x' % idle] + ['%02x' % count for count in blocks]
 
 
 def write_lines(path, lines):
@@ -108,6 +127,7 @@ def config():
     case.beats += long + [Beat(0xFFFF_FFFF_FFFF_FFFF, 0, 1)] * 3 + [Beat(0x1234, 1, 0)]
     for _ in range(3):
         case.block(blocks.smooth(rng, 7))
+    case.config((0x04, 1))
     case.budgets = [2400, 1600, 900]
     return case
 
@@ -117,7 +137,12 @@ def budgets():
     case = Case('budgets')
     for _ in range(32):
         case.block(blocks.smooth(rng, 5))
-    case.budgets = [0, 5, H - 1, H, H + 1, 0, 700, 65535]
+
+    # lane 0 alone with four coefficients, whose passes of weight 2 or 3 set the levels that 46 bytes cut at
+    case.block(blocks.sparse(blocks.generator(107), 4, top=10))
+    for _ in range(7):
+        case.block(blocks.zero())
+    case.budgets = [0, 5, H - 1, H, H + 1, 0, 700, 65535, 46]
     return case
 
 
