@@ -28,9 +28,10 @@ DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_pla
 
 # tree and repair at both corners, routing, fill and the final report; global routing stops on overflow
 cts_stage = "cts|do-4_1_cts,do-4_cts|$(ROOT)/flow/$(1)/cts.mk $(wildcard $(ROOT)/flow/$(1)/scan_hold.sdc $(ROOT)/flow/$(1)/clock_tree.tcl) $(ROOT)/flow/common/detach_macro_clocks.tcl $(ROOT)/flow/common/post_cts.tcl"
+grt_stage = "grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk $(wildcard $(ROOT)/flow/$(1)/grt_repair.tcl)"
 define route_stages
 $(call cts_stage,$(1)) \
-"grt|do-5_1_grt|$(ROOT)/flow/$(1)/route.mk $(wildcard $(ROOT)/flow/$(1)/grt_repair.tcl)" \
+$(call grt_stage,$(1)) \
 "drt|do-5_2_route|" \
 "fill|do-5_3_fillcell,do-5_route,do-5_route.sdc|" \
 "final|do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc,do-6_report|$(ROOT)/flow/common/final_corners.tcl $(wildcard $(ROOT)/flow/$(1)/upper_layers.tcl)"
@@ -168,11 +169,14 @@ define top_stages
 	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" $(TOP_PLACE_STAGES) $(2)
 endef
 
-.PHONY: cts-top route-top gds-top cts-top-narrow route-top-narrow gds-top-narrow
+.PHONY: cts-top grt-top route-top gds-top cts-top-narrow grt-top-narrow-stage route-top-narrow gds-top-narrow
 cts-top: place-top
 	$(call top_stages,base,$(call cts_stage,top))
 
-route-top: cts-top
+grt-top: cts-top
+	$(call top_stages,base,$(call cts_stage,top) $(call grt_stage,top))
+
+route-top: grt-top
 	$(call top_stages,base,$(call route_stages,top))
 
 gds-top: route-top
@@ -181,7 +185,10 @@ gds-top: route-top
 cts-top-narrow: place-top-narrow
 	$(call top_stages,narrow,$(call cts_stage,top))
 
-route-top-narrow: cts-top-narrow
+grt-top-narrow-stage: cts-top-narrow
+	$(call top_stages,narrow,$(call cts_stage,top) $(call grt_stage,top))
+
+route-top-narrow: grt-top-narrow-stage
 	$(call top_stages,narrow,$(call route_stages,top))
 
 gds-top-narrow: route-top-narrow
@@ -292,8 +299,8 @@ own-checks:
 	done; exit $$status
 
 # sign-off from the sources: every level to GDS, the command on each, then the checks above
-# TOP_GDS_TARGETS names the targets that route the top in both outlines and write their final views
-TOP_GDS_TARGETS ?=
+# TOP_GDS_TARGETS names the targets that route the top in both outlines and write their final views (6_final.*)
+TOP_GDS_TARGETS ?= gds-top gds-top-narrow
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard $(ROOT)/signoff/*.toml))
 signoff:
 	@mkdir -p $(OWN)

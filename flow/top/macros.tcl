@@ -20,14 +20,15 @@ set lane_width [expr {[$lane getWidth] / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 set pitch [expr {($core_x1 - $core_x0 - $lane_width) / ($per_row - 1)}]
 
-# positions on the site grid, the rows a whole pair of rows apart
-set site 0.054
+# positions on the site grid and on the M5 tracks (0.048 um), where the lanes' pins lie: off these tracks the router
+# found no access to them (DRT-0073)
+set grid 0.432
 set north_y [expr {$core_y1 - $lane_height}]
 set south_y $core_y0
 foreach name $names {
   set index [lsearch -exact $names $name]
   set column [expr {$index % $per_row}]
-  set x [expr {$core_x0 + round($column * $pitch / $site) * $site}]
+  set x [expr {$core_x0 + round($column * $pitch / $grid) * $grid}]
   if {$index < $per_row} {
     place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
   } else {
