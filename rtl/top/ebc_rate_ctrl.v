@@ -157,6 +157,10 @@ module ebc_rate_ctrl #(
       wire       record_known = (ids_count != 3'd0);
       wire       record_close = record_valid && record_end && record_known;
 
+      // each entry is written at a constant offset, because Yosys turns a write at a variable offset into a shift
+      // by a negative amount, and Verilator evaluates the Verilog that Yosys writes for it as a plain right shift
+      integer n;
+
       always @(posedge clk) begin
         if (!rst_n) begin
           ids       <= 8'd0;
@@ -164,9 +168,13 @@ module ebc_rate_ctrl #(
           ids_read  <= 2'd0;
           ids_count <= 3'd0;
         end else begin
+          for (n = 0; n < 4; n = n + 1) begin
+            if (deal[k] && (ids_write == n)) begin
+              ids[n*2 +: 2] <= deal_round;
+            end
+          end
           if (deal[k]) begin
-            ids[ids_write*2 +: 2] <= deal_round;
-            ids_write             <= ids_write + 2'd1;
+            ids_write <= ids_write + 2'd1;
           end
           if (record_close) begin
             ids_read <= ids_read + 2'd1;
@@ -458,11 +466,12 @@ module ebc_rate_ctrl #(
     end
   end
 
-  // decision sequence
+  // decision sequence, with the fields of each lane written at constant offsets like the round ids
   reg [2:0]          topup_lane;
   reg [LANES*12-1:0] result_len;
   reg [LANES*5-1:0]  result_passes;
   reg [LANES*4-1:0]  result_plane;
+  integer            li;
 
   wire below_header   = (budget_bytes < HEADER);
   wire zero_budget    = (budget_bytes == 16'd0);
@@ -533,11 +542,15 @@ module ebc_rate_ctrl #(
         end
 
         STATE_TOPUP: begin
-          room                             <= room - {4'd0, chosen_diff};
-          result_len[topup_lane*12 +: 12]  <= topup_base + chosen_diff;
-          result_passes[topup_lane*5 +: 5] <= chosen_passes;
-          result_plane[topup_lane*4 +: 4]  <= topup_plane;
-          topup_lane                       <= topup_lane + 3'd1;
+          room <= room - {4'd0, chosen_diff};
+          for (li = 0; li < LANES; li = li + 1) begin
+            if (topup_lane == li) begin
+              result_len[li*12 +: 12]  <= topup_base + chosen_diff;
+              result_passes[li*5 +: 5] <= chosen_passes;
+              result_plane[li*4 +: 4]  <= topup_plane;
+            end
+          end
+          topup_lane <= topup_lane + 3'd1;
           if (topup_lane == LAST_LANE) begin
             state <= STATE_ISSUE;
           end
