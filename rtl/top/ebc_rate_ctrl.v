@@ -169,7 +169,7 @@ module ebc_rate_ctrl #(
           ids_count <= 3'd0;
         end else begin
           for (n = 0; n < 4; n = n + 1) begin
-            if (deal[k] && (ids_write == n)) begin
+            if (deal[k] && (ids_write == n[1:0])) begin
               ids[n*2 +: 2] <= deal_round;
             end
           end
@@ -544,7 +544,7 @@ module ebc_rate_ctrl #(
         STATE_TOPUP: begin
           room <= room - {4'd0, chosen_diff};
           for (li = 0; li < LANES; li = li + 1) begin
-            if (topup_lane == li) begin
+            if (topup_lane == li[2:0]) begin
               result_len[li*12 +: 12]  <= topup_base + chosen_diff;
               result_passes[li*5 +: 5] <= chosen_passes;
               result_plane[li*4 +: 4]  <= topup_plane;
