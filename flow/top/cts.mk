@@ -2,7 +2,8 @@
 export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_TREE_STEP = 60.0
 export CTS_MAX_SKEW = 20
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+# no wider spacing on clock nets: beside the lanes' clock pins it left the router 13 spacing markers on M4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -apply_ndr none \
   $(if $(CTS_SKEW_FLAG),$(CTS_SKEW_FLAG) $(CTS_MAX_SKEW))
 export PRE_CTS_TCL = $(LEVEL_DIR)clock_tree.tcl
 
