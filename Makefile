@@ -21,7 +21,7 @@ define place_stages
 "floorplan|do-2_1_floorplan|$(ROOT)/flow/$(4)/floorplan.mk $(ROOT)/flow/$(4)/size.tcl $(ROOT)/flow/$(4)/pins.tcl $(ROOT)/flow/common/scan_swap.tcl" \
 "macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl $(wildcard $(ROOT)/flow/$(4)/regions.tcl)" \
 "taps|do-2_3_floorplan_tapcell|" \
-"grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl" \
+"grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl $(wildcard $(ROOT)/flow/$(4)/grid_vias.tcl)" \
 "global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(4)/place_repair.tcl)"
 endef
 DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
@@ -126,7 +126,7 @@ TOP_SDC := $(call sdc_for,ebc_top)
 TOP_RTL := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/top/*.v)
 TOP_CHAINS := core_clk:$(shell echo $$((2 * $(LANES)))) core_clk:$(shell echo $$((2 * $(LANES) + 1))) \
   link_clk:$(shell echo $$((2 * $(LANES) + 2)))
-LANE_LEF := $(LANE_ABSTRACT)/ebc_lane.lef
+LANE_LEF := $(TOP_DIR)/lane/ebc_lane.lef
 LANE_LIB := $(LANE_ABSTRACT)/ebc_lane_slow.lib
 LANE_LIB_FAST := $(LANE_ABSTRACT)/ebc_lane_fast.lib
 LANE_GDS := $(LANE_RESULTS)/6_final.gds
@@ -158,10 +158,15 @@ define place_top
 	  $(ROUTER) -log $(TOP_DIR)/reports/placed_$(1).log $(ROOT)/flow/common/check_placed.tcl
 endef
 
-place-top: synth-top
+# the lane's LEF as the top's router reads it
+$(LANE_LEF): $(LANE_ABSTRACT)/ebc_lane.lef $(ROOT)/flow/top/lane_lef.py
+	mkdir -p $(dir $@)
+	python3 $(ROOT)/flow/top/lane_lef.py $< $@ 0.5
+
+place-top: synth-top $(LANE_LEF)
 	$(call place_top,base)
 
-place-top-narrow: synth-top
+place-top-narrow: synth-top $(LANE_LEF)
 	$(call place_top,narrow)
 
 # tree, routing, fill and GDS of one outline, from the stage that changed
@@ -193,6 +198,18 @@ route-top-narrow: grt-top-narrow-stage
 
 gds-top-narrow: route-top-narrow
 	$(call top_stages,narrow,$(call route_stages,top) "gds|do-gds|")
+
+# pictures of the routed outlines and the supply sources for sign-off: bumps on a 40 um grid with 16 um pads
+TOP_LEFS := $(filter-out $(wildcard $(PLATFORM_DIR)/lef/fake*),$(LANE_LEFS)) $(LANE_LEF)
+.PHONY: views-top
+views-top:
+	for outline in $(OUTLINES); do \
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(call top_final,$$outline)/6_final.def \
+	    PICTURE_OUT=$(TOP_DIR)/reports/routed_$$outline.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(TOP_DIR)/reports/picture_$$outline.log 2>&1 || exit 1; \
+	  BUMPS_DB=$(call top_final,$$outline)/6_final.odb BUMP_PITCH=40 BUMP_PAD=16 BUMPS_OUT=$(TOP_DIR)/bumps_$$outline.toml \
+	    $(ROUTER) $(ROOT)/flow/top/bumps.tcl || exit 1; \
+	done
 
 grt-top-narrow: place-top-narrow
 	GRT_DB=$(TOP_DIR)/results/asap7/ebc_top/narrow/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) GRT_REPORT=$(TOP_DIR)/reports/grt_narrow \

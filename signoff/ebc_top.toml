@@ -16,7 +16,7 @@ sdc = ["constraints/ebc_top_shift.sdc"]
 
 [[macro]]
 name = "ebc_lane"
-lef = "build/ebc_lane/abstract/ebc_lane.lef"
+lef = "build/ebc_top/lane/ebc_lane.lef"
 gds = "build/ebc_lane/results/asap7/ebc_lane/base/6_final.gds"
 lib = { slow = "build/ebc_lane/abstract/ebc_lane_slow.lib", typical = "build/ebc_lane/abstract/ebc_lane_typical.lib", fast = "build/ebc_lane/abstract/ebc_lane_fast.lib" }
 
@@ -64,10 +64,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[mutants.keep]]
-module = "ebc_rate_ctrl"
-reason = "its writes at a variable index (result_len, ids) are read for mutation as shifts that write_verilog prints as part-selects starting below bit 0, which the simulator reads as 0, so every run fails on the module as read with no mutant on; it is simulated as written"
 
 # bumps on a 40 um grid with the rails alternating, each feeding its rail's M9 strap along the 16 um of its pad
 [power]

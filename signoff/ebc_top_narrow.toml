@@ -16,7 +16,7 @@ sdc = ["constraints/ebc_top_shift.sdc"]
 
 [[macro]]
 name = "ebc_lane"
-lef = "build/ebc_lane/abstract/ebc_lane.lef"
+lef = "build/ebc_top/lane/ebc_lane.lef"
 gds = "build/ebc_lane/results/asap7/ebc_lane/narrow/6_final.gds"
 lib = { slow = "build/ebc_lane/abstract/ebc_lane_slow.lib", typical = "build/ebc_lane/abstract/ebc_lane_typical.lib", fast = "build/ebc_lane/abstract/ebc_lane_fast.lib" }
 

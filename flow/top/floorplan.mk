@@ -30,3 +30,5 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # power grid
 export PDN_TCL = $(LEVEL_DIR)pdn.tcl
+export TOP_PIN_STRIP = 1.0
+export POST_PDN_TCL = $(LEVEL_DIR)grid_vias.tcl
