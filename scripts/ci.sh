@@ -43,9 +43,9 @@ signoff_run() {
   return $status
 }
 
-# sources and bench
+# sources, bench and, from RTL freeze on, coverage
 for level in ebc_lane ebc_top; do
-  step "$level-function" signoff_run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
+  step "$level-function" signoff_run "signoff/$level.toml" --only lock,design,bench,coverage --out "$out/$level-function"
 done
 
 # mutants: survivors beyond the bars, or a bench that fails, are open only where signoff/pending lists them
