@@ -8,7 +8,7 @@ sys.path.insert(0, HERE)
 
 import blocks  # noqa: E402
 from model.ingress import Beat, ConfigWord, block_beats, config_beats, parse, write_beat  # noqa: E402
-from model.top import LANES, Top, header_length, run  # noqa: E402
+from model.top import LANES, THRESHOLDS, Top, cut_table, header_length, run  # noqa: E402
 
 CASES = os.path.join(HERE, 'cases')
 H = header_length()
@@ -25,6 +25,12 @@ class Case:
 
     def config(self, *words):
         self.beats += config_beats(list(words))
+
+    def totals(self):
+        top = Top()
+        top.feed(self.beats)
+        return [[H + sum(cut_table(block)[0][threshold] for block in round_.blocks)
+                 for threshold in range(THRESHOLDS)] for round_ in top.rounds]
 
     def write(self):
         top, packets = run(self.beats, self.budgets)
@@ -143,6 +149,38 @@ def budgets():
     for _ in range(7):
         case.block(blocks.zero())
     case.budgets = [0, 5, H - 1, H, H + 1, 0, 700, 65535, 46]
+
+    # sparse rounds with passes up to level 15, offered T(15) and then one byte below it
+    rng = blocks.generator(108)
+    for _ in range(2):
+        for lane in range(LANES):
+            case.block(blocks.sparse(rng, 40 + 5 * lane, top=10 + lane % 3))
+
+    # after a round whose first pass in lane 2 is at level 15, that lane gets a block with no pass above level 0,
+    # in a round offered T(7) where T(6) > T(7) > T(8)
+    rng = blocks.generator(111)
+    clamped = blocks.random_block(blocks.generator(3390))
+    for lane in range(LANES):
+        if lane == 2:
+            case.block(blocks.smooth(rng, 3))
+        elif lane == 5:
+            case.block(clamped)
+        else:
+            case.block(blocks.sparse(rng, 30 + 7 * lane, top=10 + lane % 3))
+
+    # two rounds with that block in lanes 3 and 6, whose passes at levels 1 to 3 end one byte past its flushed
+    # length of 5 bytes, offered T(2) and one byte below T(1)
+    for _ in range(2):
+        for lane in range(LANES):
+            if lane in (3, 6):
+                case.block(clamped)
+            else:
+                case.block(blocks.smooth(rng, 5 + lane % 3))
+
+    totals = case.totals()
+    assert totals[7][6] > totals[7][7] > totals[7][8]
+    assert totals[8][1] > totals[8][2] and totals[9][2] < totals[9][1] - 1
+    case.budgets += [totals[5][15], totals[6][15] - 1, totals[7][7], totals[8][2], totals[9][1] - 1]
     return case
 
 
