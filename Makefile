@@ -284,23 +284,22 @@ own-pins:
 	python3 $(ROOT)/scripts/pins.py --base $(TOP_DIR)/results/asap7/ebc_top/base/6_final.def \
 	  --narrow $(TOP_DIR)/results/asap7/ebc_top/narrow/6_final.def
 
-# idle against full load from the workload, idle and outage runs of the bench on the final netlists
+# idle and outage power of the standard cells against the workload; the top and lane 0 are measured apart in one bench
+# run each, with the other lanes as RTL, and the chip is the top and eight lanes; without extracted wires the top's are
+# estimated from its DEF
 POWER_LIBS = $(call corner_lib_list,TT)
+POWER_LEFS := $(LANE_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
+LANE_TYPICAL_LIB := $(LANE_ABSTRACT)/ebc_lane_typical.lib
 
-own-idle-power-lane:
-	cd $(ROOT) && python3 scripts/idle_power.py --level ebc_lane --out $(OWN)/power/ebc_lane --rtl rtl/common rtl/top \
-	  --sim-netlist $(LANE_FINAL_NETLIST) --macros $(ROOT)/sim/macros/*.v --netlist $(LANE_FINAL_NETLIST) --top ebc_lane \
-	  --sdc constraints/ebc_lane_func.sdc --spef $(LANE_FINAL_SPEF) --libs "$(POWER_LIBS)" \
-	  --scope "activity_probe/bench/dut/gen_lane[0]/u_lane" --router "$(ROUTER)"
-
-own-idle-power: own-idle-power-lane
+own-idle-power:
 	cd $(ROOT) && status=0; for outline in $(OUTLINES); do \
-	  python3 scripts/idle_power.py --level ebc_top_$$outline --out $(OWN)/power/ebc_top_$$outline --rtl rtl/common \
-	    --sim-netlist $(LANE_FINAL_NETLIST) --sim-netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v \
-	    --macros $(ROOT)/sim/macros/*.v --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v --top ebc_top \
-	    --block ebc_lane $(LANE_FINAL_NETLIST) $(LANE_FINAL_SPEF) --sdc constraints/ebc_top_func.sdc \
-	    --spef $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.spef --libs "$(POWER_LIBS)" \
-	    --scope activity_probe/bench/dut --router "$(ROUTER)" || status=1; \
+	  final=$(call top_final,$$outline); \
+	  wires="--top-spef $$final/6_final.spef"; \
+	  [ -f $$final/6_final.spef ] || wires="--top-def $$final/6_final.def"; \
+	  python3 scripts/idle_power.py --level ebc_top_$$outline --out $(OWN)/power/$$outline \
+	    --top-netlist $$final/6_final.v --top-sdc $(TOP_SDC) $$wires --lane-netlist $(LANE_FINAL_NETLIST) \
+	    --lane-sdc $(LANE_SDC) --lane-spef $(LANE_FINAL_SPEF) --lane-lib $(LANE_TYPICAL_LIB) --lanes $(LANES) \
+	    --macros $(ROOT)/sim/macros/*.v --libs "$(POWER_LIBS)" --lefs "$(POWER_LEFS)" --router "$(ROUTER)" || status=1; \
 	done; exit $$status
 
 own-latency:

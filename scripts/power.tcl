@@ -1,18 +1,24 @@
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
-foreach {block netlist spef} $::env(POWER_BLOCKS) {
-  read_verilog $netlist
+
+# estimated wires come from the layout's DEF, extracted ones from its SPEF
+if {$::env(POWER_PARASITICS) == "estimate"} {
+  foreach lef $::env(POWER_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(POWER_SPEF)
+} else {
+  read_verilog $::env(POWER_NETLIST)
+  link_design $::env(POWER_TOP)
 }
-read_verilog $::env(POWER_NETLIST)
-link_design $::env(POWER_TOP)
 
 read_sdc $::env(POWER_SDC)
-read_spef $::env(POWER_SPEF)
-foreach {block netlist spef} $::env(POWER_BLOCKS) {
-  foreach copy [get_cells -hierarchical -filter "ref_name == $block"] {
-    read_spef -path [get_full_name $copy] $spef
-  }
+if {$::env(POWER_PARASITICS) == "estimate"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(POWER_SPEF)
 }
 set_propagated_clock [all_clocks]
 
