@@ -207,7 +207,7 @@ views-top:
 	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(call top_final,$$outline)/6_final.def \
 	    PICTURE_OUT=$(TOP_DIR)/reports/routed_$$outline.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(TOP_DIR)/reports/picture_$$outline.log 2>&1 || exit 1; \
-	  BUMPS_DB=$(call top_final,$$outline)/6_final.odb BUMP_PITCH=40 BUMP_PAD=16 BUMPS_OUT=$(TOP_DIR)/bumps_$$outline.toml \
+	  BUMPS_DB=$(call top_final,$$outline)/6_final.odb BUMP_PITCH=40 BUMP_PAD=16 BUMP_STEP=2 BUMPS_OUT=$(TOP_DIR)/bumps_$$outline.toml \
 	    $(ROUTER) $(ROOT)/flow/top/bumps.tcl || exit 1; \
 	done
 

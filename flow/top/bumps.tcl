@@ -1,5 +1,5 @@
 # supply sources for the drop analysis: bumps on a square grid with the rails alternating, each feeding the M9
-# straps of its rail along the whole of its pad, given as points a micron apart on those straps
+# straps of its rail along the whole of its pad, given as points BUMP_STEP apart on those straps
 read_db $::env(BUMPS_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,7 +41,7 @@ for {set column 0} {$pitch / 2.0 + $column * $pitch < $x1} {incr column} {
       if {abs($strap_x - $x) > $half} {
         continue
       }
-      for {set step [expr {-int($half)}]} {$step <= int($half)} {incr step} {
+      for {set step [expr {-$half}]} {$step <= $half + 1e-6} {set step [expr {$step + $::env(BUMP_STEP)}]} {
         set point_y [expr {$y + $step}]
         if {$point_y >= $strap_y0 && $point_y <= $strap_y1} {
           dict lappend points $rail [format {["M9", %.3f, %.3f]} $strap_x $point_y]

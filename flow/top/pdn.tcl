@@ -11,19 +11,20 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
+# the lanes draw 34 mW each: at 10.8 um on M7 and 20 um on M8 and M9 the drop reached 4.4%
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 # straps over 1 um wide need 1 um to their neighbours
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # default via arrays between the upper straps break the kit's cut spacing
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M6 straps join the M7 straps that cross them
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ebc_lane -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
