@@ -255,7 +255,8 @@ def test_cases(compare):
     check('config frame ids', [item.frame_id for item in top.rounds] == [0x1234, 0xBEEF, 0x0042])
     check('config flushed', [item.flushed for item in top.rounds] == [False, True, False])
     check('config limits', [block.plane_limit for block in top.blocks] == [6] * 4 + [3] * 4 + [11] * 5 + [2] * 8)
-    check('config errors', top.error == 3)
+    # the case sets error bits 0 and 1, then clears bit 0 with its last word
+    check('config errors', top.error == 2)
     check('config flush fields', all(block is None for block in top.rounds[1].blocks[5:]))
     headers = [decode_packet(packet.data)[0] for packet in packets]
     check('config headers', [(item.frame_id, item.round, item.flushed) for item in headers]
