@@ -587,14 +587,21 @@ Decision latency
 
 The first header beat of a packet must enter the link FIFO within 16 core cycles of the last of three events: the
 round's final record, the arrival of its budget in the core domain, and the last beat of the previous packet entering
-the FIFO. The rate controller keeps ``len_b(t)`` and ``passes_b(t)`` for ``t`` = 0 to 15 in one row for each lane and
-round slot, and updates the row as records arrive: a pass record of level ``V_k`` writes ``L_k`` and the pass count into
-every column ``t <= V_k``. The block-end record limits the row to the block's final length. The totals ``T(t)`` are
-formed from the rows continuously, so only the final record's own update lies on the path.
+the FIFO. The final record is the last pass's record, which carries ``rec_end``, except for an all-zero block or a block
+ended at 2,048 bytes.
 
-The budget below counts core clock edges from the edge at which the lane loads its final record. The final record is the
-last pass's record, which carries ``rec_end``, except for an all-zero block or a block ended at 2,048 bytes. The
-assembler is idle.
+The rate controller keeps ``len_b(t)`` and ``passes_b(t)`` for ``t`` = 0 to 15 in one row for each lane and round slot.
+A pass record of level ``V_k`` writes ``L_k`` and its pass count into every entry ``t <= V_k`` of its lane's row. Each
+entry has its own clock gate, enabled by its record, its clear or the reset, so the rows cost no hold multiplexers. The
+totals ``T(t)`` are kept per slot and built as blocks end: a block-end record marks its lane, and one marked lane a cycle
+has its 16 entries limited to the block's final length and added into the 16 totals, through one shared row
+multiplexer, 16 compares and 16 adders. All-zero lanes and lanes absent from a flushed round add nothing. The top-up
+uses the same row path, with the next lane's row fetched one cycle ahead, so only the room ``R`` passes from one lane to
+the next.
+
+The first header beat holds no block field (frame number, budget, lane count, round number and flush flag), so the
+assembler writes it as soon as the three events have been seen, while the decision goes on. The table counts edges from
+the edge at which the lane loads its final record, with the assembler idle.
 
 .. list-table::
    :header-rows: 1
@@ -606,26 +613,26 @@ assembler is idle.
    * - 1
      - rate controller's record register, at the end of the unpipelined wire from the farthest lane
    * - 2
-     - the lane's row of ``len_b(t)`` and ``passes_b(t)``
+     - the lane's row, and its mark as ended
    * - 3
-     - first stage of the adder tree (sums of four lanes)
+     - all three events seen, start registered, budget taken from the budget FIFO
    * - 4
-     - ``T(t)`` for ``t`` = 0 to 15
+     - assembler in its header state
    * - 5
-     - ``t*`` by 16 parallel compares of ``T(t)`` with ``G``, and ``R = G - T(t*)``
-   * - 6 to 13
-     - top-up of lanes 0 to 7, one lane an edge: ``t_b`` and the new ``R``
-   * - 14
-     - first header beat in the assembler's output register
+     - first header beat written into the link FIFO
    * - 15
-     - write of that beat into the link FIFO
+     - all cuts and block fields ready: totals, ``t*``, and the top-up of lanes 0 to 7
 
-The first beat enters the FIFO 15 edges after the final record, one within the limit. With six lanes it is 13. The first
-beat holds no block field, so the assembler can load it while the last top-ups finish if more margin is needed. When the
-budget arrives last, the path starts at edge 5 and takes 11 edges. When the previous packet ends last, the decision is
-already made and the header follows its last beat at the next edge. An assertion in ``ebc_rate_ctrl`` checks the 16
-cycles in every simulation. The path holds with the wires from the farthest lanes unpipelined because records are
-registered at both ends of the wire.
+The first beat therefore enters the FIFO 5 edges after the final record, and the decision is complete at edge 15. When
+several lanes end within a few cycles, each waits one edge for every lane of its round ahead of it at the adder, so the
+decision completes at edge ``14 + LANES`` at worst (22 for eight lanes that end in one cycle). The first beat is not
+delayed by that wait, but header beats 1 to 3 are. When the budget arrives last, the first beat follows it by 3 edges
+and the decision by 12. When the previous packet ends last, the decision is already made.
+
+Two assertions in ``ebc_rate_ctrl`` check this in every simulation: the first beat within 16 cycles of the last event,
+and the decision within 16 cycles of the last event, not counting cycles in which a lane of the round waits at the
+adder. Cycles in which the link FIFO is full are not counted, because with ``pkt_tready`` low no limit can hold. The path
+holds with the wires from the farthest lanes unpipelined because records are registered at both ends of the wire.
 
 Configuration order
 -------------------
