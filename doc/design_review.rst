@@ -203,3 +203,12 @@ Review of later changes
      - fixed
      - ``workload`` through ``FIGURE block_cycles`` and ``FIGURE mcoeff_per_s``, ``unequal``, and the lane testbench
        with cuts delayed
+   * - S10
+     - The rate controller wrote round ids and packet fields at variable offsets. Read for mutation, these became shifts
+       by negative amounts, printed as part-selects below bit 0, which the simulator read as 0: lanes 1 to 7 lost their
+       header fields and data, and no top mutant could be judged.
+     - medium
+     - Every such write is a loop over constant offsets with a compare of the index. The synthesized netlist is the
+       same before and after.
+     - fixed
+     - the top's mutant check, whose run with no mutant on passes all eleven runs
