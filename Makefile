@@ -288,7 +288,7 @@ own-pins:
 # run each, with the other lanes as RTL, and the chip is the top and eight lanes; without extracted wires the top's are
 # estimated from its DEF
 POWER_LIBS = $(call corner_lib_list,TT)
-POWER_LEFS := $(LANE_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
+POWER_LEFS := $(LANE_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_ABSTRACT)/ebc_lane.lef
 LANE_TYPICAL_LIB := $(LANE_ABSTRACT)/ebc_lane_typical.lib
 
 own-idle-power:

@@ -181,7 +181,8 @@ def power(args, level, run, saif):
                    POWER_SPEF=args.lane_spef, POWER_PARASITICS="spef",
                    POWER_LIBS=args.libs)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
-    env = dict(os.environ, POWER_SAIF=saif, POWER_SCOPE=env["POWER_TOP"], POWER_LEFS=args.lefs, PLATFORM_DIR=platform, **env)
+    env = dict(os.environ, POWER_SAIF=saif, POWER_SCOPE=env["POWER_TOP"], POWER_LEFS=args.lefs, PLATFORM_DIR=platform,
+               **env)
     with open(log, "w") as handle:
         subprocess.call(shlex.split(args.router) + [SCRIPT], stdout=handle, stderr=subprocess.STDOUT, env=env,
                         cwd=args.root)
@@ -236,12 +237,14 @@ def main():
     if missing:
         print(f"FAIL {name}: missing {', '.join(dict.fromkeys(path or 'a top DEF or SPEF' for path in missing))}")
         return 1
-    if not args.top_spef:
+    if args.top_spef:
+        args.top_label += ", extracted wires"
+    else:
         args.top_spef = args.top_def
-        args.top_label += ", estimated wires"
+        args.top_label += ", wires estimated from the DEF"
     print(f"method: the top and lane {MEASURED_LANE} are measured apart from one gate-level run each, with lanes "
           f"1-{args.lanes - 1} as RTL, and the chip is the top plus {args.lanes} times lane {MEASURED_LANE}")
-    print(f"top wires: {args.top_label}")
+    print(f"top: {args.top_label}")
     for path in inputs:
         stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(os.path.join(args.root, path))))
         print(f"input {path} ({stamp} UTC)")
@@ -300,7 +303,7 @@ def main():
                     problems.append(f"{run} at {ratios[run]:.1f}% of full load, over {args.limit_pct:.0f}%")
     summary = ", ".join(f"{run} {ratios[run]:.1f}%" for run in ratios) or "no figure"
     if problems or len(ratios) != 2:
-        print(f"FAIL {name}: standard cells {summary} of the workload; " + "; ".join(problems))
+        print(f"FAIL {name}: standard cells {summary} of the workload (top {args.top_label}); " + "; ".join(problems))
         return 1
     print(f"PASS {name}: standard cells {summary} of the workload's {figures['workload']:.3f} mW "
           f"(limit {args.limit_pct:.0f}%, top {args.top_label})")
