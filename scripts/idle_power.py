@@ -113,7 +113,6 @@ def read_saif_nets(path, scopes):
             setting = re.match(r"\((TIMESCALE|DURATION) (\S+)\)", text)
             if setting:
                 header[setting.group(1)] = setting.group(2)
-                in_net = False
     return header, found
 
 
