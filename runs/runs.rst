@@ -5,7 +5,7 @@ Each row is one run of the layout flow that decided something. Timing is at the 
 38 ps setup uncertainty, ideal clocks and the placer's wire estimate, with scan flops and clock gates in. The top is
 timed with the lane's early Liberty view, so its figures are estimates. Overflow is that of global routing where it
 was run. The lane from lane-02 on is routed, with propagated clocks and extracted wires, and its hold is the worst of
-both corners.
+both corners. So is the top from top-05 on, timed with the routed lane's views.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,16 @@ both corners.
      - 0
      - 0
      - die 108.324 x 90.180 um
+   * - :doc:`lane-04`
+     - 2026-12-25
+     - 11464d6
+     - GDS and sign-off (SIGNOFF PASS)
+     - +91.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - die 108.324 x 90.180 um
    * - :doc:`top-01`
      - 2026-12-25
      - 18d6a93
@@ -80,6 +90,26 @@ both corners.
      - 133,278 tracks (narrowed)
      - not run
      - die 461.160 x 230.580 um, spine cells 6,823 um2
+   * - :doc:`top-04`
+     - 2026-12-25
+     - ac683d0
+     - detailed placement; narrowed outline globally routed
+     - +93.6
+     - 0
+     - +37.1
+     - 2,085 tracks over the router's reserve, none over the tracks (narrowed)
+     - not run
+     - die 473.040 x 236.520 um, spine cells 5,846 um2
+   * - :doc:`top-05`
+     - 2026-12-25
+     - 47fe92c
+     - GDS and sign-off (base)
+     - +100.4
+     - 0
+     - +7.7
+     - 926 tracks over the router's reserve, none over the tracks
+     - 0 router markers
+     - die 473.040 x 236.520 um
 
 Cell counts
 -----------
