@@ -17,6 +17,19 @@ set halo $::env(MACRO_ROWS_HALO_Y)
 set band_y0 [expr {$::env(TOP_CUT) + $::env(TOP_MARGIN) + $lane_height + $halo}]
 set band_y1 [expr {$core_y1 - $lane_height - $halo}]
 
+# tracks start at the die's corner, which the narrowed outline moves up by the cut: M4's tracks are laid again from
+# the base's origin, so that the west and east pins stand at the same places in both outlines
+set m4 [[ord::get_db_tech] findLayer M4]
+set tracks [$block findTrackGrid $m4]
+lassign [$tracks getGridPatternX 0] x_origin x_count x_step
+lassign [$tracks getGridPatternY 0] y_origin y_count y_step
+set y_offset [expr {$y_origin - [$die yMin]}]
+set y_first [expr {$y_offset + $y_step * int(ceil(double([$die yMin] - $y_offset) / $y_step))}]
+odb::dbTrackGrid_destroy $tracks
+set tracks [odb::dbTrackGrid_create $block $m4]
+$tracks addGridPatternX $x_origin $x_count $x_step
+$tracks addGridPatternY $y_first [expr {([$die yMax] - $y_first) / $y_step + 1}] $y_step
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
