@@ -110,6 +110,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - 926 tracks over the router's reserve, none over the tracks
      - 0 router markers
      - die 473.040 x 236.520 um
+   * - :doc:`top-06`
+     - 2026-12-25
+     - 5d624ec
+     - GDS (narrowed)
+     - -163.2
+     - not reported
+     - -10.4
+     - 12,889 tracks over the router's reserve, none over the tracks
+     - 0 router markers
+     - die 473.040 x 219.780 um
 
 Cell counts
 -----------
