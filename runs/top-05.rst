@@ -149,7 +149,7 @@ The first run was stopped in DRC once the drop had failed, so its DRC, ``levels`
 Flat timing of the top with the eight routed lanes (``scripts/flat_timing.py``) gives setup +58.5 ps at the slow
 corner and hold +7.7 ps at the fast one in function mode, and +269.4 ps and +7.7 ps in shift mode. Its pass over every
 clock sink did not finish in either mode, so the skew across the hierarchy is not recorded. On the placer's wires
-after the tree, the top's registers arrived from 500.1 to 533.7 ps and the lanes' sinks from 508.4 to 534.5 ps, which
-puts the flat skew near 35 ps plus the lanes' own 13 ps.
+after the tree (the run of commit 5ed6ace), the top's registers arrived from 500.1 to 533.7 ps and the lanes' sinks
+from 508.4 to 534.5 ps, which puts the flat skew near 35 ps plus the lanes' own 13 ps.
 
 Not checked: the lanes' own sign-off on the merged GDS beyond ``levels``, which passed.
