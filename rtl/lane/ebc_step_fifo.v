@@ -74,7 +74,4 @@ module ebc_step_fifo (
     end
   end
 
-  within_depth: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
-    {1'b0, count} + {4'd0, push_count} <= DEPTH);
-
 endmodule

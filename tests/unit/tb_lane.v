@@ -112,6 +112,13 @@ module tb_lane;
   // step stream into the coder
   integer next_step = 0;
 
+  // step FIFO never holds more than its depth once the lane is out of reset
+  always @(posedge clk) begin
+    if (dut.reset_n && (dut.u_step_fifo.count + dut.u_step_fifo.push_count > 32)) begin
+      $error("step FIFO over its depth: %0d entries", dut.u_step_fifo.count + dut.u_step_fifo.push_count);
+    end
+  end
+
   always @(posedge clk) begin
     if (checking && dut.step_valid && dut.step_ready) begin
       if (next_step >= step_count || dut.step_data !== steps[next_step]) begin
