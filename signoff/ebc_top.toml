@@ -45,6 +45,12 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets straight from the pins"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["gen_lane[*].u_lane.scan_in"]
+reason = "scan inputs, held by the tester in function mode, and taken by each lane's first scan flop only with scan_en high"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_link_fifo.write_gray*", "u_link_fifo.read_gray*", "u_budget_cdc.write_gray*", "u_budget_cdc.read_gray*"]
 reason = "Gray-coded write and read pointers of both asynchronous FIFOs, each through ebc_sync"
@@ -56,8 +62,8 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset_n", "u_link_reset_sync.stage2"]
-reason = "each domain's synchronous reset, brought into the other domain through ebc_sync for both sides of the crossings"
+from = ["u_core_reset_sync.stage2", "u_link_reset_sync.stage2"]
+reason = "each reset synchronizer's last stage, taken ahead of any distribution register and brought into the other domain through ebc_sync"
 
 [[inserted]]
 hold = { scan_en = 0 }
