@@ -54,3 +54,10 @@ not applicable there; in the project ``signoff lock`` passes. The figures were r
 The routed lane is in ``lane-04.png``. Not checked here: the top with these views. The top's runs so far use the lane of
 lane-03, whose register file sits 0.27 um higher and whose M5 straps are 5.4 um apart; its outline, pins and timing
 views differ only by the figures above, but its GDS is not the one that lane-04 signed off.
+
+After the step FIFO's depth assertion moved from the RTL to the lane testbench (commit cb194d8, which the top's gate
+simulation called for), the lane was signed off whole once more on the same layout, since its netlist is unchanged:
+
+::
+
+   SIGNOFF PASS ebc_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
