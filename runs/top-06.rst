@@ -57,4 +57,22 @@ The spine height cannot grow without channels over 12 um at the 2:1 ratio (:doc:
 rate controller, a routed timing repair as an ECO stage on the routed database, or a spread of the rate controller's
 rows along more of the spine's width.
 
-Not run: the narrowed outline's sign-off, and any ECO on it.
+Sign-off
+--------
+
+A partial sign-off of timing and layout (``signoff run signoff/ebc_top_narrow.toml --only timing,layout``) confirms the
+flow's figures. Placement, grid, macros, routing, clocks, constraints and the SDC pass.
+
+::
+
+   fail setup/func/SS: -0.14677 ns (at least 0), u_rate_ctrl.gen_lane[7].gen_slot[0].ended$_SDFFE_PP0P_/QN to u_rate_ctrl.row[103]$_DFF_P_/D; 195 of 19291 endpoints miss, by 4.017 ns in all
+   fail hold/func/FF: -0.01487 ns (at least 0), u_rate_ctrl.row[117]$_DFF_P_/QN to u_rate_ctrl.gen_lane[6].gen_slot[1].gen_entry[8].length[6]$_SDFF_PP0_/SI; 17 of 19269 endpoints miss, by 0.06266 ns in all
+   fail slew/func/SS: 394 pins over; worst load_slew9719/A 0.5764 ns (at most 0.32), load_slew8425/A 0.5744 ns (at most 0.32)
+
+The slew misses are on buffers of long wires that the repair after placement laid across the crowded spine. The
+exceptions check found 8 of 30 exceptions without a path in this partial run, which the base's whole run did not.
+The first partial run named the lane's GDS under the narrowed folder, so power and drop were run again on their own:
+power is 279.8 mW, and the drop 1.49% on VDD and 1.38% on VSS from the 30 bumps a rail that fit the narrowed die,
+within the 2.5% limit.
+
+Not run: the function, logic and deck checks of the narrowed outline, and any ECO on it.
