@@ -25,3 +25,7 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.038]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9769

@@ -88,3 +88,7 @@ max = 11500
 [[goal]]
 figure = "bench_mcoeff_per_s"
 min = 398
+
+[[goal]]
+figure = "die_area_um2"
+max = 111884
