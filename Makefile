@@ -110,13 +110,20 @@ define lane_view
 	$(ROUTER) -log $(LANE_ABSTRACT)/$(1).log $(ROOT)/flow/common/abstract.tcl
 endef
 
+# the views are written again only when the routed lane or their constraints changed in content
+LANE_VIEW_INPUTS = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_final.v $(LANE_SDC) \
+  $(ROOT)/flow/common/abstract.tcl
 views-lane: gds-lane
 	mkdir -p $(LANE_ABSTRACT)
-	$(call lane_view,slow,SS,$(LANE_ABSTRACT)/ebc_lane.lef)
-	$(call lane_view,typical,TT,)
-	$(call lane_view,fast,FF,)
-	cp $(LANE_RESULTS)/6_final.v $(LANE_ABSTRACT)/ebc_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_ABSTRACT)/ebc_lane.spef
+	digest=$$(cat $(LANE_VIEW_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(LANE_ABSTRACT)/views.sha256 2>/dev/null)" = "$$digest" ]; then echo "lane views: unchanged"; exit 0; fi; \
+	rm -f $(LANE_ABSTRACT)/views.sha256; \
+	$(call lane_view,slow,SS,$(LANE_ABSTRACT)/ebc_lane.lef) && \
+	$(call lane_view,typical,TT,) && \
+	$(call lane_view,fast,FF,) && \
+	cp $(LANE_RESULTS)/6_final.v $(LANE_ABSTRACT)/ebc_lane.v && \
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_ABSTRACT)/ebc_lane.spef && \
+	echo "$$digest" > $(LANE_ABSTRACT)/views.sha256
 	PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_OUT=$(LANE_DIR)/reports/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(LANE_DIR)/reports/picture.log 2>&1
 
@@ -136,8 +143,8 @@ top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WOR
 TOP_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(LANE_LIB)" CHECK_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth-top place-top place-top-narrow grt-top-narrow
-synth-top:
-	test -f $(LANE_LIB) || { echo "run make abstract-lane first"; exit 1; }
+# a top always follows its lane: the routed lane's views are made or checked first
+synth-top: views-lane
 	mkdir -p $(TOP_DIR)/synth/reports
 	SYNTH_TOP=ebc_top SYNTH_OUT=$(TOP_DIR)/synth/next.v SYNTH_REPORTS=$(TOP_DIR)/synth/reports \
 	SYNTH_LIBS="$(call corner_libs,SS) $(LANE_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
@@ -146,8 +153,9 @@ synth-top:
 	cmp -s $(TOP_DIR)/synth/next.v $(TOP_DIR)/synth/ebc_top.v || mv $(TOP_DIR)/synth/next.v $(TOP_DIR)/synth/ebc_top.v
 	rm -f $(TOP_DIR)/synth/next.v
 
-# the lane's views are inputs of the synth stage, so a new abstract redoes the top
-TOP_PLACE_STAGES = $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST),top) $(DETAIL_STAGES)
+# the lane's views and GDS are inputs of the synth stage, so a lane that changed in content redoes the top
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIB) $(LANE_ABSTRACT)/ebc_lane_typical.lib $(LANE_LIB_FAST) $(LANE_GDS)
+TOP_PLACE_STAGES = $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_VIEWS),top) $(DETAIL_STAGES)
 define place_top
 	mkdir -p $(TOP_DIR)/results/asap7/ebc_top/$(1) $(TOP_DIR)/reports
 	cp $(TOP_DIR)/synth/ebc_top.v $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.v

@@ -19,7 +19,8 @@ for stage in "$@"; do
       echo "stage $name: missing input $input" >&2
       exit 1
     fi
-    digest=$(printf '%s %s %s' "$digest" "$input" "$(sha256sum <"$input" | cut -d' ' -f1)" | sha256sum | cut -d' ' -f1)
+    # paths count from the checkout, so that a clone's stamps match
+    digest=$(printf '%s %s %s' "$digest" "${input#"$PWD"/}" "$(sha256sum <"$input" | cut -d' ' -f1)" | sha256sum | cut -d' ' -f1)
   done
   chain=$digest
 
