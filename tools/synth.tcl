@@ -18,6 +18,8 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # instantiated clock gates stay, also where the enable is tied on
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# and so do the reset bypasses, which must keep their two-level form
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R"]
 
 # inner stages guide the equivalence check and leave the netlist as it is
 set stage_options {}
