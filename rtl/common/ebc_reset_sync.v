@@ -19,6 +19,21 @@ module ebc_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // test-mode bypass from kit cells, so that synthesis adds no consensus term through which rst_n_in would reach
+  // the domain's registers past the synchronizer while test_mode is low
+  wire function_mode;
+
+  INVx1_ASAP7_75t_R u_mode (
+    .A (test_mode),
+    .Y (function_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (function_mode),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
