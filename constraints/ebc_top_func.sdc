@@ -15,7 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views are written with TIMING_VIEWS=1, because a driving cell would count into every arc of the view
+if {!([info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS))} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
