@@ -22,7 +22,7 @@ define place_stages
 "macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl $(wildcard $(ROOT)/flow/$(4)/regions.tcl)" \
 "taps|do-2_3_floorplan_tapcell|" \
 "grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl $(wildcard $(ROOT)/flow/$(4)/grid_vias.tcl)" \
-"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(4)/place_repair.tcl)"
+"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(4)/global_place.tcl $(ROOT)/flow/$(4)/place_repair.tcl)"
 endef
 DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
 

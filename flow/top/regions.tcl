@@ -1,7 +1,8 @@
-# the spine's units in data-flow order from west to east: each group of TOP_SPINE_UNITS starts
-# with the place of its centre as a share of the spine's width, then the patterns of its cells;
-# its region is as wide as the group's cells need at TOP_REGION_DENSITY, so that buffers, which
-# join no group, find room beside the fences
+# the spine's units in data-flow order from west to east. Each group of TOP_SPINE_UNITS starts with
+# the place of its centre as a share of the spine's width, or with "lanes": then the group gives one
+# region to each column of lanes, centred on the lanes' record pins, and @ in its patterns stands for
+# a lane's index in that column. Regions are as wide as their cells need at TOP_REGION_DENSITY, so
+# that buffers, which join no group, find room beside the fences.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -11,17 +12,55 @@ set halo [expr {int($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set spine_y0 [expr {[$core yMin] + $lane_height + $halo}]
 set spine_y1 [expr {[$core yMax] - $lane_height - $halo}]
 
+# names as written in the netlist, without the escapes of the database
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# lane columns: the lanes that share an x, by the centre of their record pins
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ebc_lane"} {
+    continue
+  }
+  if {![regexp {\[(\d+)\]} [plain_name $inst] -> index]} {
+    puts "ERROR lane instance [$inst getName] has no index"
+    exit 1
+  }
+  set pin [[$inst findITerm rec_valid] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  dict lappend columns $x $index
+}
+
+# groups: a name, the centre in dbu, and the patterns of its register names
+proc escape_pattern {text} {
+  return [string map {[ \\[ ] \\]} $text]
+}
+
 set groups {}
-set anchors {}
 set current {}
 foreach word [concat $::env(TOP_SPINE_UNITS) |] {
   if {$word ne "|"} {
     lappend current $word
     continue
   }
-  lappend anchors [lindex $current 0]
-  lappend groups [lrange $current 1 end]
+  set anchor [lindex $current 0]
+  set patterns [lrange $current 1 end]
   set current {}
+  if {$anchor eq "lanes"} {
+    foreach x [lsort -integer [dict keys $columns]] {
+      set expanded {}
+      foreach index [dict get $columns $x] {
+        foreach pattern $patterns {
+          lappend expanded [string map [list @ [escape_pattern "\[$index\]"]] $pattern]
+        }
+      }
+      lappend groups [list "records_[lindex [lsort -integer [dict get $columns $x]] 0]" $x $expanded]
+    }
+  } else {
+    set name [string map {* {}} [lindex $patterns 0]]
+    lappend groups [list $name [expr {int([$core xMin] + $anchor * [$core dx])}] $patterns]
+  }
 }
 
 # units by the names of their registers; synthesis numbers the gates, so a gate joins the unit
@@ -35,9 +74,9 @@ foreach inst [$block getInsts] {
   }
   set found -1
   set index 0
-  foreach patterns $groups {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+  foreach group $groups {
+    foreach pattern [lindex $group 2] {
+      if {[string match $pattern [plain_name $inst]]} {
         set found $index
         break
       }
@@ -81,6 +120,7 @@ for {set pass 0} {$pass < $::env(TOP_REGION_DEPTH)} {incr pass} {
   set unit [dict merge $unit $joined]
   set free $still
 }
+puts "regions: [llength $free] cells of no unit"
 
 set cells [dict create]
 set sums [dict create]
@@ -89,34 +129,48 @@ dict for {inst index} $unit {
   dict lappend cells $index $inst
   dict set sums $index [expr {([dict exists $sums $index] ? [dict get $sums $index] : 0.0) + double([$master getWidth]) * [$master getHeight]}]
 }
-set members {}
-set areas {}
-for {set index 0} {$index < [llength $groups]} {incr index} {
-  lappend members [expr {[dict exists $cells $index] ? [dict get $cells $index] : {}}]
-  lappend areas [expr {[dict exists $sums $index] ? [dict get $sums $index] : 0.0}]
-}
-puts "regions: [llength $free] cells of no unit"
 
-set width [expr {double([$core dx])}]
+# spans around the centres, then west to east without overlap
 set height [expr {double($spine_y1 - $spine_y0)}]
-set previous [$core xMin]
-foreach patterns $groups insts $members area $areas anchor $anchors {
-  if {[llength $insts] == 0} {
+set spans {}
+for {set index 0} {$index < [llength $groups]} {incr index} {
+  if {![dict exists $cells $index]} {
     continue
   }
-  set span [expr {max($area / $height / $::env(TOP_REGION_DENSITY), 10.0 * $dbu)}]
-  set centre [expr {[$core xMin] + $anchor * $width}]
-  set x0 [expr {max($previous, min([$core xMax] - $span, $centre - $span / 2.0))}]
-  set x0 [expr {int(max([$core xMin], $x0))}]
-  set x1 [expr {int(min([$core xMax], $x0 + $span))}]
-  set previous $x1
+  lassign [lindex $groups $index] name centre
+  set width [expr {int(max([dict get $sums $index] / $height / $::env(TOP_REGION_DENSITY), 10.0 * $dbu))}]
+  lappend spans [list $index [expr {$centre - $width / 2}] $width]
+}
+set spans [lsort -integer -index 1 $spans]
 
-  set name "spine_[string map {* {}} [lindex $patterns 0]]"
+set previous [$core xMin]
+set placed {}
+foreach span $spans {
+  lassign $span index x0 width
+  set x0 [expr {max($previous, min([$core xMax] - $width, $x0))}]
+  lappend placed [list $index $x0 [expr {$x0 + $width}]]
+  set previous [expr {$x0 + $width}]
+}
+
+# a region pushed past the east edge moves its western neighbours back
+set next [$core xMax]
+set fitted {}
+foreach span [lreverse $placed] {
+  lassign $span index x0 x1
+  set shift [expr {max(0, $x1 - $next)}]
+  lappend fitted [list $index [expr {$x0 - $shift}] [expr {$x1 - $shift}]]
+  set next [expr {$x0 - $shift}]
+}
+
+foreach span [lreverse $fitted] {
+  lassign $span index x0 x1
+  set name "spine_[lindex [lindex $groups $index] 0]"
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x0 $spine_y0 $x1 $spine_y1
   set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
+  foreach inst [dict get $cells $index] {
     $group addInst $inst
   }
-  puts [format "region %s: %d cells, x %.1f to %.1f um" $name [llength $insts] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+  puts [format "region %s: %d cells, x %.1f to %.1f um" $name [llength [dict get $cells $index]] \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
 }
