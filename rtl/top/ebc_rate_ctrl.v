@@ -286,7 +286,6 @@ module ebc_rate_ctrl #(
   reg             found;
 
   integer ki;
-  integer si;
   integer ti;
 
   always @(*) begin
@@ -315,11 +314,45 @@ module ebc_rate_ctrl #(
   reg                row_add;
   reg                row_slot;
 
-  always @(*) begin
-    row_next = {ROW_BITS{1'b0}};
-    for (si = 0; si < SOURCES; si = si + 1) begin
-      row_next = row_next | ({ROW_BITS{select[si]}} & rows[si*ROW_BITS +: ROW_BITS]);
+  // rows are gathered column by column from west to east, as the lanes stand in the floorplan
+  // (lane k in column k % COLUMNS). Each column's sum is kept, so that synthesis cannot regroup the
+  // sources and only one row's width of wires runs along the spine.
+  localparam COLUMNS = (LANES + 1) / 2;
+
+  (* keep *) wire [COLUMNS*ROW_BITS-1:0] gathered;
+
+  genvar c;
+  genvar r;
+
+  generate
+    for (c = 0; c < COLUMNS; c = c + 1) begin : gen_column
+      wire [4*ROW_BITS-1:0] terms;
+
+      // both slots of the north lane and of the south lane, where there is one
+      for (r = 0; r < 4; r = r + 1) begin : gen_term
+        localparam LANE   = (r % 2) * COLUMNS + c;
+        localparam SOURCE = (r / 2) * LANES + LANE;
+
+        if (LANE < LANES) begin : gen_lane_term
+          assign terms[r*ROW_BITS +: ROW_BITS] = {ROW_BITS{select[SOURCE]}} & rows[SOURCE*ROW_BITS +: ROW_BITS];
+        end else begin : gen_no_lane
+          assign terms[r*ROW_BITS +: ROW_BITS] = {ROW_BITS{1'b0}};
+        end
+      end
+
+      wire [ROW_BITS-1:0] own = terms[0 +: ROW_BITS] | terms[ROW_BITS +: ROW_BITS] |
+                                terms[2*ROW_BITS +: ROW_BITS] | terms[3*ROW_BITS +: ROW_BITS];
+
+      if (c == 0) begin : gen_first
+        assign gathered[0 +: ROW_BITS] = own;
+      end else begin : gen_next
+        assign gathered[c*ROW_BITS +: ROW_BITS] = gathered[(c-1)*ROW_BITS +: ROW_BITS] | own;
+      end
     end
+  endgenerate
+
+  always @(*) begin
+    row_next = gathered[(COLUMNS-1)*ROW_BITS +: ROW_BITS];
   end
 
   always @(posedge clk) begin
