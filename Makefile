@@ -339,3 +339,46 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# hand-off views and reports in build/handoff: each level's source is its routed database without the suffix, with
+# the DEF, netlist and GDS of the same stage beside it, so a later stage is handed off by pointing the variable there
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LANE ?= $(LANE_RESULTS)/6_final
+HANDOFF_TOP ?= $(TOP_DIR)/results/asap7/ebc_top/base/6_final
+HANDOFF_TOP_NARROW ?= $(TOP_DIR)/results/asap7/ebc_top/narrow/6_final
+HANDOFF_SIGNOFF_LANE ?= $(BUILD)/signoff/ebc_lane
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ebc_top
+HANDOFF_SIGNOFF_TOP_NARROW ?= $(BUILD)/signoff/ebc_top_narrow
+
+# the platform holds two SIMPLE RVT FF libraries, and the flow times with the older one, which sorts first
+handoff_libs = $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+HANDOFF_RUN = python3 $(ROOT)/scripts/handoff.py --root $(ROOT) --router "$(ROUTER)" \
+  --rcx $(PLATFORM_DIR)/rcx_patterns.rules --lanes $(LANES)
+
+# level, source, sign-off folder, outline of the idle power run
+define handoff_top
+	$(HANDOFF_RUN) --level $(1) --source $(2) --out $(HANDOFF)/$(1) --block ebc_lane=$(HANDOFF)/ebc_lane \
+	  --slow-libs "$(call handoff_libs,SS) $(HANDOFF)/ebc_lane/ebc_lane_slow.lib" \
+	  --typical-libs "$(call handoff_libs,TT) $(HANDOFF)/ebc_lane/ebc_lane_typical.lib" \
+	  --fast-libs "$(call handoff_libs,FF) $(HANDOFF)/ebc_lane/ebc_lane_fast.lib" \
+	  --mode func=$(ROOT)/constraints/ebc_top_func.sdc --mode shift=$(ROOT)/constraints/ebc_top_shift.sdc \
+	  --signoff $(3) --signoff-config signoff/$(1).toml --saif $(OWN)/power/$(4)/workload_top.saif --saif-scope ebc_top \
+	  --power $(OWN)/power/$(4)
+endef
+
+.PHONY: handoff handoff-lane
+handoff-lane:
+	@$(HANDOFF_RUN) --level ebc_lane --source $(HANDOFF_LANE) --out $(HANDOFF)/ebc_lane \
+	  --slow-libs "$(call handoff_libs,SS) $(SRAM_LIBS)" --typical-libs "$(call handoff_libs,TT) $(SRAM_LIBS)" \
+	  --fast-libs "$(call handoff_libs,FF) $(SRAM_LIBS)" --typical-cells "$(notdir $(basename $(SRAM_LIBS)))" \
+	  --mode func=$(ROOT)/constraints/ebc_lane_func.sdc --mode shift=$(ROOT)/constraints/ebc_lane_shift.sdc \
+	  --signoff $(HANDOFF_SIGNOFF_LANE) --signoff-config signoff/ebc_lane.toml \
+	  --saif $(OWN)/power/base/workload_lane.saif --saif-scope ebc_lane --power $(OWN)/power/base
+
+# both outlines run, so that a miss in one does not hide the other
+handoff: handoff-lane
+	@status=0; \
+	$(call handoff_top,ebc_top,$(HANDOFF_TOP),$(HANDOFF_SIGNOFF_TOP),base) || status=1; \
+	$(call handoff_top,ebc_top_narrow,$(HANDOFF_TOP_NARROW),$(HANDOFF_SIGNOFF_TOP_NARROW),narrow) || status=1; \
+	exit $$status
