@@ -133,8 +133,9 @@ either would remove the bound on a crossing.
 
 No ``set_max_delay`` is longer than 1250 ps, the specification's bound on crossings and asynchronous inputs.
 
-Timing views of the lane
-------------------------
+Timing views
+------------
 
-The lane's views for the top are written from the same SDC with ``TIMING_VIEWS=1`` in the environment. This leaves out
-``set_driving_cell``, which would otherwise be counted into every arc of the view (about 25 ps on ASAP7).
+The Liberty views of both levels, the lane's for the top and the top's for the chip, are written from the same SDC
+with ``TIMING_VIEWS=1`` in the environment. This leaves out ``set_driving_cell``, which would otherwise be counted into
+every arc of the view (about 25 ps on ASAP7).
