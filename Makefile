@@ -8,7 +8,9 @@ SDC_HELPERS := /opt/signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT
-corner_libs = $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+# one library a group and corner: the kit's later SIMPLE RVT FF (250407) is left out, since the flow times with 211120
+LIB_LEFT_OUT := %_nldm_250407.lib.gz
+corner_libs = $(filter-out $(LIB_LEFT_OUT),$(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
@@ -242,7 +244,7 @@ LANE_FINAL_SPEF := $(LANE_ABSTRACT)/ebc_lane.spef
 LANE_FINAL_DIR := $(LANE_RESULTS)
 OUTLINES := base narrow
 top_final = $(TOP_DIR)/results/asap7/ebc_top/$(1)
-corner_lib_list = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(SRAM_LIBS)
+corner_lib_list = $(filter-out $(LIB_LEFT_OUT),$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
 
 .PHONY: own-checks own-scan own-scan-lane own-flat-timing own-flat-timing-lane own-vt-share own-utilization \
   own-channels own-pins own-idle-power own-latency signoff
