@@ -117,7 +117,8 @@ LANE_VIEW_INPUTS = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LA
   $(ROOT)/flow/common/abstract.tcl
 views-lane: gds-lane
 	mkdir -p $(LANE_ABSTRACT)
-	digest=$$(cat $(LANE_VIEW_INPUTS) | sha256sum | cut -d' ' -f1); \
+	digest=$$( (cat $(LANE_VIEW_INPUTS); echo $(notdir $(foreach corner,SS TT FF,$(call corner_libs,$(corner))) $(SRAM_LIBS))) | \
+	  sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(LANE_ABSTRACT)/views.sha256 2>/dev/null)" = "$$digest" ]; then echo "lane views: unchanged"; exit 0; fi; \
 	rm -f $(LANE_ABSTRACT)/views.sha256; \
 	$(call lane_view,slow,SS,$(LANE_ABSTRACT)/ebc_lane.lef) && \
