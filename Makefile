@@ -39,11 +39,21 @@ $(call grt_stage,$(1)) \
 "final|do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc,do-6_report|$(ROOT)/flow/common/final_corners.tcl $(wildcard $(ROOT)/flow/$(1)/upper_layers.tcl)"
 endef
 
+# ECO on the final database of variant $(2) in results folder $(1): the misses left are repaired, rerouted and
+# extracted in a variant of its own ($(2)_eco), which gets its own GDS; hold endpoints that the repair leaves get a
+# buffer each
+ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
+define eco_stages
+"eco|run,FLOW_VARIANT=$(2)_eco,ECO_FROM=$(1),ECO_HOLD_CELL=$(ECO_HOLD_CELL),RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl,RUN_LOG_NAME_STEM=7_eco|$(ROOT)/flow/common/eco.tcl" \
+"eco-gds|do-gds,FLOW_VARIANT=$(2)_eco|"
+endef
+
 # lane
 LANE_DIR := $(BUILD)/ebc_lane
 LANE_SDC := $(call sdc_for,ebc_lane)
 LANE_RTL := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/lane/*.v)
 LANE_RESULTS := $(LANE_DIR)/results/asap7/ebc_lane/base
+LANE_FINAL := $(LANE_DIR)/results/asap7/ebc_lane/base_eco
 LANE_FLOW = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_DIR) \
   LEVEL_NETLIST=$(LANE_DIR)/synth/ebc_lane.v LEVEL_SDC=$(LANE_SDC)"
 
@@ -100,20 +110,21 @@ route-lane: place-lane
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES)
 
 gds-lane: route-lane
-	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES) "gds|do-gds|"
+	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES) "gds|do-gds|" \
+	  $(call eco_stages,$(LANE_RESULTS),base)
 
-# final views for the top: each Liberty corner in its own session, timed on the extracted wires
+# final views for the top from the ECO's database: each Liberty corner in its own session, timed on the extracted wires
 LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 define lane_view
-	ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(LANE_RESULTS)/6_final.spef TIMING_VIEWS=1 \
+	ABSTRACT_DB=$(LANE_FINAL)/6_final.odb ABSTRACT_SPEF=$(LANE_FINAL)/6_final.spef TIMING_VIEWS=1 \
 	ABSTRACT_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIBS)" \
 	ABSTRACT_CORNER=$(1) ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_$(1) ABSTRACT_LEF=$(3) \
 	$(ROUTER) -log $(LANE_ABSTRACT)/$(1).log $(ROOT)/flow/common/abstract.tcl
 endef
 
 # the views are written again only when the routed lane or their constraints changed in content
-LANE_VIEW_INPUTS = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_final.v $(LANE_SDC) \
+LANE_VIEW_INPUTS = $(LANE_FINAL)/6_final.odb $(LANE_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_SDC) \
   $(ROOT)/flow/common/abstract.tcl
 views-lane: gds-lane
 	mkdir -p $(LANE_ABSTRACT)
@@ -124,10 +135,10 @@ views-lane: gds-lane
 	$(call lane_view,slow,SS,$(LANE_ABSTRACT)/ebc_lane.lef) && \
 	$(call lane_view,typical,TT,) && \
 	$(call lane_view,fast,FF,) && \
-	cp $(LANE_RESULTS)/6_final.v $(LANE_ABSTRACT)/ebc_lane.v && \
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_ABSTRACT)/ebc_lane.spef && \
+	cp $(LANE_FINAL)/6_final.v $(LANE_ABSTRACT)/ebc_lane.v && \
+	cp $(LANE_FINAL)/6_final.spef $(LANE_ABSTRACT)/ebc_lane.spef && \
 	echo "$$digest" > $(LANE_ABSTRACT)/views.sha256
-	PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_OUT=$(LANE_DIR)/reports/routed.png \
+	PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_FINAL)/6_final.def PICTURE_OUT=$(LANE_DIR)/reports/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(LANE_DIR)/reports/picture.log 2>&1
 
 # top: LANES copies of the lane's early abstract around the spine
@@ -139,7 +150,7 @@ TOP_CHAINS := core_clk:$(shell echo $$((2 * $(LANES)))) core_clk:$(shell echo $$
 LANE_LEF := $(TOP_DIR)/lane/ebc_lane.lef
 LANE_LIB := $(LANE_ABSTRACT)/ebc_lane_slow.lib
 LANE_LIB_FAST := $(LANE_ABSTRACT)/ebc_lane_fast.lib
-LANE_GDS := $(LANE_RESULTS)/6_final.gds
+LANE_GDS := $(LANE_FINAL)/6_final.gds
 top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) FLOW_VARIANT=$(1) \
   TOP_OUTLINE=$(1) LEVEL_NETLIST=$(TOP_DIR)/synth/ebc_top.v LEVEL_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
   LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SCAN_CHAINS='$(TOP_CHAINS)'"
@@ -180,7 +191,8 @@ place-top: synth-top $(LANE_LEF)
 place-top-narrow: synth-top $(LANE_LEF)
 	$(call place_top,narrow)
 
-# tree, routing, fill and GDS of one outline, from the stage that changed
+# tree, routing, fill, GDS and ECO of one outline, from the stage that changed
+top_routed = $(TOP_DIR)/results/asap7/ebc_top/$(1)
 define top_stages
 	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" $(TOP_PLACE_STAGES) $(2)
 endef
@@ -196,7 +208,7 @@ route-top: grt-top
 	$(call top_stages,base,$(call route_stages,top))
 
 gds-top: route-top
-	$(call top_stages,base,$(call route_stages,top) "gds|do-gds|")
+	$(call top_stages,base,$(call route_stages,top) "gds|do-gds|" $(call eco_stages,$(call top_routed,base),base))
 
 cts-top-narrow: place-top-narrow
 	$(call top_stages,narrow,$(call cts_stage,top))
@@ -208,7 +220,7 @@ route-top-narrow: grt-top-narrow-stage
 	$(call top_stages,narrow,$(call route_stages,top))
 
 gds-top-narrow: route-top-narrow
-	$(call top_stages,narrow,$(call route_stages,top) "gds|do-gds|")
+	$(call top_stages,narrow,$(call route_stages,top) "gds|do-gds|" $(call eco_stages,$(call top_routed,narrow),narrow))
 
 # pictures of the routed outlines and the supply sources for sign-off: bumps on a 40 um grid with 16 um pads
 TOP_LEFS := $(filter-out $(wildcard $(PLATFORM_DIR)/lef/fake*),$(LANE_LEFS)) $(LANE_LEF)
@@ -242,9 +254,9 @@ OWN := $(BUILD)/own
 SIM_MACROS := $(ROOT)/sim/macros/fakeram_256x64.v $(ROOT)/sim/macros/fakeram7_256x32.v $(ROOT)/sim/macros/fakeregfile_64x64.v
 LANE_FINAL_NETLIST := $(LANE_ABSTRACT)/ebc_lane.v
 LANE_FINAL_SPEF := $(LANE_ABSTRACT)/ebc_lane.spef
-LANE_FINAL_DIR := $(LANE_RESULTS)
+LANE_FINAL_DIR := $(LANE_FINAL)
 OUTLINES := base narrow
-top_final = $(TOP_DIR)/results/asap7/ebc_top/$(1)
+top_final = $(TOP_DIR)/results/asap7/ebc_top/$(1)_eco
 corner_lib_list = $(filter-out $(LIB_LEFT_OUT),$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
 
 .PHONY: own-checks own-scan own-scan-lane own-flat-timing own-flat-timing-lane own-vt-share own-utilization \
@@ -256,7 +268,7 @@ own-scan-lane:
 
 own-scan: own-scan-lane
 	status=0; for outline in $(OUTLINES); do \
-	  python3 $(ROOT)/scripts/scan_shift.py --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v --top ebc_top \
+	  python3 $(ROOT)/scripts/scan_shift.py --netlist $(call top_final,$$outline)/6_final.v --top ebc_top \
 	    --block $(LANE_FINAL_NETLIST) --clock core_clk --clock link_clk --macros $(SIM_MACROS) \
 	    --out $(OWN)/scan/ebc_top_$$outline || status=1; \
 	done; exit $$status
@@ -270,8 +282,8 @@ own-flat-timing-lane:
 
 own-flat-timing: own-flat-timing-lane
 	cd $(ROOT) && status=0; for outline in $(OUTLINES); do \
-	  python3 scripts/flat_timing.py --top ebc_top --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v \
-	    --spef $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.spef \
+	  python3 scripts/flat_timing.py --top ebc_top --netlist $(call top_final,$$outline)/6_final.v \
+	    --spef $(call top_final,$$outline)/6_final.spef \
 	    --block ebc_lane $(LANE_FINAL_NETLIST) $(LANE_FINAL_SPEF) \
 	    --mode func constraints/ebc_top_func.sdc --mode shift constraints/ebc_top_shift.sdc $(FLAT_CORNERS) \
 	    --out $(OWN)/flat/ebc_top_$$outline || status=1; \
@@ -279,21 +291,21 @@ own-flat-timing: own-flat-timing-lane
 
 own-vt-share:
 	status=0; for outline in $(OUTLINES); do \
-	  python3 $(ROOT)/scripts/vt_share.py --netlist $(TOP_DIR)/results/asap7/ebc_top/$$outline/6_final.v --top ebc_top \
+	  python3 $(ROOT)/scripts/vt_share.py --netlist $(call top_final,$$outline)/6_final.v --top ebc_top \
 	    --block $(LANE_FINAL_NETLIST) || status=1; \
 	done; exit $$status
 
 own-utilization:
-	python3 $(ROOT)/scripts/utilization.py --start $(LANE_RESULTS)/2_floorplan.odb --final $(LANE_RESULTS)/6_final.odb \
+	python3 $(ROOT)/scripts/utilization.py --start $(LANE_RESULTS)/2_floorplan.odb --final $(LANE_FINAL)/6_final.odb \
 	  --router "$(ROUTER)" --out $(OWN)/utilization
 
 own-channels:
 	python3 $(ROOT)/scripts/channels.py --lef $(LANE_LEF) \
-	  $(foreach outline,$(OUTLINES),--def $(TOP_DIR)/results/asap7/ebc_top/$(outline)/6_final.def)
+	  $(foreach outline,$(OUTLINES),--def $(call top_final,$(outline))/6_final.def)
 
 own-pins:
-	python3 $(ROOT)/scripts/pins.py --base $(TOP_DIR)/results/asap7/ebc_top/base/6_final.def \
-	  --narrow $(TOP_DIR)/results/asap7/ebc_top/narrow/6_final.def
+	python3 $(ROOT)/scripts/pins.py --base $(call top_final,base)/6_final.def \
+	  --narrow $(call top_final,narrow)/6_final.def
 
 # idle and outage power of the standard cells against the workload; the top and lane 0 are measured apart in one bench
 # run each, with the other lanes as RTL, and the chip is the top and eight lanes; without extracted wires the top's are
@@ -346,9 +358,9 @@ signoff:
 # hand-off views and reports in build/handoff: each level's source is its routed database without the suffix, with
 # the DEF, netlist and GDS of the same stage beside it, so a later stage is handed off by pointing the variable there
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LANE ?= $(LANE_RESULTS)/6_final
-HANDOFF_TOP ?= $(TOP_DIR)/results/asap7/ebc_top/base/6_final
-HANDOFF_TOP_NARROW ?= $(TOP_DIR)/results/asap7/ebc_top/narrow/6_final
+HANDOFF_LANE ?= $(LANE_FINAL)/6_final
+HANDOFF_TOP ?= $(call top_final,base)/6_final
+HANDOFF_TOP_NARROW ?= $(call top_final,narrow)/6_final
 HANDOFF_SIGNOFF_LANE ?= $(BUILD)/signoff/ebc_lane
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ebc_top
 HANDOFF_SIGNOFF_TOP_NARROW ?= $(BUILD)/signoff/ebc_top_narrow
