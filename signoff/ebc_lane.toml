@@ -3,8 +3,8 @@ design = "designs/ebc_lane.json"
 
 [files]
 synth = "build/ebc_lane/synth/ebc_lane.v"
-def = "build/ebc_lane/results/asap7/ebc_lane/base/6_final.def"
-gds = "build/ebc_lane/results/asap7/ebc_lane/base/6_final.gds"
+def = "build/ebc_lane/results/asap7/ebc_lane/base_eco/6_final.def"
+gds = "build/ebc_lane/results/asap7/ebc_lane/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ebc_top/synth/ebc_top.v"
-def = "build/ebc_top/results/asap7/ebc_top/base/6_final.def"
-gds = "build/ebc_top/results/asap7/ebc_top/base/6_final.gds"
+def = "build/ebc_top/results/asap7/ebc_top/base_eco/6_final.def"
+gds = "build/ebc_top/results/asap7/ebc_top/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"
