@@ -120,6 +120,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - 12,889 tracks over the router's reserve, none over the tracks
      - 0 router markers
      - die 473.040 x 219.780 um
+   * - :doc:`eco-01`
+     - 2026-12-25
+     - a2b257d
+     - ECO on the routed narrowed outline of top-06
+     - -78.4 (-163.2 before)
+     - not reported
+     - +5.0 (-10.4 before)
+     - 8,976 tracks over the router's reserve, none over the tracks
+     - 0 router markers
+     - die 473.040 x 219.780 um, 1,300 cells added and 569 resized
 
 Cell counts
 -----------
