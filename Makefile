@@ -273,7 +273,9 @@ own-scan: own-scan-lane
 	    --out $(OWN)/scan/ebc_top_$$outline || status=1; \
 	done; exit $$status
 
-FLAT_CORNERS = --slow-libs "$(call corner_lib_list,SS)" --fast-libs "$(call corner_lib_list,FF)"
+# each mode and corner in a process of its own, one at a time on the router's threads
+FLAT_CORNERS = --slow-libs "$(call corner_lib_list,SS)" --fast-libs "$(call corner_lib_list,FF)" \
+  --tool "$(ROUTER)" --jobs 1
 
 own-flat-timing-lane:
 	cd $(ROOT) && python3 scripts/flat_timing.py --top ebc_lane --netlist $(LANE_FINAL_NETLIST) --spef $(LANE_FINAL_SPEF) \
