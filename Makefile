@@ -284,8 +284,8 @@ own-flat-timing-lane:
 
 own-flat-timing: own-flat-timing-lane
 	cd $(ROOT) && status=0; for outline in $(OUTLINES); do \
-	  python3 scripts/flat_timing.py --top ebc_top --netlist $(call top_final,$$outline)/6_final.v \
-	    --spef $(call top_final,$$outline)/6_final.spef \
+	  python3 scripts/flat_timing.py --top ebc_top --netlist $(call top_final,$${outline})/6_final.v \
+	    --spef $(call top_final,$${outline})/6_final.spef \
 	    --block ebc_lane $(LANE_FINAL_NETLIST) $(LANE_FINAL_SPEF) \
 	    --mode func constraints/ebc_top_func.sdc --mode shift constraints/ebc_top_shift.sdc $(FLAT_CORNERS) \
 	    --out $(OWN)/flat/ebc_top_$$outline || status=1; \
