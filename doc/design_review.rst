@@ -112,9 +112,13 @@ Review of the plan
        lane's skew and corner drift alone come to about 101 ps.
      - medium
      - A trunk to the middle of the spine and an H-tree to the lanes make most of each path common. The 100 ps are split
-       as 25 lane, 20 top tree, 40 OCV, 10 corner drift and 5 reserve.
-     - none yet. Flat timing at the slow and fast corners over every ``core_clk`` sink needs a clock tree at the top,
-       which no run has built.
+       as 25 lane, 20 top tree, 40 OCV, 10 corner drift and 5 reserve. Measured on the base top of top-05 at SS, they
+       are 11.6 lane, 28.4 between the lanes' roots and 55.7 at the top's registers, 48.8 OCV and 7.4 drift, for a
+       skew of 109.2 ps (67.0 ps at FF). The latest sinks are rate-controller registers behind the top's clock gates.
+       The lane's skew is the spread of its sinks' arrivals without derates (11.6 ps at SS). The 50.5, 13.0 and
+       11.8 ps of earlier records are other measures, named in *Rasht-EBC specification*, section Clock tree and skew.
+     - flat timing (``make own-flat-timing``) over all 46,554 sinks at SS and FF, which fails the base top by 9.2 ps
+       and the narrowed top of top-06 at 224.4 ps, so the row stays open
 
 Review of later changes
 -----------------------

@@ -1035,23 +1035,69 @@ H-tree and 300 ps of root gate and lane tree that the other does not share.
    * - Part
      - Budget (ps)
      - Basis
+     - Measured, SS and FF (ps)
    * - lane's own skew
      - 25
      - between sinks of one lane, after its root gate
+     - 11.6 and 10.0
    * - top tree
      - 20
      - between lane clock pins and spine groups, with the lanes' insertion matched
+     - 28.4 and 24.8 between the lanes' roots, 55.7 and 37.2 at the top's registers
    * - OCV on the paths not common
      - 40
      - 5% of about 400 ps on each of two paths
+     - 48.8 and 27.1
    * - corner drift
      - 10
      - change between SS and FF of the mismatch between the lane's cell-dominated tree and the top's wire-dominated tree
+     - 7.4
    * - reserve
      - 5
+     -
      -
    * - total
      - 100
      -
+     - 109.2 and 67.0
 
-The skew is measured from flat timing at the slow and fast corners with the 5% derates, over every ``core_clk`` sink.
+The sinks of ``core_clk`` are the clock pins of its registers, those behind clock gates included, and the clock pins
+of the SRAMs: 4,720 in each lane and 8,794 at the top. A sink's arrival is the propagated arrival of the rising clock
+edge from the ``core_clk`` port, in flat timing of the top with every lane's netlist and parasitics read into each copy.
+Two figures are taken at each corner.
+
+* The skew is the largest difference, over every pair of sinks, between the late arrival at one and the early arrival
+  at the other with the 5% derates of the constraints, less the derate on the clock path that the two share, as the
+  setup and hold checks remove it. The limit of 100 ps applies to the skew.
+* The spread is the latest arrival less the earliest one over a set of sinks, in the late analysis without derates.
+
+The lane's own skew is the spread over the sinks of one lane at a corner, without derates. The top tree's part is shown
+by the spread between the lanes' roots (the cells that a lane's clock pin drives) and the spread over the top's own
+registers. The OCV part is the skew less the spread of the same two sinks, and the corner drift is the change between
+SS and FF of the lanes' mean arrival less the mean arrival at the top's registers. Note that the early and late
+arrivals differ even without derates, because the ASAP7 libraries give input pins a range of capacitance and the early
+analysis takes its lower end. That difference counts as OCV.
+
+The measured column is the base top of run top-05 with the lane as routed for lane-04. Its skew is over the limit at
+SS. The latest sinks are rate-controller registers of the top behind clock gates, and the earliest are lane registers
+behind the lane's root gate. The narrowed top of run top-06 has a skew of 224.4 ps (SS) and 166.9 ps (FF).
+
+Earlier run records give other figures for the lane's skew, which measure other things. In the measure above the lane
+alone has 11.6 ps at SS and 10.0 ps at FF, the same as the worst of its eight copies in the base top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Measure
+   * - 50.5 ps
+     - lane-03, slow corner
+     - latest late arrival less earliest early arrival, with the derates and nothing removed for the shared path
+   * - 13.0 ps
+     - flat timing check of the lane alone on the views of lane-03, slow corner
+     - spread of the late arrivals with the 5% late derate
+   * - 11.8 ps
+     - lane-04, sign-off
+     - spread of the registers' arrivals taken midway between early and late, SRAM clock pins left out, worst mode
+       and corner
