@@ -227,10 +227,10 @@ TOP_LEFS := $(filter-out $(wildcard $(PLATFORM_DIR)/lef/fake*),$(LANE_LEFS)) $(L
 .PHONY: views-top
 views-top:
 	for outline in $(OUTLINES); do \
-	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(call top_final,$$outline)/6_final.def \
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(call top_final,$${outline})/6_final.def \
 	    PICTURE_OUT=$(TOP_DIR)/reports/routed_$$outline.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(TOP_DIR)/reports/picture_$$outline.log 2>&1 || exit 1; \
-	  BUMPS_DB=$(call top_final,$$outline)/6_final.odb BUMP_PITCH=40 BUMP_PAD=16 BUMP_STEP=2 BUMPS_OUT=$(TOP_DIR)/bumps_$$outline.toml \
+	  BUMPS_DB=$(call top_final,$${outline})/6_final.odb BUMP_PITCH=40 BUMP_PAD=16 BUMP_STEP=2 BUMPS_OUT=$(TOP_DIR)/bumps_$$outline.toml \
 	    $(ROUTER) $(ROOT)/flow/top/bumps.tcl || exit 1; \
 	done
 
@@ -268,7 +268,7 @@ own-scan-lane:
 
 own-scan: own-scan-lane
 	status=0; for outline in $(OUTLINES); do \
-	  python3 $(ROOT)/scripts/scan_shift.py --netlist $(call top_final,$$outline)/6_final.v --top ebc_top \
+	  python3 $(ROOT)/scripts/scan_shift.py --netlist $(call top_final,$${outline})/6_final.v --top ebc_top \
 	    --block $(LANE_FINAL_NETLIST) --clock core_clk --clock link_clk --macros $(SIM_MACROS) \
 	    --out $(OWN)/scan/ebc_top_$$outline || status=1; \
 	done; exit $$status
@@ -293,7 +293,7 @@ own-flat-timing: own-flat-timing-lane
 
 own-vt-share:
 	status=0; for outline in $(OUTLINES); do \
-	  python3 $(ROOT)/scripts/vt_share.py --netlist $(call top_final,$$outline)/6_final.v --top ebc_top \
+	  python3 $(ROOT)/scripts/vt_share.py --netlist $(call top_final,$${outline})/6_final.v --top ebc_top \
 	    --block $(LANE_FINAL_NETLIST) || status=1; \
 	done; exit $$status
 
@@ -318,7 +318,7 @@ LANE_TYPICAL_LIB := $(LANE_ABSTRACT)/ebc_lane_typical.lib
 
 own-idle-power:
 	cd $(ROOT) && status=0; for outline in $(OUTLINES); do \
-	  final=$(call top_final,$$outline); \
+	  final=$(call top_final,$${outline}); \
 	  wires="--top-spef $$final/6_final.spef"; \
 	  [ -f $$final/6_final.spef ] || wires="--top-def $$final/6_final.def"; \
 	  python3 scripts/idle_power.py --level ebc_top_$$outline --out $(OWN)/power/$$outline \
