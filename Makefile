@@ -19,12 +19,12 @@ sdc_for = $(firstword $(wildcard $(ROOT)/constraints/$(1)_func.sdc) $(BUILD)/$(1
 
 # stages of the layout, each "name|targets|inputs"; a stage reruns when its inputs change
 define place_stages
-"synth|do-1_synth|$(2)/synth/$(1).v $(3) $(ROOT)/flow/$(4)/config.mk" \
-"floorplan|do-2_1_floorplan|$(ROOT)/flow/$(4)/floorplan.mk $(ROOT)/flow/$(4)/size.tcl $(ROOT)/flow/$(4)/pins.tcl $(ROOT)/flow/common/scan_swap.tcl" \
-"macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(4)/macros.tcl $(wildcard $(ROOT)/flow/$(4)/regions.tcl)" \
+"synth|do-1_synth|$(1) $(2) $(ROOT)/flow/$(3)/config.mk" \
+"floorplan|do-2_1_floorplan|$(ROOT)/flow/$(3)/floorplan.mk $(ROOT)/flow/$(3)/size.tcl $(ROOT)/flow/$(3)/pins.tcl $(ROOT)/flow/common/scan_swap.tcl" \
+"macros|do-2_2_floorplan_macro|$(ROOT)/flow/$(3)/macros.tcl $(wildcard $(ROOT)/flow/$(3)/regions.tcl)" \
 "taps|do-2_3_floorplan_tapcell|" \
-"grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(4)/pdn.tcl $(wildcard $(ROOT)/flow/$(4)/grid_vias.tcl)" \
-"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(4)/place.mk $(ROOT)/flow/common/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(4)/global_place.tcl $(ROOT)/flow/$(4)/place_repair.tcl)"
+"grid|do-2_4_floorplan_pdn,do-2_floorplan,do-2_floorplan.sdc|$(ROOT)/flow/$(3)/pdn.tcl $(wildcard $(ROOT)/flow/$(3)/grid_vias.tcl)" \
+"global|do-3_1_place_gp_skip_io,do-3_2_place_iop,do-3_3_place_gp|$(ROOT)/flow/$(3)/place.mk $(ROOT)/flow/common/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(3)/global_place.tcl $(ROOT)/flow/$(3)/place_repair.tcl)"
 endef
 DETAIL_STAGES := "resize|do-3_4_place_resized|" "detail|do-3_5_place_dp,do-3_place,do-3_place.sdc|"
 
@@ -76,7 +76,7 @@ lane-inputs:
 
 place-lane: synth-lane lane-inputs
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" \
-	  $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane) $(DETAIL_STAGES)
+	  $(call place_stages,$(LANE_DIR)/synth/ebc_lane.v,$(LANE_SDC),lane) $(DETAIL_STAGES)
 	mkdir -p $(LANE_DIR)/reports
 	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_STRICT=0 CHECK_LEGAL=1 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/placed.log \
 	  $(ROOT)/flow/common/check_placed.tcl
@@ -85,7 +85,7 @@ place-lane: synth-lane lane-inputs
 # the lane through global placement, held to its constraints, macros and supplies
 ci-flow: synth-lane lane-inputs
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" \
-	  $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane)
+	  $(call place_stages,$(LANE_DIR)/synth/ebc_lane.v,$(LANE_SDC),lane)
 	mkdir -p $(LANE_DIR)/reports
 	CHECK_DB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_STRICT=1 CHECK_LEGAL=0 $(LANE_CHECK) $(ROUTER) -log $(LANE_DIR)/reports/global.log \
 	  $(ROOT)/flow/common/check_placed.tcl
@@ -105,7 +105,7 @@ abstract-lane: place-lane
 	ABSTRACT_LIBS="$(call corner_libs,TT) $(SRAM_LIBS)" ABSTRACT_CORNER=typical ABSTRACT_OUT=$(LANE_ABSTRACT)/ebc_lane_typical \
 	ABSTRACT_LEF= $(ROUTER) -log $(LANE_ABSTRACT)/typical.log $(ROOT)/flow/common/abstract.tcl
 
-LANE_STAGES = $(call place_stages,ebc_lane,$(LANE_DIR),$(LANE_SDC),lane) $(DETAIL_STAGES) $(call route_stages,lane)
+LANE_STAGES = $(call place_stages,$(LANE_DIR)/synth/ebc_lane.v,$(LANE_SDC),lane) $(DETAIL_STAGES) $(call route_stages,lane)
 route-lane: place-lane
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES)
 
@@ -151,9 +151,13 @@ LANE_LEF := $(TOP_DIR)/lane/ebc_lane.lef
 LANE_LIB := $(LANE_ABSTRACT)/ebc_lane_slow.lib
 LANE_LIB_FAST := $(LANE_ABSTRACT)/ebc_lane_fast.lib
 LANE_GDS := $(LANE_FINAL)/6_final.gds
+# the base starts from synthesis; the narrowed outline from the base's final netlist, with its buffers taken out at the
+# floorplan, its scan chains as stitched and its logic kept, so that only sizes and buffers differ between the two
+top_netlist = $(if $(filter narrow,$(1)),$(TOP_DIR)/results/asap7/ebc_top/base_eco/6_final.v,$(TOP_DIR)/synth/ebc_top.v)
 top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) FLOW_VARIANT=$(1) \
-  TOP_OUTLINE=$(1) LEVEL_NETLIST=$(TOP_DIR)/synth/ebc_top.v LEVEL_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
-  LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SCAN_CHAINS='$(TOP_CHAINS)'"
+  TOP_OUTLINE=$(1) LEVEL_NETLIST=$(call top_netlist,$(1)) LEVEL_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
+  LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SCAN_CHAINS='$(TOP_CHAINS)' \
+  $(if $(filter narrow,$(1)),REMOVE_ABC_BUFFERS=1 TOP_FROM_BASE=1)"
 TOP_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(LANE_LIB)" CHECK_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth-top place-top place-top-narrow grt-top-narrow
@@ -169,13 +173,13 @@ synth-top: views-lane
 
 # the lane's views and GDS are inputs of the synth stage, so a lane that changed in content redoes the top
 LANE_VIEWS := $(LANE_LEF) $(LANE_LIB) $(LANE_ABSTRACT)/ebc_lane_typical.lib $(LANE_LIB_FAST) $(LANE_GDS)
-TOP_PLACE_STAGES = $(call place_stages,ebc_top,$(TOP_DIR),$(TOP_SDC) $(LANE_VIEWS),top) $(DETAIL_STAGES)
+top_place_stages = $(call place_stages,$(call top_netlist,$(1)),$(TOP_SDC) $(LANE_VIEWS),top) $(DETAIL_STAGES)
 define place_top
 	mkdir -p $(TOP_DIR)/results/asap7/ebc_top/$(1) $(TOP_DIR)/reports
-	cp $(TOP_DIR)/synth/ebc_top.v $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.v
+	cp $(call top_netlist,$(1)) $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_DIR)/results/asap7/ebc_top/$(1)/1_2_yosys.sdc
 	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" \
-	  $(TOP_PLACE_STAGES)
+	  $(call top_place_stages,$(1))
 	CHECK_DB=$(TOP_DIR)/results/asap7/ebc_top/$(1)/3_place.odb CHECK_STRICT=0 CHECK_LEGAL=1 $(TOP_CHECK) \
 	  $(ROUTER) -log $(TOP_DIR)/reports/placed_$(1).log $(ROOT)/flow/common/check_placed.tcl
 endef
@@ -188,13 +192,13 @@ $(LANE_LEF): $(LANE_ABSTRACT)/ebc_lane.lef $(ROOT)/flow/top/lane_lef.py
 place-top: synth-top $(LANE_LEF)
 	$(call place_top,base)
 
-place-top-narrow: synth-top $(LANE_LEF)
+place-top-narrow: gds-top
 	$(call place_top,narrow)
 
 # tree, routing, fill, GDS and ECO of one outline, from the stage that changed
 top_routed = $(TOP_DIR)/results/asap7/ebc_top/$(1)
 define top_stages
-	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" $(TOP_PLACE_STAGES) $(2)
+	$(call top_flow,$(1)) $(ROOT)/flow/common/run_stages.sh $(TOP_DIR)/stamps-$(1) "top $(1) $(LANES)" $(call top_place_stages,$(1)) $(2)
 endef
 
 .PHONY: cts-top grt-top route-top gds-top cts-top-narrow grt-top-narrow-stage route-top-narrow gds-top-narrow

@@ -1,3 +1,8 @@
+# an outline built from the base's final netlist keeps its logic
+if {[info exists ::env(TOP_FROM_BASE)] && $::env(TOP_FROM_BASE) == 1} {
+  set_opt_config -keep_logic 1
+}
+
 # core_clk: a trunk from the west pin to the middle of the spine, then an H-tree whose four leaves stand under the
 # lane columns; each leaf net takes the two lanes' clock pins and the spine registers nearest to that column, and the
 # tree builder grows only those nets, so that it balances the lanes' insertion delay against the registers

@@ -1,4 +1,11 @@
-source $::env(LEVEL_DIR)../common/scan_stitch.tcl
+# an outline built from the base's final netlist keeps the base's chains and logic: its repairs may
+# only size cells and add buffers
+if {[info exists ::env(TOP_FROM_BASE)] && $::env(TOP_FROM_BASE) == 1} {
+  set_opt_config -keep_logic 1
+  puts "scan chains kept as stitched in the base, logic kept"
+} else {
+  source $::env(LEVEL_DIR)../common/scan_stitch.tcl
+}
 
 # the spine's regions shape global placement only. Kept for repair, they bar its buffers from the
 # units' fences, and legalization then moves them into the gaps between fences, up to a column
