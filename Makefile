@@ -161,8 +161,10 @@ top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WOR
 TOP_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(LANE_LIB)" CHECK_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth-top place-top place-top-narrow grt-top-narrow
-# a top always follows its lane: the routed lane's views are made or checked first
-synth-top: views-lane
+# a top always follows its lane: the routed lane's views are made or checked first, or in CI the placed lane's
+# early views (TOP_LANE_VIEWS=early)
+TOP_LANE_VIEWS ?= final
+synth-top: $(if $(filter early,$(TOP_LANE_VIEWS)),abstract-lane,views-lane)
 	mkdir -p $(TOP_DIR)/synth/reports
 	SYNTH_TOP=ebc_top SYNTH_OUT=$(TOP_DIR)/synth/next.v SYNTH_REPORTS=$(TOP_DIR)/synth/reports \
 	SYNTH_LIBS="$(call corner_libs,SS) $(LANE_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
