@@ -60,7 +60,7 @@ step lane-equivalence make ci-equiv
 # constraints and taps of every level; the top is synthesized against the lane's early views
 step ebc_lane-early signoff_run signoff/ebc_lane.toml --early build/ebc_lane/global.def --out "$out/ebc_lane-early"
 step lane-views make abstract-lane
-step ebc_top-synthesis make synth-top
+step ebc_top-synthesis make synth-top TOP_LANE_VIEWS=early
 step ebc_top-early signoff_run signoff/ebc_top.toml --early build/ebc_top/synth/ebc_top.v --out "$out/ebc_top-early"
 
 # floorplan and scan targets on the placed lane, and a turned tile buffer that must be caught
