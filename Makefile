@@ -228,7 +228,8 @@ route-top-narrow: grt-top-narrow-stage
 gds-top-narrow: route-top-narrow
 	$(call top_stages,narrow,$(call route_stages,top) "gds|do-gds|" $(call eco_stages,$(call top_routed,narrow),narrow))
 
-# pictures of the routed outlines and the supply sources for sign-off: bumps on a 40 um grid with 16 um pads
+# pictures of the routed outlines and the supply sources for sign-off: bumps on a 40 um grid with 16 um pads, copied
+# into the files that the top's sign-off configurations include
 TOP_LEFS := $(filter-out $(wildcard $(PLATFORM_DIR)/lef/fake*),$(LANE_LEFS)) $(LANE_LEF)
 .PHONY: views-top
 views-top:
@@ -238,6 +239,7 @@ views-top:
 	    openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(TOP_DIR)/reports/picture_$$outline.log 2>&1 || exit 1; \
 	  BUMPS_DB=$(call top_final,$${outline})/6_final.odb BUMP_PITCH=40 BUMP_PAD=16 BUMP_STEP=2 BUMPS_OUT=$(TOP_DIR)/bumps_$$outline.toml \
 	    $(ROUTER) $(ROOT)/flow/top/bumps.tcl || exit 1; \
+	  cp $(TOP_DIR)/bumps_$$outline.toml $(ROOT)/signoff/supply/ebc_top_$$outline.toml || exit 1; \
 	done
 
 grt-top-narrow: place-top-narrow
