@@ -71,6 +71,12 @@ flow's figures. Placement, grid, macros, routing, clocks, constraints and the SD
 
 The slew misses are on buffers of long wires that the repair after placement laid across the crowded spine. The
 exceptions check found 8 of 30 exceptions without a path in this partial run, which the base's whole run did not.
+The function-mode constraints changed while this run was going. Its record gives ``constraints/ebc_top_func.sdc`` a
+hash that no committed version has, and the timing sessions' exceptions stand one line above those of the committed
+file, with no scan input bound among them. The check then counted the lines of both versions (30), and 8 lines of the
+committed file had no path from the sessions. Run again with the committed constraints (``--only exceptions``), the
+same layout matches all 24 exceptions, with 2,150 excepted endpoints as in the base's whole run of :doc:`top-05`, and
+so do both outlines' later layouts.
 The first partial run named the lane's GDS under the narrowed folder, so power and drop were run again on their own:
 power is 279.8 mW, and the drop 1.49% on VDD and 1.38% on VSS from the 30 bumps a rail that fit the narrowed die,
 within the 2.5% limit.
