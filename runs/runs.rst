@@ -154,6 +154,9 @@ and the placer's repair.
      - 46,035 (top-03)
 
 With eight lanes the placed total is 8 x 24,625 + 46,035 = 243,035 cells, and 7 x 24,625 + 46,035 = 218,410 with
-seven (the top's own count shrinks a little with ``LANES``, which has not been synthesized). Seven lanes come nearer
-224,000 by placed cells, and eight by synthesized cells (217,437). The choice is open until the rate controller's size
-settles (see :doc:`top-03`), and runs so far use eight.
+seven (the top's own count shrinks a little with ``LANES``, which has not been synthesized).
+
+``LANES`` is settled at 8. At the first synthesis eight lanes came nearest 224,000 cells by synthesized count (217,437),
+while seven would have come nearer by placed count. Eight lanes are kept because they give the chip's 40 SRAM macros
+(five a lane) and the floorplan's two rows of four, and every run is built with them. The reworked
+rate controller of :doc:`top-04` then took the top down to 25,710 synthesized cells.
