@@ -408,6 +408,11 @@ more for larger shifts. The largest shift of one step is 30 (two LPS decisions w
 cycles. The extra cycles are rare: 3 in 352,892 steps of the workload blocks, whose largest shift in one step is 10, and
 78 in 35,689 steps of a set of rare symbols.
 
+Nothing else holds the byte stage while a block is coded. A carry is added to the held byte in the same cycle, and bit
+stuffing only reloads ``CT`` with 7 instead of 8. The ring takes a byte in every cycle: its buffer gains a word every
+four bytes and writes one into the SRAMs in every cycle, and under the start rule no drain read takes the SRAMs and no
+earlier block limits the room.
+
 A pass end takes one cycle. The last pass end of a block flushes (``SETBITS`` and two ``BYTEOUT`` calls) in seven
 cycles. A pass end with ``n`` above 2,044, where ``L_k = n + 4`` would exceed 2,048, flushes in the same way, and the
 byte stage then drops the block's operations up to its last pass end. The modeler and the loop still pass those steps at
@@ -425,6 +430,29 @@ the ring, so that its cut pairs with a ring block like every other cut.
 The ring stores the coder's bytes as described in *Rasht-EBC interface*, section "Cuts and drains". Each block starts at
 a 64-bit row. The write side packs bytes into 32-bit words through a four-word buffer and pads the block's last row
 before it closes the block. A drain read takes both SRAMs in one cycle and goes before a buffer write.
+
+Ring size
+~~~~~~~~~
+
+Legal blocks can code more than 2,048 bytes, so the rule of the section "Pass records" is needed. A block of 11 planes
+makes at most 12,544 decisions: one for each coefficient in each plane, one sign decision for each coefficient, and two
+more for each of at most 128 breaks in row 0. The stream grows with the shifts of the code register, not with the
+decisions. A byte leaves for every 8 shifts (7 after 0xFF), and one LPS decision shifts up to 15 times (``Qe`` =
+0x0001). With every bit chosen against the coder, one context alone settles at 8 shifts in 6 decisions, which fills
+2,048 bytes with 12,288 decisions. Two contexts in turn do better. In the order 16, 16, 16, 15, 15, 15, 15, with context
+16 in states 43 to 45 and context 15 in states 19 and 20, the coder shifts 20 times in 7 decisions. The LPS of context
+16 at state 45 leaves A at 0x8000, so its next MPS renormalizes at state 43, and the four decisions of context 15 then
+bring A to 0x8003, so its MPS at state 44 renormalizes as well. A refinement pass whose members are refined for the
+first time at four of every seven places in scan order, and once more at the other three, follows that order.
+
+The long block of the ``overflow`` case is built in this way in its refinement passes of planes 8 and 7, which code 2.5
+and 2.9 shifts a decision, and its stream is 2,053 bytes long. Its 30th pass ends with ``n`` = 2,052, so the lane
+records 29 passes, closes the block at 1,885 bytes and sets ``status_error[2]``. The case also holds two blocks whose
+last refinement pass ends at ``n`` = 2,044 and 2,045, one ``BYTEOUT`` either side of the rule. The first is recorded
+whole. The second is ended, although its flushed stream of 2,046 bytes would fit, because its pass end needs 2,049 bytes
+to cover the code register. The top-level run ``overflow`` checks the packets of the case's three rounds and that
+``status_error[2]`` rises within 2 core cycles of the end of lane 0's busy time for the long block. The lane testbench's
+``overflow`` set codes the three blocks and then the dense one in one lane and checks their records and bytes.
 
 Start rule
 ~~~~~~~~~~
@@ -444,9 +472,10 @@ Cycle bound
 -----------
 
 The throughput target needs at most 11,500 core cycles for an 11-plane block, from the start of its first pass to its
-block-end record, and the lane testbench checks that limit on every block of its worst-case, mixed and random sets.
-The bound below counts the coder's entries, the modeler's cycles that the coder can see, the byte stage and the
-pipeline at both ends. The start rule keeps the ring from holding the coder, and the lane's clock runs while it codes.
+block-end record, and the lane testbench checks that limit on every block of its worst-case, mixed and random sets and
+on the block of the ``stall`` case, which misses it. The bound below counts the coder's entries, the modeler's cycles
+that the coder can see, the byte stage and the pipeline at both ends. The start rule keeps the ring from holding the
+coder, and the lane's clock runs while it codes.
 
 Step count
 ~~~~~~~~~~
@@ -527,6 +556,24 @@ second one take at most 20 entries of a lead of 18, so at most 2 cycles a plane 
 plane with more run-length columns saves over 570 steps, far more than its turnarounds. This part is argued rather than
 proved in every detail, and the 20 cycles are an estimate.
 
+Byte stage
+~~~~~~~~~~
+
+An operation takes one cycle, and one more for each of its ``BYTEOUT`` calls after which seven or more of its shifts
+remain. Its first ``BYTEOUT`` comes after at least one shift, since ``CT`` is at least 1, and each further one 7 or 8
+shifts later, so an operation with ``k`` added cycles shifts at least ``7k + 1`` times. A block that is not ended early
+makes at most 2,047 ``BYTEOUT`` calls before its flush, because its flushed length is at most 2,048 and the flush adds
+two. ``CT`` starts at 12 and is reloaded with at most 8, so the block's steps shift the code register at most 12 + 8 x
+2,046 + 7 = 16,387 times. The added cycles are therefore fewer than 16,387 / 7, at most 2,340, and the byte stage stops
+the loop for at most that many cycles of a block.
+
+Blocks reach far less. An added cycle needs an operation of at least 8 shifts, which for a refinement step is an LPS in
+states 39 to 45 (``Qe`` of 0x0085 or less). A context climbs into those states only through MPS decisions that
+renormalize, and at such a small ``Qe`` an MPS renormalizes only with A close to 0x8000. The order of the section "Ring
+size" gives one LPS at state 45 in every 7 decisions. The block of the ``stall`` case has the step limit of 11,392 steps
+(128 breaks in row 0) and a refinement pass of plane 8 in that order. In the lane testbench its byte stage holds the
+loop for 116 cycles, and the block takes 11,563 cycles. The long block of the ``overflow`` case is held for 197 cycles.
+
 Bound
 ~~~~~
 
@@ -543,8 +590,8 @@ Bound
      - 20
      - argued above, estimate
    * - byte stage cycles that stop the loop
-     - 0
-     - measured, see below
+     - 2,340
+     - bounded above, 116 measured on the block of the ``stall`` case
    * - ring waits
      - 0
      - start rule
@@ -553,23 +600,24 @@ Bound
      - measured 21 to 23: 8 cycles before the first step, the rest through the flush, the ring's last row and the
        recorder
    * - total
-     - 11,466
+     - 13,806
      -
 
-The bound is 11,466 cycles, 34 below the target. The lane testbench measures the three worst cases of the derivation
-with the clock always on: the block whose 1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes 11,317
-cycles, the block with one zero in every word 11,318, and the block with 128 breaks in row 0, which reaches the step
-limit, 11,446. That is exactly its 11,423 entries plus 23, so no turnaround reached its coder. With the clock gated it
-takes 11,447. The workload run reports 11,448 as ``FIGURE block_cycles``, counted from ``status_busy``.
+The bound is 13,806 cycles, 2,306 over the target. Without the byte stage it is 11,466, 34 below, so the target holds
+for a block whose byte stage stops the loop for at most 34 cycles. The workload's blocks are never held, since the queue
+absorbs their 3 added cycles in 352,892 steps. The block of the ``stall`` case misses the target by 63 cycles. The lane
+testbench fails it in its run against 11,500 cycles and passes it in its run against the bound of 13,806 cycles and
+2,340 held cycles. It also measures the three worst cases of the other parts with the clock always on. The block whose
+1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes 11,317 cycles, the block with one zero in every word
+11,318, and the block with 128 breaks in row 0, which reaches the step limit, 11,446. That is exactly its 11,423 entries
+plus 23, so no turnaround reached its coder. With the clock gated it takes 11,447. The workload run reports 11,448 as
+``FIGURE block_cycles``, counted from ``status_busy``.
 
 The bound is not proved in these cases:
 
-* byte stage cycles on adversarial data. The operation queue absorbs four extra cycles until the loop next waits, and
-  after that each extra cycle stops the loop for a cycle. A step can take up to three extra cycles, and a set of rare
-  symbols gives 78 in 35,689 steps, so a block built to make long shifts can exceed the bound. The workload gives 3 in
-  352,892 steps, which the queue absorbs.
 * a block that the 2,048-byte rule ends early. Its block-end record comes at the flush, and the lane stays busy until
-  the rest of its steps have passed the loop. That time is not timed against the bound.
+  the rest of its steps have passed the loop. That time is not timed against the bound. The long block of the
+  ``overflow`` case sends its block-end record after 11,446 cycles.
 * the turnaround estimate of 20 cycles, which rests on the argument above.
 
 Records and headers
@@ -890,9 +938,10 @@ on M2, which the spine's cells need for pin access.
      -
      - 25.0
 
-The 642 wires need 25.7 um, rounded up to 96 rows (25.92 um), an even count. The spine's logic needs less: about 16,000
-cells at the lane's estimate of 0.115 um2 a cell, placed at 55% over the spine's 428 um of width, fill 7.8 um. The
-routing therefore sets the narrowed spine at 25.92 um.
+The 642 wires need 25.7 um, rounded up to 96 rows (25.92 um), an even count. The spine's logic was planned at about
+16,000 cells, which fill 7.8 um at the lane's estimate of 0.115 um2 a cell, placed at 55% over the spine's 428 um of
+width. The routing therefore sets the narrowed spine at 25.92 um. Synthesis gives more logic (see "Synthesized sizes"
+below), but the wires still set the spine.
 
 Outlines
 ~~~~~~~~
@@ -931,6 +980,45 @@ In the base frame the south row lies from y = 2.16 to 87.48 um, the spine from 8
 128.52 to 213.84 um. The narrowed die spans y = 15.12 to 216.00 um, with its spine from 102.60 to 128.52 um. West and
 east pins are placed in that band, which is spine in both outlines. South pins lie at the feet of the south row's
 channels and move with the edge.
+
+Synthesized sizes
+~~~~~~~~~~~~~~~~~
+
+Synthesis at the slow corner gives the sizes below, with the SRAM macros and the lane instances left out of the
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized cells
+     - Registers
+     - Cell area
+   * - lane (``ebc_lane``)
+     - 3,000 um2
+     - 24,087
+     - 4,714
+     - 3,320 um2
+   * - top's own logic
+     - about 16,000 cells
+     - 25,632
+     - 8,972
+     - 4,373 um2
+   * - rate controller alone
+     -
+     - 16,352
+     - 6,467
+     - 2,993 um2
+
+The top's own logic is about 60% over the plan because of the rate controller, which is nearly two thirds of it. The
+controller holds a length and a pass count for each of 16 levels of every lane in both round slots, 4,352 flip-flops
+behind 256 entry clock gates. One row of 288 bits is selected from 16 at a time for the adders and the top-up, and
+that multiplexer, with the 16 clamps, adders and compares, makes up most of its 9,600 combinational cells. The lane is
+11% over its planned cell area, which the wider lane of the final floorplan holds. With eight lanes the synthesized
+total is about 218,000 cells. The spine is still set by its wires. For 815 wires across its middle the sizing of the
+reworked top gives 32.6 um of narrowed spine, against 22.3 um for its cells, and the outlines are 473.040 x 236.520 um
+(base) and 473.040 x 219.780 um (narrowed).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
