@@ -8,7 +8,8 @@ the port behaviour in *Rasht-EBC interface*.
 
 Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset
 check of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and
-random block sets, the clock always on or gated, cuts delayed and a core reset in mid-block), the coder testbench
+random block sets and the blocks of the ``overflow`` and ``stall`` cases, the clock always on or gated, cuts delayed and
+a core reset in mid-block), the coder testbench
 (``tests/unit/run_coder.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
 
 Review of the plan
@@ -28,7 +29,7 @@ Review of the plan
        them adds 1,280 cycles, the block takes about 12,450, and six lanes fall to 395 million coefficients a second.
      - high
      - Word flags in registers skip empty words and passes, and columns without members are skipped inside a visited
-       word. The specification derives a bound of 11,466 cycles.
+       word. The specification derives a bound of 11,466 cycles without the byte stage (see S12).
      - ``workload`` through ``FIGURE block_cycles`` (11,448), and the lane testbench's worst-case set with a limit of
        11,500 cycles (11,317 for this block, 11,446 for the block with 128 breaks in row 0)
    * - R2
@@ -97,16 +98,22 @@ Review of the plan
        east-west wires against about 685 tracks before the spine's own logic routes, and a frozen netlist cannot be
        fixed afterwards.
      - high
-     - One registered drain bus for each lane row. The spine is sized by its routing (25.92 um narrowed, 41.04 um base),
-       and west and east pins lie in the band that is spine in both outlines.
-     - global routing of the narrowed outline in run top-03, which still overflows. The pin-position check runs on
-       the lane only.
+     - One registered drain bus for each lane row. The spine is sized by its routing, 815 wires across its middle at
+       25 wires a um (35.10 um narrowed, 51.84 um base), and west and east pins lie in the band that is spine in both
+       outlines.
+     - runs top-04, whose narrowed global route is over the router's reserve on 2,085 tracks but over the real tracks
+       nowhere, and top-06, which routes the narrowed outline to GDS with no router marker. The pin-position check
+       (``make own-pins``) finds the 166 west and east pins in place and the 54 south pins in order, and sign-off's
+       frozen check keeps every pin's edge and order against the base. The narrowed spine still misses timing (setup
+       -146.8 ps and 394 slew misses in run top-06).
    * - R11
      - The SRAMs alone draw 120 mW. With one feed point a bump the top's drop is about 2.5%, over a 2.0% share.
      - high
      - The 3% is shared as 0.5% in a lane and 2.5% at the top, and each bump feeds the M9 straps along its 16 um pad.
-       The top is estimated at 0.90% and a lane at 0.2%.
-     - none yet. Sign-off IR on both levels and both outlines, with the bump map as sources, has not run.
+       The lanes draw 33.9 mW each against the 19 mW of the estimate, so the top has M7 straps every 5.4 um and M8
+       and M9 straps 1.8 um wide every 6 um, and the lane has M5 straps every 2.7 um.
+     - sign-off IR with the bump map as sources: 0.37% in the lane (run lane-04), 1.29% on VDD and 1.22% on VSS in the
+       base top (top-05), and 1.49% and 1.38% in the narrowed top (top-06).
    * - R12
      - A root gate and lane tree of about 300 ps and a trunk of about 150 ps leave about 450 ps unshared. OCV, the
        lane's skew and corner drift alone come to about 101 ps.
@@ -216,3 +223,22 @@ Review of later changes
        same before and after.
      - fixed
      - the top's mutant check, whose run with no mutant on passes all eleven runs
+   * - S11
+     - No case reached the 2,048-byte rule. Two contexts that take turns as 16, 16, 16, 15, 15, 15, 15 shift the code
+       register 20 times in 7 decisions, and a legal 11-plane block built so (``overflow``) codes 2,053 bytes.
+     - medium
+     - The lane already ends such a block after its last pass that fits and sets ``status_error[2]``. The
+       specification derives why legal blocks reach the rule (section Ring size).
+     - no change, now tested
+     - ``overflow``, which checks the packets of blocks that end at ``n`` = 2,044, 2,045 and 2,052 and when
+       ``status_error[2]`` rises, and the lane testbench's ``overflow`` set
+   * - S12
+     - An operation of 15 shifts or more takes the byte stage two cycles. A block with 11,392 steps whose refinement
+       pass of plane 8 gives an LPS at state 45 in every 7 decisions (``stall``) holds the coder loop for 116 cycles
+       and takes 11,563 cycles, over the target of 11,500.
+     - high
+     - None yet. The specification bounds the byte stage at 2,340 cycles a block, so the cycle bound is 13,806, and
+       the target holds only for blocks that it holds for 34 cycles or fewer.
+     - open
+     - the lane testbench's ``stall`` set, which fails its run against 11,500 cycles and passes its run against the
+       bound, and ``+test=zeros +case=stall`` at the top, which fails the busy limit with 11,565 cycles
