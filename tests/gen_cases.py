@@ -6,6 +6,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 
+import adversarial  # noqa: E402
 import blocks  # noqa: E402
 from model.ingress import Beat, ConfigWord, block_beats, config_beats, parse, write_beat  # noqa: E402
 from model.top import LANES, THRESHOLDS, Top, cut_table, header_length, run  # noqa: E402
@@ -205,8 +206,40 @@ def unequal():
     return case
 
 
+def overflow():
+    rng = blocks.generator(112)
+    case = Case('overflow')
+    long = adversarial.overflow_block()
+
+    # lane 0 ends its first two blocks early and codes a dense one next; the last refinement passes of lane 1's first
+    # block and of lane 0's second end at n = 2,044 and 2,045, so L is 2,048 and 2,049
+    case.block(long)
+    case.block(adversarial.ending_at(long, 2044))
+    for _ in range(LANES - 2):
+        case.block(blocks.smooth(rng, 8))
+    for first in (adversarial.ending_at(long, 2045), blocks.dense(rng, top=10)):
+        case.block(first)
+        for _ in range(LANES - 1):
+            case.block(blocks.smooth(rng, 8))
+    case.budgets = [totals[0] for totals in case.totals()]
+    return case
+
+
+def stall():
+    rng = blocks.generator(113)
+    case = Case('stall')
+    case.block(adversarial.stall_block())
+    for _ in range(LANES - 1):
+        case.block(blocks.smooth(rng, 6))
+    case.budgets = [3000]
+    return case
+
+
+CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall)
+
+
 def main():
-    for make in (workload, zeros, config, budgets, sparse, unequal):
+    for make in CASE_MAKERS:
         case = make()
         top, packets = case.write()
         print('%-9s %5d beats %2d rounds %2d packets error %d' % (

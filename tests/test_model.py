@@ -265,8 +265,7 @@ def test_cases(compare):
     check('config block count', len(top.blocks) == 21)
 
     with tempfile.TemporaryDirectory() as directory:
-        for make in (gen_cases.workload, gen_cases.zeros, gen_cases.config, gen_cases.budgets,
-                     gen_cases.sparse, gen_cases.unequal):
+        for make in gen_cases.CASE_MAKERS:
             case = make()
             saved = gen_cases.CASES
             gen_cases.CASES = directory
@@ -289,6 +288,15 @@ def test_cases(compare):
                 words = [block.words if block is not None else [0] * 1024
                          for block in round_blocks[packet.round.number]]
                 check_packet('%s packet %d' % (case.name, number), packet, packet.budget, words)
+            if case.name == 'overflow':
+                long = top.blocks[0]
+                check('overflow stream past the ring', len(Block(long.words, 11, ring=4096).stream) > 2048)
+                check('overflow ended early', long.overflow and top.blocks[8].overflow and top.error == 4)
+                check('overflow edges', [block.passes[-2].byteouts for block in (top.blocks[1], top.blocks[8])]
+                      == [2044, 2045] and not top.blocks[1].overflow and top.blocks[1].records[-1].length <= 2048)
+            if case.name == 'stall':
+                steps = sum(len(item.steps) for item in top.blocks[0].passes)
+                check('stall most steps', steps == 11392 and not top.blocks[0].overflow, steps)
         check('workload eleven planes', all(len(block.passes) == 31 for block in run(
             gen_cases.workload().beats, [])[0].blocks))
 

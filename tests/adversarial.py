@@ -1,0 +1,283 @@
+"""Legal code blocks built against the MQ coder: one whose stream outgrows the ring, one that holds the coder loop."""
+
+import math
+
+from model.lane import SIZE, Block, State, cell
+from model.mq import CONTEXT_MR, CONTEXT_RL, CONTEXT_UNI, STATES, initial_contexts
+
+TOP = 10
+PLANES = 11
+LATER_REFINEMENT = CONTEXT_MR + 2
+
+# state indices that an MPS renormalization walks through from state 0 up to 43
+CLIMB = [0, 1, 2, 3, 4, 5, 38, 39, 40, 41, 42, 43]
+CLIMB_RANK = dict((state, rank) for rank, state in enumerate(CLIMB))
+CLIMB_RANK[44] = CLIMB_RANK[45] = CLIMB_RANK[43]
+
+
+def renormalize(index, interval, lps):
+    """state index, interval and shift count after one decision"""
+    qe, next_mps, next_lps, _ = STATES[index]
+    interval -= qe
+    if not lps:
+        if interval >= 0x8000:
+            return index, interval, 0
+        interval = max(interval, qe)
+        index = next_mps
+    else:
+        interval = min(interval, qe)
+        index = next_lps
+    shifts = 0
+    while interval < 0x8000:
+        interval <<= 1
+        shifts += 1
+    return index, interval, shifts
+
+
+class Path:
+    """a block under construction: its pass state, the coder's contexts and interval, and the shifts so far"""
+
+    def __init__(self):
+        self.state = State([0] * (SIZE * SIZE))
+        self.index, self.mps = initial_contexts()
+        self.interval = 0x8000
+        self.shifts = 0
+        self.skip = 0
+
+    def copy(self):
+        other = Path.__new__(Path)
+        state = State.__new__(State)
+        for name in ('magnitude', 'sign', 'sigma', 'coded', 'refined'):
+            setattr(state, name, getattr(self.state, name)[:])
+        other.state = state
+        other.index = self.index[:]
+        other.mps = self.mps[:]
+        other.interval = self.interval
+        other.shifts = self.shifts
+        other.skip = self.skip
+        return other
+
+    def code(self, context, bit):
+        lps = int(bit != self.mps[context])
+        if lps and STATES[self.index[context]][3]:
+            self.mps[context] ^= 1
+        self.index[context], self.interval, shifts = renormalize(self.index[context], self.interval, lps)
+        self.shifts += shifts
+
+    def score(self):
+        # a lower interval is nearer its next shift
+        return self.shifts - math.log2(self.interval / 0x8000)
+
+    def words(self):
+        return [self.state.magnitude[i] | (self.state.sign[cell(i // SIZE, i % SIZE)] << 15)
+                if self.state.magnitude[i] else 0 for i in range(SIZE * SIZE)]
+
+
+def plan(contexts, path, width, climb, weight):
+    """LPS flags for a fixed sequence of contexts that give the most shifts, from the path's coder state
+
+    The beam keeps one entry for each distinct coder state. While the context named by climb still has to reach
+    state 43, its progress along CLIMB counts weight shifts a step, because that progress pays only later.
+    """
+    used = sorted(set(contexts))
+    slot = dict((context, number) for number, context in enumerate(used))
+    beams = {(tuple(path.index[c] for c in used), path.interval): (0, None)}
+    history = []
+
+    def rank(item):
+        (indices, _), (shifts, _) = item
+        if climb not in slot:
+            return shifts
+        return shifts + weight * CLIMB_RANK.get(indices[slot[climb]], 0)
+
+    for context in contexts:
+        number = slot[context]
+        children = {}
+        for (indices, interval), (shifts, _) in beams.items():
+            for lps in (0, 1):
+                index, after, added = renormalize(indices[number], interval, lps)
+                key = (indices[:number] + (index,) + indices[number + 1:], after)
+                if key not in children or children[key][0] < shifts + added:
+                    children[key] = (shifts + added, ((indices, interval), lps))
+        if len(children) > width:
+            children = dict(sorted(children.items(), key=rank, reverse=True)[:width])
+        history.append(children)
+        beams = children
+
+    key = max(beams, key=lambda item: beams[item][0])
+    flags = []
+    for children in reversed(history):
+        _, (key, lps) = children[key]
+        flags.append(lps)
+    return flags[::-1]
+
+
+class Builder:
+    """Builds a block from the plane at which each coefficient becomes significant.
+
+    Every bit above that plane is 0 and the bit at it is 1, so the passes that code each coefficient are fixed. The sign
+    and refinement bits are free. Signs are chosen by a beam over whole paths, and the bits of each refinement pass by
+    plan() over the pass's contexts, which its members fix in advance.
+    """
+
+    def __init__(self, first_plane, paired_planes, width=16, plan_width=200, weight=40):
+        self.first_plane = first_plane
+        self.paired_planes = paired_planes
+        self.width = width
+        self.plan_width = plan_width
+        self.weight = weight
+
+    def significant(self, path, index, plane):
+        context, xor = path.state.sign_context(index)
+        paths = []
+        for bit in (0, 1):
+            other = path.copy()
+            other.state.sign[cell(index // SIZE, index % SIZE)] = bit ^ xor
+            other.code(context, bit)
+            other.state.magnitude[index] |= 1 << plane
+            other.state.set_significant(index)
+            paths.append(other)
+        return paths
+
+    def zero_coding(self, path, index, plane):
+        bit = int(self.first_plane[index] == plane)
+        other = path.copy()
+        other.code(other.state.zero_context(index), bit)
+        other.state.coded[index] = 1
+        return self.significant(other, index, plane) if bit else [other]
+
+    def significance_step(self, path, index, plane, row, indices):
+        state = path.state
+        if state.is_significant(index) or state.zero_context(index) == 0:
+            return [path]
+        return self.zero_coding(path, index, plane)
+
+    def cleanup_step(self, path, index, plane, row, indices):
+        state = path.state
+        if row == 0:
+            path.skip = 0
+            if all(not state.is_significant(i) and not state.coded[i] and state.zero_context(i) == 0 for i in indices):
+                rows = [r for r in range(4) if self.first_plane[indices[r]] == plane]
+                other = path.copy()
+                if not rows:
+                    other.code(CONTEXT_RL, 0)
+                    other.skip = 4
+                    return [other]
+                other.code(CONTEXT_RL, 1)
+                other.code(CONTEXT_UNI, rows[0] >> 1)
+                other.code(CONTEXT_UNI, rows[0] & 1)
+                other.skip = rows[0] + 1
+                return self.significant(other, indices[rows[0]], plane)
+        if row < path.skip or state.is_significant(index) or state.coded[index]:
+            return [path]
+        return self.zero_coding(path, index, plane)
+
+    def sign_pass(self, paths, step, plane):
+        for stripe in range(SIZE // 4):
+            for column in range(SIZE):
+                indices = [(4 * stripe + row) * SIZE + column for row in range(4)]
+                for row, index in enumerate(indices):
+                    children = []
+                    for path in paths:
+                        children += step(path, index, plane, row, indices)
+                    if len(children) > self.width:
+                        children.sort(key=Path.score, reverse=True)
+                        children = children[:self.width]
+                    paths = children
+        return paths
+
+    def refinement_pass(self, path, plane):
+        state = path.state
+        members = [(4 * stripe + row) * SIZE + column for stripe in range(SIZE // 4) for column in range(SIZE)
+                   for row in range(4)]
+        members = [i for i in members if state.is_significant(i) and not state.coded[i]]
+        contexts = [state.refinement_context(i) for i in members]
+        climb = LATER_REFINEMENT if plane in self.paired_planes else None
+        for index, context, lps in zip(members, contexts, plan(contexts, path, self.plan_width, climb, self.weight)):
+            bit = path.mps[context] ^ lps
+            path.code(context, bit)
+            state.magnitude[index] |= bit << plane
+            state.refined[index] = 1
+
+    def build(self):
+        paths = [Path()]
+        for plane in range(TOP, TOP - PLANES, -1):
+            if plane < TOP:
+                paths = self.sign_pass(paths, self.significance_step, plane)
+                path = max(paths, key=Path.score)
+                self.refinement_pass(path, plane)
+                paths = [path]
+            paths = self.sign_pass(paths, self.cleanup_step, plane)
+            for path in paths:
+                path.state.coded = [0] * (SIZE * SIZE)
+        return max(paths, key=lambda path: path.shifts).words()
+
+
+def scan_index(position):
+    """coefficient at a position of the scan order (stripe, column, row)"""
+    stripe, rest = divmod(position, 4 * SIZE)
+    column, row = divmod(rest, 4)
+    return (4 * stripe + row) * SIZE + column
+
+
+def nested_planes(pattern, offsets):
+    """first planes such that each of len(offsets) refinement passes follows pattern in scan order
+
+    In each pass the members marked N are refined for the first time (context 15) and those marked O once more
+    (context 16). Every N of the outer pass becomes significant one plane later than all the members of the inner
+    passes.
+    """
+    first_plane = [TOP] * (SIZE * SIZE)
+    positions = list(range(SIZE * SIZE))
+    for level, offset in zip(range(len(offsets), 0, -1), offsets):
+        kept = []
+        for number, position in enumerate(positions):
+            if pattern[(number + offset) % len(pattern)] == 'O':
+                kept.append(position)
+            else:
+                first_plane[scan_index(position)] = TOP - level
+        positions = kept
+    return first_plane
+
+
+def overflow_block():
+    """A block whose stream is longer than 2,048 bytes.
+
+    One context alone settles at 8 shifts in 6 decisions. Two contexts that alternate as 16, 16, 16, 15, 15, 15, 15
+    give 20 shifts in 7 decisions once context 16 reaches state 45. Its LPS there shifts 15 times and leaves A at
+    0x8000, so its next MPS renormalizes at state 43. The four decisions of context 15 in states 19 and 20 then bring
+    A to 0x8003, so its MPS at state 44 renormalizes as well. The refinement passes of planes 8 and 7 are built to
+    follow that order.
+    """
+    return Builder(nested_planes('OOONNNN', (0, 4)), paired_planes={TOP - 3, TOP - 2}).build()
+
+
+def ending_at(words, byteouts):
+    """the block with bit 0 cleared in its last coefficients in scan order, so that its last refinement pass ends after
+    exactly byteouts BYTEOUT calls"""
+    trimmed = list(words)
+    for position in reversed(range(SIZE * SIZE)):
+        trimmed[scan_index(position)] &= ~1
+        count = Block(trimmed, PLANES, ring=4096).passes[-2].byteouts
+        if count <= byteouts:
+            break
+    assert count == byteouts, count
+    return trimmed
+
+
+def stall_block():
+    """A block with the most coder entries whose refinement pass of plane 8 follows the order of overflow_block().
+
+    Every even column breaks its run at row 0 in the top plane, with rows 1 and 2 significant there as well and row 3
+    two planes later. The odd columns become significant in plane 9, so the refinement pass of plane 8 meets three
+    members of context 16 and four of context 15 in each pair of columns. Each LPS at state 45 is one operation of 15
+    shifts, which takes the byte stage two cycles.
+    """
+    first_plane = [0] * (SIZE * SIZE)
+    for index in range(SIZE * SIZE):
+        row, column = divmod(index, SIZE)
+        if column % 2:
+            first_plane[index] = TOP - 1
+        else:
+            first_plane[index] = TOP - 2 if row % 4 == 3 else TOP
+    return Builder(first_plane, paired_planes={TOP - 3, TOP - 2}).build()
