@@ -984,6 +984,40 @@ module ebc_tb;
     wait_done(400.0);
   endtask
 
+  // status_error[2] rises with the closing record of lane 0's first block, which the 2,048-byte rule ends
+  int core_cycle = 0;
+  int overflow_seen_cycle = -1;
+  int lane0_end_cycle = -1;
+  bit lane0_started = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (overflow_seen_cycle < 0 && status_error[2] === 1'b1) begin
+      overflow_seen_cycle = core_cycle;
+    end
+    if (status_busy[0] === 1'b1) begin
+      lane0_started = 1'b1;
+    end else if (lane0_started && lane0_end_cycle < 0) begin
+      lane0_end_cycle = core_cycle;
+    end
+  end
+
+  task automatic run_overflow();
+    load_case(case_name == "" ? "overflow" : case_name);
+    start_traffic();
+    wait_done(400.0);
+    if (lane0_end_cycle < 0 || overflow_seen_cycle < 0) begin
+      fail($sformatf("lane 0 ended its first block in core cycle %0d and status_error[2] rose in %0d",
+                     lane0_end_cycle, overflow_seen_cycle));
+    end else if (overflow_seen_cycle < lane0_end_cycle || overflow_seen_cycle > lane0_end_cycle + 2) begin
+      fail($sformatf("status_error[2] rose %0d core cycles after lane 0's first busy interval ended, not 0 to 2",
+                     overflow_seen_cycle - lane0_end_cycle));
+    end else begin
+      $display("status_error[2] rose %0d core cycles after lane 0's first busy interval ended",
+               overflow_seen_cycle - lane0_end_cycle);
+    end
+  endtask
+
   task automatic run_core_reset();
     load_case(case_name == "" ? "sparse" : case_name);
     start_traffic();
@@ -1138,6 +1172,7 @@ module ebc_tb;
       "link_reset": run_link_reset();
       "resets": run_resets();
       "unequal": run_unequal();
+      "overflow": run_overflow();
       default: fail({"unknown run ", test_name});
     endcase
     if (status_known && !finished) begin
