@@ -9,10 +9,16 @@ sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, 'tests'))
 
 import blocks as shapes  # noqa: E402
-from model.ingress import block_beats  # noqa: E402
+from model.ingress import block_beats, blocks_with_limits, parse, read_stream  # noqa: E402
 from model.lane import Block  # noqa: E402
 
 RING_BYTES = 2048
+
+
+def case_blocks(case, numbers):
+    stream = read_stream(os.path.join(ROOT, 'tests', 'cases', case, 'stream.hex'))
+    found = list(blocks_with_limits(parse(stream)))
+    return [found[number] for number in numbers]
 
 
 def blocks_for(name, seed):
@@ -46,6 +52,11 @@ def blocks_for(name, seed):
                 yield shapes.sparse(rng, rng.randrange(1, 40), rng.randrange(0, 15)), rng.randrange(1, 12)
             else:
                 yield shapes.smooth(rng, rng.randrange(0, 15)), 11
+    elif name == 'overflow':
+        # the overflow case's long block, the blocks that end at n = 2,044 and 2,045, and the dense block after them
+        yield from case_blocks('overflow', (0, 1, 8, 16))
+    elif name == 'stall':
+        yield from case_blocks('stall', (0,))
     else:
         raise SystemExit('unknown set ' + name)
 
@@ -57,7 +68,7 @@ def record_word(record):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random'))
+    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random', 'overflow', 'stall'))
     parser.add_argument('directory')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()

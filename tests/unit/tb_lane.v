@@ -143,6 +143,8 @@ module tb_lane;
 
   integer starved = 0;
   integer refused = 0;
+  integer held = 0;
+  integer most_held = 0;
 
   always @(posedge clk) begin
     if (status_coding && !dut.step_valid) begin
@@ -150,6 +152,11 @@ module tb_lane;
     end
     if (dut.step_valid && !dut.step_ready) begin
       refused = refused + 1;
+    end
+
+    // loop stopped by a full operation queue, that is by the byte stage
+    if (clk_en && dut.u_coder.loaded && dut.u_coder.queue_full) begin
+      held = held + 1;
     end
   end
 
@@ -171,10 +178,14 @@ module tb_lane;
         if (block_cycles > most_cycles) begin
           most_cycles = block_cycles;
         end
-        $display("block %0d: %0d cycles from the start of its first pass, %0d starved, %0d refused",
-                 ended, block_cycles, starved, refused);
+        if (held > most_held) begin
+          most_held = held;
+        end
+        $display("block %0d: %0d cycles from the start of its first pass, %0d starved, %0d refused, %0d held",
+                 ended, block_cycles, starved, refused, held);
         starved = 0;
         refused = 0;
+        held = 0;
         ended = ended + 1;
       end
     end
@@ -309,6 +320,7 @@ module tb_lane;
 
   // finish
   integer cycle_limit;
+  integer held_limit;
 
   initial begin
     wait (checking);
@@ -324,7 +336,12 @@ module tb_lane;
       errors = errors + 1;
       $display("a block took %0d cycles, more than %0d", most_cycles, cycle_limit);
     end
+    if ($value$plusargs("held_limit=%d", held_limit) && most_held > held_limit) begin
+      errors = errors + 1;
+      $display("the byte stage held the loop for %0d cycles of a block, more than %0d", most_held, held_limit);
+    end
     $display("FIGURE block_cycles %0d", most_cycles);
+    $display("FIGURE byte_stage_held %0d", most_held);
     $display("clock enabled in %0d of %0d cycles", enabled, cycles);
     if (errors == 0) begin
       $display("PASS %0s", directory);
