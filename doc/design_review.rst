@@ -8,7 +8,8 @@ the port behaviour in *Rasht-EBC interface*.
 
 Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset
 check of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and
-random block sets, the clock always on or gated, cuts delayed and a core reset in mid-block), the coder testbench
+random block sets and the blocks of the ``overflow`` and ``stall`` cases, the clock always on or gated, cuts delayed and
+a core reset in mid-block), the coder testbench
 (``tests/unit/run_coder.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
 
 Review of the plan
@@ -28,7 +29,7 @@ Review of the plan
        them adds 1,280 cycles, the block takes about 12,450, and six lanes fall to 395 million coefficients a second.
      - high
      - Word flags in registers skip empty words and passes, and columns without members are skipped inside a visited
-       word. The specification derives a bound of 11,466 cycles.
+       word. The specification derives a bound of 11,466 cycles without the byte stage (see S12).
      - ``workload`` through ``FIGURE block_cycles`` (11,448), and the lane testbench's worst-case set with a limit of
        11,500 cycles (11,317 for this block, 11,446 for the block with 128 breaks in row 0)
    * - R2
@@ -222,3 +223,22 @@ Review of later changes
        same before and after.
      - fixed
      - the top's mutant check, whose run with no mutant on passes all eleven runs
+   * - S11
+     - No case reached the 2,048-byte rule. Two contexts that take turns as 16, 16, 16, 15, 15, 15, 15 shift the code
+       register 20 times in 7 decisions, and a legal 11-plane block built so (``overflow``) codes 2,053 bytes.
+     - medium
+     - The lane already ends such a block after its last pass that fits and sets ``status_error[2]``. The
+       specification derives why legal blocks reach the rule (section Ring size).
+     - no change, now tested
+     - ``overflow``, which checks the packets of blocks that end at ``n`` = 2,044, 2,045 and 2,052 and when
+       ``status_error[2]`` rises, and the lane testbench's ``overflow`` set
+   * - S12
+     - An operation of 15 shifts or more takes the byte stage two cycles. A block with 11,392 steps whose refinement
+       pass of plane 8 gives an LPS at state 45 in every 7 decisions (``stall``) holds the coder loop for 116 cycles
+       and takes 11,563 cycles, over the target of 11,500.
+     - high
+     - None yet. The specification bounds the byte stage at 2,340 cycles a block, so the cycle bound is 13,806, and
+       the target holds only for blocks that it holds for 34 cycles or fewer.
+     - open
+     - the lane testbench's ``stall`` set, which fails its run against 11,500 cycles and passes its run against the
+       bound, and ``+test=zeros +case=stall`` at the top, which fails the busy limit with 11,565 cycles
