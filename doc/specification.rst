@@ -556,8 +556,8 @@ second one take at most 20 entries of a lead of 18, so at most 2 cycles a plane 
 plane with more run-length columns saves over 570 steps, far more than its turnarounds. This part is argued rather than
 proved in every detail, and the 20 cycles are an estimate.
 
-Byte stage
-~~~~~~~~~~
+Byte stage cycles
+~~~~~~~~~~~~~~~~~
 
 An operation takes one cycle, and one more for each of its ``BYTEOUT`` calls after which seven or more of its shifts
 remain. Its first ``BYTEOUT`` comes after at least one shift, since ``CT`` is at least 1, and each further one 7 or 8
@@ -591,7 +591,7 @@ Bound
      - argued above, estimate
    * - byte stage cycles that stop the loop
      - 2,340
-     - bounded above, 116 measured on the block of the ``stall`` case
+     - bounded in "Byte stage cycles", 116 measured on the block of the ``stall`` case
    * - ring waits
      - 0
      - start rule
