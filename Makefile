@@ -157,7 +157,7 @@ top_netlist = $(if $(filter narrow,$(1)),$(TOP_DIR)/results/asap7/ebc_top/base_e
 top_flow = STAGE_MAKE="$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) FLOW_VARIANT=$(1) \
   TOP_OUTLINE=$(1) LEVEL_NETLIST=$(call top_netlist,$(1)) LEVEL_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
   LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SCAN_CHAINS='$(TOP_CHAINS)' \
-  $(if $(filter narrow,$(1)),REMOVE_ABC_BUFFERS=1 TOP_FROM_BASE=1)"
+  $(if $(filter narrow,$(1)),REMOVE_ABC_BUFFERS=1 TOP_FROM_BASE=1 TOP_BASE_DEF=$(TOP_DIR)/results/asap7/ebc_top/base_eco/6_final.def)"
 TOP_CHECK = CHECK_LIBS="$(call corner_libs,SS) $(LANE_LIB)" CHECK_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth-top place-top place-top-narrow grt-top-narrow

@@ -90,6 +90,29 @@ for {set pass 0} {$pass < 20} {incr pass} {
 
 set die_width [expr {2.0 * $die_height}]
 set die_width [expr {round($die_width / $site_width) * $site_width}]
+
+# an outline built from the base's final netlist takes the base's die, since that netlist's buffers
+# would count as wires across the spine
+if {[info exists ::env(TOP_FROM_BASE)] && $::env(TOP_FROM_BASE) == 1} {
+  set def [open $::env(TOP_BASE_DEF)]
+  set units 0
+  set found 0
+  while {[gets $def line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set found 1
+      break
+    }
+  }
+  close $def
+  if {!$found || $units == 0} {
+    utl::error FLW 31 "no die area in $::env(TOP_BASE_DEF)"
+  }
+  set die_width [expr {($x1 - $x0) / double($units)}]
+  set die_height [expr {($y1 - $y0) / double($units)}]
+  set spine [expr {$die_height - 2.0 * $lane_height - 2.0 * $margin}]
+  set cut [up_to_pair [expr {$::env(TOP_CUT_SHARE) * $die_height}]]
+}
 set channel [expr {($die_width - 2.0 * $margin - $per_row * $lane_width) / ($per_row - 1)}]
 
 set bottom 0.0
