@@ -11,7 +11,7 @@ sdc = ["constraints/ebc_top_shift.sdc"]
 [[macro]]
 name = "ebc_lane"
 lef = "build/ebc_top/lane/ebc_lane.lef"
-gds = "build/ebc_lane/results/asap7/ebc_lane/base/6_final.gds"
+gds = "build/ebc_lane/results/asap7/ebc_lane/base_eco/6_final.gds"
 lib = { slow = "build/ebc_lane/abstract/ebc_lane_slow.lib", typical = "build/ebc_lane/abstract/ebc_lane_typical.lib", fast = "build/ebc_lane/abstract/ebc_lane_fast.lib" }
 
 [[macro]]
