@@ -351,15 +351,25 @@ own-checks:
 # TOP_GDS_TARGETS names the targets that route the top in both outlines and write their final views (6_final.*)
 TOP_GDS_TARGETS ?= gds-top gds-top-narrow
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard $(ROOT)/signoff/*.toml))
+# the lane is judged first, since each top's levels check reads the lane's run; the two outlines then run side by
+# side, most of each in its DRC
+SIGNOFF_JOBS ?= 6
 signoff:
 	@mkdir -p $(OWN)
 	@status=0; \
 	$(MAKE) --no-print-directory views-lane || status=1; \
 	if [ -n "$(TOP_GDS_TARGETS)" ]; then $(MAKE) --no-print-directory $(TOP_GDS_TARGETS) || status=1; \
 	else echo "FAIL top layout: no target routes the top yet (set TOP_GDS_TARGETS)"; status=1; fi; \
+	signoff run $(ROOT)/signoff/ebc_lane.toml --out $(BUILD)/signoff/ebc_lane -j $(SIGNOFF_JOBS) \
+	  > $(OWN)/signoff-ebc_lane.log 2>&1; \
+	for config in $(filter-out %/ebc_lane.toml,$(SIGNOFF_CONFIGS)); do \
+	  level=$$(basename $$config .toml); \
+	  signoff run $$config --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) > $(OWN)/signoff-$$level.log 2>&1 & \
+	done; \
+	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  level=$$(basename $$config .toml); \
-	  signoff run $$config --out $(BUILD)/signoff/$$level -j 4 2>&1 | tee $(OWN)/signoff-$$level.log; \
+	  tail -n 1 $(OWN)/signoff-$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(OWN)/signoff-$$level.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
