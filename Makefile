@@ -354,17 +354,19 @@ SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard $(ROOT)/signoff/*.toml)
 # the lane is judged first, since each top's levels check reads the lane's run; the two outlines then run side by
 # side, most of each in its DRC
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff:
 	@mkdir -p $(OWN)
 	@status=0; \
 	$(MAKE) --no-print-directory views-lane || status=1; \
 	if [ -n "$(TOP_GDS_TARGETS)" ]; then $(MAKE) --no-print-directory $(TOP_GDS_TARGETS) || status=1; \
 	else echo "FAIL top layout: no target routes the top yet (set TOP_GDS_TARGETS)"; status=1; fi; \
-	signoff run $(ROOT)/signoff/ebc_lane.toml --out $(BUILD)/signoff/ebc_lane -j $(SIGNOFF_JOBS) \
+	signoff run $(ROOT)/signoff/ebc_lane.toml --out $(BUILD)/signoff/ebc_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(OWN)/signoff-ebc_lane.log 2>&1; \
 	for config in $(filter-out %/ebc_lane.toml,$(SIGNOFF_CONFIGS)); do \
 	  level=$$(basename $$config .toml); \
-	  signoff run $$config --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) > $(OWN)/signoff-$$level.log 2>&1 & \
+	  signoff run $$config --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(OWN)/signoff-$$level.log 2>&1 & \
 	done; \
 	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
