@@ -990,15 +990,18 @@ module ebc_tb;
   int lane0_end_cycle = -1;
   bit lane0_started = 1'b0;
 
+  // judged only once a core reset has acted: from a random power-up state the outputs may show anything before it
   always @(posedge core_clk) begin
     core_cycle++;
-    if (overflow_seen_cycle < 0 && status_error[2] === 1'b1) begin
-      overflow_seen_cycle = core_cycle;
-    end
-    if (status_busy[0] === 1'b1) begin
-      lane0_started = 1'b1;
-    end else if (lane0_started && lane0_end_cycle < 0) begin
-      lane0_end_cycle = core_cycle;
+    if (core_reset_seen && core_rst_n && core_rise_edges > 2) begin
+      if (overflow_seen_cycle < 0 && status_error[2] === 1'b1) begin
+        overflow_seen_cycle = core_cycle;
+      end
+      if (status_busy[0] === 1'b1) begin
+        lane0_started = 1'b1;
+      end else if (lane0_started && lane0_end_cycle < 0) begin
+        lane0_end_cycle = core_cycle;
+      end
     end
   end
 
