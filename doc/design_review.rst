@@ -6,11 +6,11 @@ case. Later changes to the architecture were reviewed in the same way. Each faul
 run that covers it, or the row states that no run covers it yet. The derivations are in *Rasht-EBC specification* and
 the port behaviour in *Rasht-EBC interface*.
 
-Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset check
-of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and random
-block sets and the blocks of the ``overflow`` and ``stall`` cases, the clock always on or gated, cuts delayed and a core
-reset in mid-block), the coder testbench (``tests/unit/run_coder.sh``), the byte stage's testbench
-(``tests/unit/run_byte_step.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
+Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset
+check of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and
+random block sets and the blocks of the ``overflow`` and ``stall`` cases, the clock always on or gated, cuts delayed and
+a core reset in mid-block), the coder testbench
+(``tests/unit/run_coder.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
 
 Review of the plan
 ------------------
@@ -29,7 +29,7 @@ Review of the plan
        them adds 1,280 cycles, the block takes about 12,450, and six lanes fall to 395 million coefficients a second.
      - high
      - Word flags in registers skip empty words and passes, and columns without members are skipped inside a visited
-       word. The specification derives a bound of 11,466 cycles, with the byte stage never stopping the loop (see S12).
+       word. The specification derives a bound of 11,466 cycles without the byte stage (see S12).
      - ``workload`` through ``FIGURE block_cycles`` (11,448), and the lane testbench's worst-case set with a limit of
        11,500 cycles (11,317 for this block, 11,446 for the block with 128 breaks in row 0)
    * - R2
@@ -233,12 +233,12 @@ Review of later changes
      - ``overflow``, which checks the packets of blocks that end at ``n`` = 2,044, 2,045 and 2,052 and when
        ``status_error[2]`` rises, and the lane testbench's ``overflow`` set
    * - S12
-     - An operation of 15 shifts or more took the byte stage two cycles. A block with 11,392 steps whose refinement
-       pass of plane 8 gives an LPS at state 45 in every 7 decisions (``stall``) held the coder loop for 116 cycles
-       and took 11,563 cycles, over the target of 11,500.
+     - An operation of 15 shifts or more takes the byte stage two cycles. A block with 11,392 steps whose refinement
+       pass of plane 8 gives an LPS at state 45 in every 7 decisions (``stall``) holds the coder loop for 116 cycles
+       and takes 11,563 cycles, over the target of 11,500.
      - high
-     - The byte stage makes all ``BYTEOUT`` calls of an operation in one cycle. The specification shows that an
-       operation makes at most four, which the ring takes in one transfer, and the cycle bound is 11,466.
-     - fixed
-     - the lane testbench's ``stall`` set, 11,445 cycles with no held cycle, against the bound and the target, and
-       ``tests/unit/run_byte_step.sh``, which checks single operations with up to four calls against ``BYTEOUT``
+     - None yet. The specification bounds the byte stage at 2,340 cycles a block, so the cycle bound is 13,806, and
+       the target holds only for blocks that it holds for 34 cycles or fewer.
+     - open
+     - the lane testbench's ``stall`` set, which fails its run against 11,500 cycles and passes its run against the
+       bound, and ``+test=zeros +case=stall`` at the top, which fails the busy limit with 11,565 cycles

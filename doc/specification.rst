@@ -402,16 +402,16 @@ The loop hands each step to the byte stage as one operation: the ``Qe`` to add t
 A pass end becomes an operation with its plane, ``W_k`` and the interval A for the flush. A queue of four operations
 lies between the two, and the loop stops while it is full.
 
-The byte stage applies both decisions of an operation to C and CT in one cycle, with every ``BYTEOUT`` call that the
-operation makes, carry and bit stuffing included. An operation makes at most four calls and sends at most four bytes,
-which the port to the ring carries in one transfer (section "Byte stage cycles"). The largest shift of one step is 30
-(two LPS decisions with ``Qe`` = 0x0001). Steps with more than one call are rare in coded images: none in the 352,892
-steps of the workload blocks, whose largest shift in one step is 10, and 63 in 35,689 steps of a set of rare symbols.
+The byte stage applies both decisions of an operation to C and CT and performs at most one ``BYTEOUT`` a cycle, with
+carry and bit stuffing. An operation whose shifts leave seven or more after its ``BYTEOUT`` takes a second cycle, and
+more for larger shifts. The largest shift of one step is 30 (two LPS decisions with ``Qe`` = 0x0001), which takes four
+cycles. The extra cycles are rare: 3 in 352,892 steps of the workload blocks, whose largest shift in one step is 10, and
+78 in 35,689 steps of a set of rare symbols.
 
 Nothing else holds the byte stage while a block is coded. A carry is added to the held byte in the same cycle, and bit
-stuffing only reloads ``CT`` with 7 instead of 8. The ring takes up to four bytes in every cycle: its buffer gains at
-most one word a transfer and writes one into the SRAMs in every cycle, and under the start rule no drain read takes
-the SRAMs and no earlier block limits the room.
+stuffing only reloads ``CT`` with 7 instead of 8. The ring takes a byte in every cycle: its buffer gains a word every
+four bytes and writes one into the SRAMs in every cycle, and under the start rule no drain read takes the SRAMs and no
+earlier block limits the room.
 
 A pass end takes one cycle. The last pass end of a block flushes (``SETBITS`` and two ``BYTEOUT`` calls) in seven
 cycles. A pass end with ``n`` above 2,044, where ``L_k = n + 4`` would exceed 2,048, flushes in the same way, and the
@@ -559,36 +559,20 @@ proved in every detail, and the 20 cycles are an estimate.
 Byte stage cycles
 ~~~~~~~~~~~~~~~~~
 
-The byte stage takes one cycle for every operation, whatever its number of ``BYTEOUT`` calls, so it never stops the
-loop. One decision shifts C at most 15 times (an LPS with ``Qe`` = 0x0001 leaves A = 1), so a step shifts it at most 30
-times. The first call of an operation comes after ``CT`` shifts, with ``CT`` at least 1, and each further call 7 or 8
-shifts after the one before. ``CT`` is reloaded with 7 only when the byte sent is 0xFF.
+An operation takes one cycle, and one more for each of its ``BYTEOUT`` calls after which seven or more of its shifts
+remain. Its first ``BYTEOUT`` comes after at least one shift, since ``CT`` is at least 1, and each further one 7 or 8
+shifts later, so an operation with ``k`` added cycles shifts at least ``7k + 1`` times. A block that is not ended early
+makes at most 2,047 ``BYTEOUT`` calls before its flush, because its flushed length is at most 2,048 and the flush adds
+two. ``CT`` starts at 12 and is reloaded with at most 8, so the block's steps shift the code register at most 12 + 8 x
+2,046 + 7 = 16,387 times. The added cycles are therefore fewer than 16,387 / 7, at most 2,340, and the byte stage stops
+the loop for at most that many cycles of a block.
 
-Two reloads of 7 never follow each other, because the byte taken after an 0xFF is at most 0x8F. When ``B`` becomes
-0xFF, the bits of C kept below it are less than 2^19 and A is less than 2^16, so the interval ends less than 2^19 +
-2^16 above the lowest bit of ``B``. Later intervals lie inside it, so at the next call, 8 shifts later, C is below 2^27
-+ 2^24, and the byte C >> 20 taken after the 0xFF is below 0x90. A carry added to that byte leaves it below 0xFF, so
-the call after it reloads 8. Four calls
-therefore come after at least 1 + 7 + 8 + 7 = 23 shifts, and a fifth would need 31. An operation makes at most four
-calls and sends at most four bytes. The flush is a pass end, not a coding operation, and keeps its seven cycles after
-the block's last step.
-
-The stage forms C at the operation's first call once, with and without the second decision's ``Qe`` and five bits
-below the register, and reads every byte the operation can take at fixed offsets from it: 0, 7 or 8, 15 or 16, and 22
-to 24 shifts after the first call. Only the 0xFF and 0xFE tests of these bytes and the carries from the second
-decision's ``Qe`` pass from one call to the next, as a chain of selects. The code register after the operation is the
-value after all shifts, cut below the byte boundary that follows the last call, with the carry of a ``Qe`` added after
-that call.
-
-The testbench ``tests/unit/run_byte_step.sh`` compares one operation of the stage with ``BYTEOUT`` applied after every
-shift, as the reference model does, in 20 million random steps from states that keep the bound above. Of these,
-443,349 make four calls, and 0xFF is sent at each of the four places. A carry from the second decision's ``Qe`` reaches
-only the first two calls of a step. To reach the third, that ``Qe`` must be added after the second call and at most 2
-shifts before the third, since a decision that adds ``Qe`` shifts at most twice. The first decision then shifts at least
-14 times, which the table's ``Qe`` values allow only as 15 (``Qe`` = 0x0001), and its 15 zero bits lie below every
-``Qe`` of the table. The block of the ``stall`` case takes 11,445 cycles in the lane testbench, with
-no cycle held by the byte stage, against 11,563 cycles and 116 held before. The long block of the ``overflow`` case is
-no longer held either (197 cycles before).
+Blocks reach far less. An added cycle needs an operation of at least 8 shifts, which for a refinement step is an LPS in
+states 39 to 45 (``Qe`` of 0x0085 or less). A context climbs into those states only through MPS decisions that
+renormalize, and at such a small ``Qe`` an MPS renormalizes only with A close to 0x8000. The order of the section "Ring
+size" gives one LPS at state 45 in every 7 decisions. The block of the ``stall`` case has the step limit of 11,392 steps
+(128 breaks in row 0) and a refinement pass of plane 8 in that order. In the lane testbench its byte stage holds the
+loop for 116 cycles, and the block takes 11,563 cycles. The long block of the ``overflow`` case is held for 197 cycles.
 
 Bound
 ~~~~~
@@ -606,8 +590,8 @@ Bound
      - 20
      - argued above, estimate
    * - byte stage cycles that stop the loop
-     - 0
-     - every operation in one cycle, see "Byte stage cycles"
+     - 2,340
+     - bounded in "Byte stage cycles", 116 measured on the block of the ``stall`` case
    * - ring waits
      - 0
      - start rule
@@ -616,15 +600,18 @@ Bound
      - measured 21 to 23: 8 cycles before the first step, the rest through the flush, the ring's last row and the
        recorder
    * - total
-     - 11,466
+     - 13,806
      -
 
-The bound is 11,466 cycles, 34 below the target. The block of the ``stall`` case takes 11,445 cycles, and the lane
-testbench runs it against the bound with no held cycle and against the target. It also measures the three worst cases of
-the other parts with the clock always on. The block whose 1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes
-11,317 cycles, the block with one zero in every word 11,318, and the block with 128 breaks in row 0, which reaches the
-step limit, 11,446. That is exactly its 11,423 entries plus 23, so no turnaround reached its coder. With the clock gated
-it takes 11,447. The workload run reports 11,448 as ``FIGURE block_cycles``, counted from ``status_busy``.
+The bound is 13,806 cycles, 2,306 over the target. Without the byte stage it is 11,466, 34 below, so the target holds
+for a block whose byte stage stops the loop for at most 34 cycles. The workload's blocks are never held, since the queue
+absorbs their 3 added cycles in 352,892 steps. The block of the ``stall`` case misses the target by 63 cycles. The lane
+testbench fails it in its run against 11,500 cycles and passes it in its run against the bound of 13,806 cycles and
+2,340 held cycles. It also measures the three worst cases of the other parts with the clock always on. The block whose
+1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes 11,317 cycles, the block with one zero in every word
+11,318, and the block with 128 breaks in row 0, which reaches the step limit, 11,446. That is exactly its 11,423 entries
+plus 23, so no turnaround reached its coder. With the clock gated it takes 11,447. The workload run reports 11,448 as
+``FIGURE block_cycles``, counted from ``status_busy``.
 
 The bound is not proved in these cases:
 

@@ -8,7 +8,7 @@ module ebc_mq_byte_out (
 
   output reg         out_valid,
   output reg  [2:0]  out_count,
-  output reg  [31:0] out_bytes,
+  output wire [31:0] out_bytes,
   output reg         out_end,
   input  wire        out_ready,
 
@@ -26,7 +26,7 @@ module ebc_mq_byte_out (
   reg        work_valid;
   reg        work_kind;
   reg [15:0] work_q1;
-  reg [3:0]  work_s1;
+  reg [4:0]  work_s1;
   reg [15:0] work_q2;
   reg [3:0]  work_s2;
   reg [4:0]  work_total;
@@ -50,6 +50,9 @@ module ebc_mq_byte_out (
 
   // the two byte outs of a flush (phases 2 and 3), registered to keep the phase decode off the code register path
   reg        flush_shift;
+  reg [7:0]  out_byte;
+
+  assign out_bytes = {24'd0, out_byte};
 
   wire emit_ready = ~out_valid | out_ready;
   wire step = work_valid & emit_ready;
@@ -59,47 +62,47 @@ module ebc_mq_byte_out (
 
   wire [15:0] op_q1 = flush_shift ? 16'd0 : work_q1;
   wire [15:0] op_q2 = flush_shift ? 16'd0 : work_q2;
-  wire [3:0]  op_s1 = flush_shift ? count : work_s1;
+  wire [4:0]  op_s1 = flush_shift ? {1'b0, count} : work_s1;
   wire [3:0]  op_s2 = flush_shift ? 4'd0 : work_s2;
   wire [4:0]  op_total = flush_shift ? {1'b0, count} : work_total;
   wire        op_run = (~work_kind & ~discard) | flush_shift;
 
-  // BYTEOUT calls of the operation, all in this cycle
-  wire [2:0]  byte_outs;
-  wire [27:0] code_next;
-  wire [3:0]  count_next;
-  wire [7:0]  byte_last;
-  wire        ff_last;
-  wire        fe_last;
-  wire [31:0] emitted;
+  // value after the whole operation, wide enough to hold the byte that leaves
+  wire [35:0] whole_code = {8'd0, code} << op_total;
+  wire [35:0] whole_q1 = {20'd0, op_q1} << op_total;
+  wire [35:0] whole_q2 = {20'd0, op_q2} << op_s2;
+  wire [35:0] whole = whole_code + whole_q1 + whole_q2;
 
-  ebc_mq_byte_step u_step (
-    .code       (code),
-    .count      (count),
-    .byte_value (byte_value),
-    .byte_ff    (byte_ff),
-    .byte_fe    (byte_fe),
-    .q1         (op_q1),
-    .s1         (op_s1),
-    .q2         (op_q2),
-    .s2         (op_s2),
-    .shifts     (op_total),
-    .byte_outs  (byte_outs),
-    .code_next  (code_next),
-    .count_next (count_next),
-    .byte_last  (byte_last),
-    .ff_last    (ff_last),
-    .fe_last    (fe_last),
-    .sent       (emitted)
-  );
+  // value at the byte out, count shifts into the operation
+  wire        q2_before = op_s1 < {1'b0, count};
+  wire [3:0]  q2_offset = count - op_s1[3:0];
+  wire [27:0] at_code = code << count;
+  wire [27:0] at_q1 = {12'd0, op_q1} << count;
+  wire [27:0] at_q2 = q2_before ? ({12'd0, op_q2} << q2_offset) : 28'd0;
+  wire [27:0] at_byte = at_code + at_q1 + at_q2;
 
-  // bytes sent: the first byte out of a block has nothing before it to send
-  wire [2:0]  sent = byte_outs - {2'd0, ~started & (byte_outs != 3'd0)};
-  wire [31:0] sent_bytes = started ? emitted : {8'd0, emitted[31:8]};
-  wire [12:0] byteouts_sum = {1'b0, byteouts} + {10'd0, byte_outs};
+  // byte out
+  wire        byte_out = {1'b0, count} <= op_total;
+  wire        carry = at_byte[27];
+  wire        seven = byte_ff | (carry & byte_fe);
+  wire [3:0]  count_reload = seven ? 4'd7 : 4'd8;
+  wire [4:0]  remaining = op_total - {1'b0, count};
+  // an operation ends in this cycle only if fewer than seven shifts follow its byte out; with exactly seven the
+  // byte out could allow them, but waiting a cycle keeps the carry out of the pop and load enables
+  wire        single = remaining < 5'd7;
+  wire [7:0]  byte_next = seven ? {byte_ff & at_byte[27], at_byte[26:20]} : at_byte[26:19];
+  wire [7:0]  byte_final = byte_ff ? byte_value : byte_value + {7'd0, carry};
+  wire [27:0] at_byte_kept = seven ? {8'd0, at_byte[19:0]} : {9'd0, at_byte[18:0]};
 
+  // the later addend can carry across the new byte boundary by at most one, which shows as a change in its lowest bit
+  wire [4:0]  boundary = (seven ? 5'd20 : 5'd19) + remaining;
+  wire [27:0] boundary_bit = 28'd1 << boundary;
+  wire        boundary_carry = whole[{1'b0, boundary}] ^ (seven ? at_byte[20] : at_byte[19]);
+  wire [27:0] code_after_byte = (whole[27:0] & (boundary_bit - 28'd1)) | (boundary_carry ? boundary_bit : 28'd0);
+
+  wire operation_done = ~byte_out | single;
   wire pass_done = (phase == 3'd0 && !flush_needed) || phase == 3'd6;
-  wire work_done = step & (discard | ~work_kind | pass_done);
+  wire work_done = step & (discard | (work_kind ? pass_done : operation_done));
 
   assign op_pop = op_valid & (~work_valid | work_done);
 
@@ -113,12 +116,12 @@ module ebc_mq_byte_out (
     end
   end
 
-  // operation taken from the queue
+  // load, or what remains after a byte out that is not the last of the operation
   always @(posedge core_clk) begin
     if (op_pop) begin
       work_kind <= op_data[40];
       work_q1 <= op_data[39:24];
-      work_s1 <= op_data[23:20];
+      work_s1 <= {1'b0, op_data[23:20]};
       work_q2 <= op_data[19:4];
       work_s2 <= op_data[3:0];
       work_total <= {1'b0, op_data[23:20]} + {1'b0, op_data[3:0]};
@@ -126,6 +129,16 @@ module ebc_mq_byte_out (
       work_plane <= op_data[31:28];
       work_weight <= op_data[27:16];
       work_interval <= op_data[15:0];
+    end else if (step && op_run && byte_out && !single) begin
+      work_q1 <= 16'd0;
+      work_total <= remaining;
+      if (work_s1 >= {1'b0, count}) begin
+        work_s1 <= work_s1 - {1'b0, count};
+      end else begin
+        work_s1 <= remaining;
+        work_q2 <= 16'd0;
+        work_s2 <= 4'd0;
+      end
     end
   end
 
@@ -147,15 +160,25 @@ module ebc_mq_byte_out (
     end else if (step) begin
       flush_shift <= work_kind & ~discard & ((phase == 3'd1) | (phase == 3'd2));
       if (op_run) begin
-        code <= code_next;
-        count <= count_next;
-        if (byte_outs != 3'd0) begin
+        if (!byte_out) begin
+          code <= whole[27:0];
+          count <= count - op_total[3:0];
+        end else begin
+          if (single) begin
+            code <= code_after_byte;
+            count <= count_reload - remaining[3:0];
+          end else begin
+            code <= at_byte_kept;
+            count <= count_reload;
+          end
+          byte_value <= byte_next;
+          byte_ff <= &byte_next;
+          byte_fe <= byte_next == 8'hFE;
           started <= 1'b1;
-          byteouts <= byteouts_sum[12] ? 12'hFFF : byteouts_sum[11:0];
+          if (byteouts != 12'hFFF) begin
+            byteouts <= byteouts + 12'd1;
+          end
         end
-        byte_value <= byte_last;
-        byte_ff <= ff_last;
-        byte_fe <= fe_last;
       end
       if (work_kind) begin
         if (discard) begin
@@ -195,22 +218,22 @@ module ebc_mq_byte_out (
       out_valid <= 1'b0;
       out_count <= 3'd0;
       out_end <= 1'b0;
-      out_bytes <= 32'd0;
-    end else if (step && op_run && sent != 3'd0) begin
+      out_byte <= 8'd0;
+    end else if (step && op_run && byte_out && started) begin
       out_valid <= 1'b1;
-      out_count <= sent;
+      out_count <= 3'd1;
       out_end <= 1'b0;
-      out_bytes <= sent_bytes;
+      out_byte <= byte_final;
     end else if (step && work_kind && !discard && phase == 3'd4 && !byte_ff) begin
       out_valid <= 1'b1;
       out_count <= 3'd1;
       out_end <= 1'b0;
-      out_bytes <= {24'd0, byte_value};
+      out_byte <= byte_value;
     end else if (step && work_kind && !discard && phase == 3'd5) begin
       out_valid <= 1'b1;
       out_count <= 3'd0;
       out_end <= 1'b1;
-      out_bytes <= 32'd0;
+      out_byte <= 8'd0;
     end else if (out_ready) begin
       out_valid <= 1'b0;
     end

@@ -12,7 +12,7 @@ done
 
 iverilog -g2005 -o "$build/tb_coder" tests/unit/tb_coder.v \
   rtl/lane/ebc_mq_coder.v rtl/lane/ebc_mq_interval.v rtl/lane/ebc_mq_outcome.v rtl/lane/ebc_mq_state_rom.v rtl/lane/ebc_mq_queue.v \
-  rtl/lane/ebc_mq_byte_out.v rtl/lane/ebc_mq_byte_step.v rtl/lane/ebc_recorder.v rtl/lane/ebc_ring.v rtl/lane/ebc_ram_256x32.v \
+  rtl/lane/ebc_mq_byte_out.v rtl/lane/ebc_recorder.v rtl/lane/ebc_ring.v rtl/lane/ebc_ram_256x32.v \
   sim/macros/fakeram7_256x32.v
 
 passed=0

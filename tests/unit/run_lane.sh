@@ -34,13 +34,12 @@ for seed in 2 3 4 5 6 7 8 18; do
   run random$seed "+gated"
 done
 
-# blocks at and past the 2,048-byte rule, and a block with the step limit whose steps make several BYTEOUT calls, against
-# the bound with no cycle held by the byte stage and against the target
+# blocks at and past the 2,048-byte rule, and a block whose byte stage holds the loop, against the bound and the target
 python3 tests/unit/lane_vectors.py overflow "$WORK/overflow"
 run overflow "+cycle_limit=11500"
 run overflow "+gated +cut_delay=3000"
 python3 tests/unit/lane_vectors.py stall "$WORK/stall"
-run stall "+cycle_limit=11466 +held_limit=0"
+run stall "+cycle_limit=13806 +held_limit=2340"
 run stall "+cycle_limit=11500"
 
 echo "$passed passed, $failed failed"

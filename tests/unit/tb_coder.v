@@ -116,7 +116,7 @@ module tb_coder;
   integer next_step = 0;
   integer next_record = 0;
   integer decision_steps = 0;
-  integer several_byteouts = 0;
+  integer extra_cycles = 0;
   integer loop_stalls = 0;
   integer ring_stalls = 0;
   integer near_boundary = 0;
@@ -129,8 +129,8 @@ module tb_coder;
         decision_steps <= decision_steps + 1;
       end
       if (coder.u_byte_out.step && coder.u_byte_out.op_run && !coder.u_byte_out.work_kind
-          && coder.u_byte_out.byte_outs > 3'd1) begin
-        several_byteouts <= several_byteouts + 1;
+          && coder.u_byte_out.byte_out && !coder.u_byte_out.single) begin
+        extra_cycles <= extra_cycles + 1;
       end
       if (coder.loaded && coder.queue_full) begin
         loop_stalls <= loop_stalls + 1;
@@ -271,8 +271,8 @@ module tb_coder;
                record_count, drain_block, block_count);
       errors = errors + 1;
     end
-    $display("FIGURE cycles %0d steps %0d decision_steps %0d several_byteouts %0d loop_stalls %0d ring_stalls %0d",
-             cycles, step_count, decision_steps, several_byteouts, loop_stalls, ring_stalls);
+    $display("FIGURE cycles %0d steps %0d decision_steps %0d extra_cycles %0d loop_stalls %0d ring_stalls %0d",
+             cycles, step_count, decision_steps, extra_cycles, loop_stalls, ring_stalls);
     $display("FIGURE forwarded_steps %0d near_boundary_mps %0d", forwarded, near_boundary);
     if (errors == 0) begin
       $display("PASS %0s", directory);

@@ -66,7 +66,7 @@ END
 
 if [ "$unit" = ebc_mq_coder ]; then
   sources="rtl/lane/ebc_mq_coder.v rtl/lane/ebc_mq_interval.v rtl/lane/ebc_mq_outcome.v rtl/lane/ebc_mq_state_rom.v"
-  sources="$sources rtl/lane/ebc_mq_queue.v rtl/lane/ebc_mq_byte_out.v rtl/lane/ebc_mq_byte_step.v"
+  sources="$sources rtl/lane/ebc_mq_queue.v rtl/lane/ebc_mq_byte_out.v"
   groups="interval interval* contexts context_* written written* code u_byte_out.code* count u_byte_out.count*"
 else
   sources=rtl/lane/$unit.v
