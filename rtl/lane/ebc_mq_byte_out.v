@@ -50,9 +50,9 @@ module ebc_mq_byte_out (
 
   // the two byte outs of a flush (phases 2 and 3), registered to keep the phase decode off the code register path
   reg        flush_shift;
-  reg [7:0]  out_byte;
+  reg [15:0] out_pair;
 
-  assign out_bytes = {24'd0, out_byte};
+  assign out_bytes = {16'd0, out_pair};
 
   wire emit_ready = ~out_valid | out_ready;
   wire step = work_valid & emit_ready;
@@ -67,41 +67,66 @@ module ebc_mq_byte_out (
   wire [4:0]  op_total = flush_shift ? {1'b0, count} : work_total;
   wire        op_run = (~work_kind & ~discard) | flush_shift;
 
-  // value after the whole operation, wide enough to hold the byte that leaves
-  wire [35:0] whole_code = {8'd0, code} << op_total;
-  wire [35:0] whole_q1 = {20'd0, op_q1} << op_total;
-  wire [35:0] whole_q2 = {20'd0, op_q2} << op_s2;
-  wire [35:0] whole = whole_code + whole_q1 + whole_q2;
+  // value after the whole operation
+  wire [27:0] whole = (code << op_total) + ({12'd0, op_q1} << op_total) + ({12'd0, op_q2} << op_s2);
 
-  // value at the byte out, count shifts into the operation
-  wire        q2_before = op_s1 < {1'b0, count};
-  wire [3:0]  q2_offset = count - op_s1[3:0];
-  wire [27:0] at_code = code << count;
-  wire [27:0] at_q1 = {12'd0, op_q1} << count;
-  wire [27:0] at_q2 = q2_before ? ({12'd0, op_q2} << q2_offset) : 28'd0;
-  wire [27:0] at_byte = at_code + at_q1 + at_q2;
-
-  // byte out
+  // code register at the first byte out, with five more bits below it
   wire        byte_out = {1'b0, count} <= op_total;
-  wire        carry = at_byte[27];
-  wire        seven = byte_ff | (carry & byte_fe);
-  wire [3:0]  count_reload = seven ? 4'd7 : 4'd8;
   wire [4:0]  remaining = op_total - {1'b0, count};
-  // an operation ends in this cycle only if fewer than seven shifts follow its byte out; with exactly seven the
-  // byte out could allow them, but waiting a cycle keeps the carry out of the pop and load enables
-  wire        single = remaining < 5'd7;
-  wire [7:0]  byte_next = seven ? {byte_ff & at_byte[27], at_byte[26:20]} : at_byte[26:19];
-  wire [7:0]  byte_final = byte_ff ? byte_value : byte_value + {7'd0, carry};
-  wire [27:0] at_byte_kept = seven ? {8'd0, at_byte[19:0]} : {9'd0, at_byte[18:0]};
+  wire [32:0] base = ({code, 5'd0} << count) + ({12'd0, op_q1, 5'd0} << count);
 
-  // the later addend can carry across the new byte boundary by at most one, which shows as a change in its lowest bit
-  wire [4:0]  boundary = (seven ? 5'd20 : 5'd19) + remaining;
+  // the second addend in the same frame, where it comes before the second byte out at the latest
+  wire [4:0]  q2_lead = {1'b0, count} + 5'd7 - op_s1;
+  wire        q2_first = op_s1 < {1'b0, count};
+  wire        q2_by7 = op_s1 < {1'b0, count} + 5'd7;
+  wire        q2_by8 = op_s1 < {1'b0, count} + 5'd8;
+  wire [34:0] q2_wide = q2_by8 ? ({19'd0, op_q2} << q2_lead) : 35'd0;
+  wire [32:0] added = base + q2_wide[34:2];
+  wire [32:0] carried = base ^ added;
+
+  // first byte out
+  wire [32:0] read1 = q2_first ? added : base;
+  wire        carry1 = read1[32];
+  wire        seven1 = byte_ff | (carry1 & byte_fe);
+  wire [7:0]  emit1 = byte_ff ? byte_value : byte_value + {7'd0, carry1};
+  wire [7:0]  held1 = seven1 ? {byte_ff & carry1, read1[31:25]} : read1[31:24];
+  wire        ff1 = &held1;
+  wire        fe1 = held1 == 8'hFE;
+
+  // second byte out, 7 or 8 shifts later
+  wire        q2_second = seven1 ? q2_by7 : q2_by8;
+  wire [32:0] read2 = q2_second ? added : base;
+  wire        carry2 = ~q2_first & q2_second & (seven1 ? carried[25] : carried[24]);
+  wire        seven2 = ff1 | (carry2 & fe1);
+  wire [7:0]  emit2 = ff1 ? held1 : held1 + {7'd0, carry2};
+  wire [7:0]  read2_byte = seven1 ? read2[24:17] : read2[23:16];
+  wire [6:0]  read2_seven = seven1 ? read2[24:18] : read2[23:17];
+  wire [7:0]  held2 = seven2 ? {ff1 & carry2, read2_seven} : read2_byte;
+
+  // A third byte out comes 15 or 16 shifts after the first, since the byte after 0xFF is at most 0x8F. An operation
+  // ends in this cycle if fewer than 15 shifts follow its first byte out, so the carries stay out of the pop.
+  wire        single = remaining < 5'd15;
+  wire        reach2 = (remaining > 5'd7) | ((remaining == 5'd7) & seven1);
+  wire        two = single & reach2;
+  wire [4:0]  next_offset = two ? ((seven1 | seven2) ? 5'd15 : 5'd16) : (seven1 ? 5'd7 : 5'd8);
+  wire [7:0]  byte_next = two ? held2 : held1;
+
+  // the second addend can carry across the new byte boundary by at most one, which shows as a change in its lowest bit
+  wire [3:0]  count_after = next_offset[3:0] - remaining[3:0];
+  wire [4:0]  boundary = 5'd27 - {1'b0, count_after};
+  wire        boundary_before = two ? ((seven1 | seven2) ? read2[17] : read2[16]) : (seven1 ? read1[25] : read1[24]);
   wire [27:0] boundary_bit = 28'd1 << boundary;
-  wire        boundary_carry = whole[{1'b0, boundary}] ^ (seven ? at_byte[20] : at_byte[19]);
-  wire [27:0] code_after_byte = (whole[27:0] & (boundary_bit - 28'd1)) | (boundary_carry ? boundary_bit : 28'd0);
+  wire        boundary_carry = whole[boundary] ^ boundary_before;
+  wire [27:0] code_after_byte = (whole & (boundary_bit - 28'd1)) | (boundary_carry ? boundary_bit : 28'd0);
+  wire [27:0] code_kept = seven1 ? {8'd0, read1[24:5]} : {9'd0, read1[23:5]};
 
-  wire operation_done = ~byte_out | single;
+  // bytes that leave: the first byte out of a block has none before it
+  wire [1:0]  byte_outs = two ? 2'd2 : 2'd1;
+  wire [1:0]  sent = byte_outs - {1'b0, ~started};
+  wire [15:0] sent_bytes = started ? {emit2, emit1} : {8'd0, emit2};
+
   wire pass_done = (phase == 3'd0 && !flush_needed) || phase == 3'd6;
+  wire operation_done = ~byte_out | single;
   wire work_done = step & (discard | (work_kind ? pass_done : operation_done));
 
   assign op_pop = op_valid & (~work_valid | work_done);
@@ -166,17 +191,19 @@ module ebc_mq_byte_out (
         end else begin
           if (single) begin
             code <= code_after_byte;
-            count <= count_reload - remaining[3:0];
+            count <= count_after;
           end else begin
-            code <= at_byte_kept;
-            count <= count_reload;
+            code <= code_kept;
+            count <= seven1 ? 4'd7 : 4'd8;
           end
           byte_value <= byte_next;
           byte_ff <= &byte_next;
           byte_fe <= byte_next == 8'hFE;
           started <= 1'b1;
-          if (byteouts != 12'hFFF) begin
-            byteouts <= byteouts + 12'd1;
+          if (byteouts < 12'hFFE) begin
+            byteouts <= byteouts + {10'd0, byte_outs};
+          end else begin
+            byteouts <= 12'hFFF;
           end
         end
       end
@@ -218,22 +245,22 @@ module ebc_mq_byte_out (
       out_valid <= 1'b0;
       out_count <= 3'd0;
       out_end <= 1'b0;
-      out_byte <= 8'd0;
-    end else if (step && op_run && byte_out && started) begin
+      out_pair <= 16'd0;
+    end else if (step && op_run && byte_out && sent != 2'd0) begin
       out_valid <= 1'b1;
-      out_count <= 3'd1;
+      out_count <= {1'b0, sent};
       out_end <= 1'b0;
-      out_byte <= byte_final;
+      out_pair <= sent_bytes;
     end else if (step && work_kind && !discard && phase == 3'd4 && !byte_ff) begin
       out_valid <= 1'b1;
       out_count <= 3'd1;
       out_end <= 1'b0;
-      out_byte <= byte_value;
+      out_pair <= {8'd0, byte_value};
     end else if (step && work_kind && !discard && phase == 3'd5) begin
       out_valid <= 1'b1;
       out_count <= 3'd0;
       out_end <= 1'b1;
-      out_byte <= 8'd0;
+      out_pair <= 16'd0;
     end else if (out_ready) begin
       out_valid <= 1'b0;
     end
