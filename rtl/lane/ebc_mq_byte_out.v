@@ -30,10 +30,6 @@ module ebc_mq_byte_out (
   reg [15:0] work_q2;
   reg [3:0]  work_s2;
   reg [4:0]  work_total;
-  reg        work_last;
-  reg [3:0]  work_plane;
-  reg [11:0] work_weight;
-  reg [15:0] work_interval;
 
   // code register and pending byte
   reg [27:0] code;
@@ -53,6 +49,12 @@ module ebc_mq_byte_out (
   reg [15:0] out_pair;
 
   assign out_bytes = {16'd0, out_pair};
+
+  // a pass end's fields are read from the step registers they load into, which only a held step rewrites
+  wire        work_last = work_q1[8];
+  wire [3:0]  work_plane = work_q1[7:4];
+  wire [11:0] work_weight = {work_q1[3:0], work_s1[3:0], work_q2[15:12]};
+  wire [15:0] work_interval = {work_q2[11:0], work_s2};
 
   wire emit_ready = ~out_valid | out_ready;
   wire step = work_valid & emit_ready;
@@ -150,10 +152,6 @@ module ebc_mq_byte_out (
       work_q2 <= op_data[19:4];
       work_s2 <= op_data[3:0];
       work_total <= {1'b0, op_data[23:20]} + {1'b0, op_data[3:0]};
-      work_last <= op_data[32];
-      work_plane <= op_data[31:28];
-      work_weight <= op_data[27:16];
-      work_interval <= op_data[15:0];
     end else if (step && op_run && byte_out && !single) begin
       work_q1 <= 16'd0;
       work_total <= remaining;
