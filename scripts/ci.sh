@@ -72,7 +72,7 @@ function_checks() {
 }
 
 # the lane's layout through global placement with its equivalence, constraints and taps of every level (the top is
-# synthesized against the lane's early views), then the model and the four-state reset check
+# synthesized against the lane's early views), then the model, the four-state reset check and the lane's unit benches
 flow_checks() {
   step lane-flow make ci-flow
   step lane-equivalence make ci-equiv
@@ -86,6 +86,8 @@ flow_checks() {
   step lane-floorplan-turned turned_macro_caught
   step model make model-test
   step xcheck make xcheck
+  step lane-unit bash tests/unit/run_lane.sh
+  step byte-stage bash tests/unit/run_byte_out.sh
 }
 
 # the three groups share no files, so they run side by side
@@ -95,7 +97,7 @@ flow_checks &
 wait
 
 # a step that printed no verdict counts as failed
-steps=14
+steps=16
 counted=$(wc -l <"$out/times.txt")
 passed=$(grep -c ' PASS ' "$out/times.txt")
 failed=$((steps - passed))
