@@ -39,7 +39,7 @@ python3 tests/unit/lane_vectors.py overflow "$WORK/overflow"
 run overflow "+cycle_limit=11500"
 run overflow "+gated +cut_delay=3000"
 python3 tests/unit/lane_vectors.py stall "$WORK/stall"
-run stall "+cycle_limit=13806 +held_limit=2340"
+run stall "+cycle_limit=12890 +held_limit=1424"
 run stall "+cycle_limit=11500"
 
 echo "$passed passed, $failed failed"
