@@ -9,8 +9,8 @@ the port behaviour in *Rasht-EBC interface*.
 Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset
 check of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and
 random block sets and the blocks of the ``overflow`` and ``stall`` cases, the clock always on or gated, cuts delayed and
-a core reset in mid-block), the coder testbench
-(``tests/unit/run_coder.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
+a core reset in mid-block), the coder testbench (``tests/unit/run_coder.sh``), the byte stage's testbench
+(``tests/unit/run_byte_out.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
 
 Review of the plan
 ------------------
@@ -31,7 +31,7 @@ Review of the plan
      - Word flags in registers skip empty words and passes, and columns without members are skipped inside a visited
        word. The specification derives a bound of 11,466 cycles without the byte stage (see S12).
      - ``workload`` through ``FIGURE block_cycles`` (11,448), and the lane testbench's worst-case set with a limit of
-       11,500 cycles (11,317 for this block, 11,446 for the block with 128 breaks in row 0)
+       11,500 cycles (11,317 for this block, 11,444 for the block with 128 breaks in row 0)
    * - R2
      - An MPS moves its context only if A renormalizes. Context 16 in state 1 moves with A = 0xB000 and stays with A =
        0xB800, so an A updated one stage late gives the next decision a wrong ``Qe``.
@@ -233,12 +233,14 @@ Review of later changes
      - ``overflow``, which checks the packets of blocks that end at ``n`` = 2,044, 2,045 and 2,052 and when
        ``status_error[2]`` rises, and the lane testbench's ``overflow`` set
    * - S12
-     - An operation of 15 shifts or more takes the byte stage two cycles. A block with 11,392 steps whose refinement
-       pass of plane 8 gives an LPS at state 45 in every 7 decisions (``stall``) holds the coder loop for 116 cycles
-       and takes 11,563 cycles, over the target of 11,500.
+     - An operation of 15 shifts or more took the byte stage two cycles. A block with 11,392 steps whose refinement
+       pass of plane 8 gives an LPS at state 45 in every 7 decisions (``stall``) held the coder loop for 116 cycles
+       and took 11,563 cycles, over the target of 11,500.
      - high
-     - None yet. The specification bounds the byte stage at 2,340 cycles a block, so the cycle bound is 13,806, and
-       the target holds only for blocks that it holds for 34 cycles or fewer.
-     - open
-     - the lane testbench's ``stall`` set, which fails its run against 11,500 cycles and passes its run against the
-       bound, and ``+test=zeros +case=stall`` at the top, which fails the busy limit with 11,565 cycles
+     - The byte stage makes up to two ``BYTEOUT`` calls a cycle, so an operation of fewer than 16 shifts takes one
+       cycle. The specification bounds the stage at 1,424 cycles a block, so the cycle bound is 12,890, and the target
+       holds for blocks that it holds for 34 cycles or fewer.
+     - fixed
+     - the lane testbench's ``stall`` set, 11,445 cycles with no held cycle, against the bound and the target, and
+       ``tests/unit/run_byte_out.sh``, which checks blocks and single steps against ``BYTEOUT``. The top-level run
+       ``+test=zeros +case=stall`` was not repeated.

@@ -402,16 +402,17 @@ The loop hands each step to the byte stage as one operation: the ``Qe`` to add t
 A pass end becomes an operation with its plane, ``W_k`` and the interval A for the flush. A queue of four operations
 lies between the two, and the loop stops while it is full.
 
-The byte stage applies both decisions of an operation to C and CT and performs at most one ``BYTEOUT`` a cycle, with
-carry and bit stuffing. An operation whose shifts leave seven or more after its ``BYTEOUT`` takes a second cycle, and
-more for larger shifts. The largest shift of one step is 30 (two LPS decisions with ``Qe`` = 0x0001), which takes four
-cycles. The extra cycles are rare: 3 in 352,892 steps of the workload blocks, whose largest shift in one step is 10, and
-78 in 35,689 steps of a set of rare symbols.
+The byte stage applies both decisions of an operation to C and CT and performs up to two ``BYTEOUT`` calls a cycle,
+with carry and bit stuffing. An operation ends in the cycle of its first call if fewer than 15 of its shifts remain
+after that call, so every operation of fewer than 16 shifts takes one cycle. Otherwise the stage makes the one call,
+keeps the rest of the operation and goes on with it in the next cycle. The largest shift of one step is 30 (two LPS
+decisions with ``Qe`` = 0x0001), which takes at most three cycles. The extra cycles are rare: none in 352,892 steps of
+the workload blocks, whose largest shift in one step is 10, and 3 in 35,689 steps of a set of rare symbols.
 
 Nothing else holds the byte stage while a block is coded. A carry is added to the held byte in the same cycle, and bit
-stuffing only reloads ``CT`` with 7 instead of 8. The ring takes a byte in every cycle: its buffer gains a word every
-four bytes and writes one into the SRAMs in every cycle, and under the start rule no drain read takes the SRAMs and no
-earlier block limits the room.
+stuffing only reloads ``CT`` with 7 instead of 8. The ring takes up to two bytes in every cycle: its buffer gains at
+most one word a transfer and writes one into the SRAMs in every cycle, and under the start rule no drain read takes
+the SRAMs and no earlier block limits the room.
 
 A pass end takes one cycle. The last pass end of a block flushes (``SETBITS`` and two ``BYTEOUT`` calls) in seven
 cycles. A pass end with ``n`` above 2,044, where ``L_k = n + 4`` would exceed 2,048, flushes in the same way, and the
@@ -559,20 +560,29 @@ proved in every detail, and the 20 cycles are an estimate.
 Byte stage cycles
 ~~~~~~~~~~~~~~~~~
 
-An operation takes one cycle, and one more for each of its ``BYTEOUT`` calls after which seven or more of its shifts
-remain. Its first ``BYTEOUT`` comes after at least one shift, since ``CT`` is at least 1, and each further one 7 or 8
-shifts later, so an operation with ``k`` added cycles shifts at least ``7k + 1`` times. A block that is not ended early
-makes at most 2,047 ``BYTEOUT`` calls before its flush, because its flushed length is at most 2,048 and the flush adds
-two. ``CT`` starts at 12 and is reloaded with at most 8, so the block's steps shift the code register at most 12 + 8 x
-2,046 + 7 = 16,387 times. The added cycles are therefore fewer than 16,387 / 7, at most 2,340, and the byte stage stops
-the loop for at most that many cycles of a block.
+An operation takes one cycle, and one more for each ``BYTEOUT`` call after which 15 or more of its shifts remain. Its
+first call comes after at least one shift, since ``CT`` is at least 1, and each further one 7 or 8 shifts later. Two
+reloads of 7 never follow each other, because the byte taken after an 0xFF is at most 0x8F. When ``B`` becomes 0xFF,
+the bits of C kept below it are less than 2^19 and A is less than 2^16, so the interval ends less than 2^19 + 2^16
+above the lowest bit of ``B``. Later intervals lie inside it, so at the next call, 8 shifts later, C is below 2^27 +
+2^24 and the byte C >> 20 is below 0x90. Two calls therefore span at least 15 shifts, and the stage never needs a third
+in one cycle.
 
-Blocks reach far less. An added cycle needs an operation of at least 8 shifts, which for a refinement step is an LPS in
-states 39 to 45 (``Qe`` of 0x0085 or less). A context climbs into those states only through MPS decisions that
-renormalize, and at such a small ``Qe`` an MPS renormalizes only with A close to 0x8000. The order of the section "Ring
-size" gives one LPS at state 45 in every 7 decisions. The block of the ``stall`` case has the step limit of 11,392 steps
-(128 breaks in row 0) and a refinement pass of plane 8 in that order. In the lane testbench its byte stage holds the
-loop for 116 cycles, and the block takes 11,563 cycles. The long block of the ``overflow`` case is held for 197 cycles.
+An operation with one added cycle shifts at least 16 times, and one with two at least 1 + 7 + 15 = 23 times. Three
+would need 1 + 7 + 8 + 15 = 31 shifts, more than a step makes. Every added cycle thus comes with at least 11.5 shifts.
+A block that is not ended early makes at most 2,047 ``BYTEOUT`` calls before its flush, because its flushed length is
+at most 2,048 and the flush adds two. ``CT`` starts at 12 and is reloaded with at most 8, so the block's steps shift the
+code register at most 12 + 8 x 2,046 + 7 = 16,387 times. The added cycles are therefore at most 16,387 x 2 / 23, that
+is 1,424, and the byte stage stops the loop for at most that many cycles of a block.
+
+Blocks reach far less. An added cycle needs a step of at least 16 shifts. One decision shifts at most 15 times, so both
+decisions of such a step renormalize, and one of them shifts 8 times or more, which is an LPS in states 39 to 45
+(``Qe`` of 0x0085 or less). A context climbs into those states only through MPS decisions that renormalize, and at such
+a small ``Qe`` an MPS renormalizes only with A close to 0x8000. The order of the section "Ring size" gives one LPS at
+state 45 in every 7 decisions. The block of the ``stall`` case has the step limit of 11,392 steps (128 breaks in row 0)
+and a refinement pass of plane 8 in that order. In the lane testbench its byte stage never holds the loop, and the
+block takes 11,445 cycles (116 held cycles and 11,563 cycles with one call a cycle). The long block of the
+``overflow`` case is not held either (197 cycles with one call a cycle).
 
 Bound
 ~~~~~
@@ -590,8 +600,8 @@ Bound
      - 20
      - argued above, estimate
    * - byte stage cycles that stop the loop
-     - 2,340
-     - bounded in "Byte stage cycles", 116 measured on the block of the ``stall`` case
+     - 1,424
+     - bounded in "Byte stage cycles", none measured on the block of the ``stall`` case
    * - ring waits
      - 0
      - start rule
@@ -600,24 +610,23 @@ Bound
      - measured 21 to 23: 8 cycles before the first step, the rest through the flush, the ring's last row and the
        recorder
    * - total
-     - 13,806
+     - 12,890
      -
 
-The bound is 13,806 cycles, 2,306 over the target. Without the byte stage it is 11,466, 34 below, so the target holds
-for a block whose byte stage stops the loop for at most 34 cycles. The workload's blocks are never held, since the queue
-absorbs their 3 added cycles in 352,892 steps. The block of the ``stall`` case misses the target by 63 cycles. The lane
-testbench fails it in its run against 11,500 cycles and passes it in its run against the bound of 13,806 cycles and
-2,340 held cycles. It also measures the three worst cases of the other parts with the clock always on. The block whose
-1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes 11,317 cycles, the block with one zero in every word
-11,318, and the block with 128 breaks in row 0, which reaches the step limit, 11,446. That is exactly its 11,423 entries
-plus 23, so no turnaround reached its coder. With the clock gated it takes 11,447. The workload run reports 11,448 as
-``FIGURE block_cycles``, counted from ``status_busy``.
+The bound is 12,890 cycles, 1,390 over the target. Without the byte stage it is 11,466, 34 below, so the target holds
+for a block whose byte stage stops the loop for at most 34 cycles. The workload's blocks make no added cycle. The lane
+testbench runs the block of the ``stall`` case against the bound of 12,890 cycles and 1,424 held cycles and against the
+target, and it meets both with 11,445 cycles. It also measures the three worst cases of the other parts with the clock
+always on. The block whose 1,024 magnitudes lie in 1,024 to 2,047 (20 empty passes) takes 11,317 cycles, the block with
+one zero in every word 11,318, and the block with 128 breaks in row 0, which reaches the step limit, 11,444. That is its
+11,423 entries plus 21, so no turnaround reached its coder. With the clock gated it takes 11,445. The workload run
+reported 11,448 as ``FIGURE block_cycles``, counted from ``status_busy``, with the byte stage of one call a cycle.
 
 The bound is not proved in these cases:
 
 * a block that the 2,048-byte rule ends early. Its block-end record comes at the flush, and the lane stays busy until
   the rest of its steps have passed the loop. That time is not timed against the bound. The long block of the
-  ``overflow`` case sends its block-end record after 11,446 cycles.
+  ``overflow`` case sends its block-end record after 11,247 cycles.
 * the turnaround estimate of 20 cycles, which rests on the argument above.
 
 Records and headers
