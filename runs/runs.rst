@@ -60,6 +60,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - 0
      - 0
      - die 108.324 x 90.180 um
+   * - :doc:`lane-06`
+     - 2026-12-25
+     - b6a2b1c
+     - detailed placement
+     - +94.7
+     - 0
+     - +13.5
+     - not run
+     - not run
+     - die 108.324 x 90.180 um, cells 3,831 um2 (53.1%)
    * - :doc:`top-01`
      - 2026-12-25
      - 18d6a93
