@@ -242,5 +242,5 @@ Review of later changes
        holds for blocks that it holds for 34 cycles or fewer.
      - fixed
      - the lane testbench's ``stall`` set, 11,445 cycles with no held cycle, against the bound and the target, and
-       ``tests/unit/run_byte_out.sh``, which checks blocks and single steps against ``BYTEOUT``. The top-level run
-       ``+test=zeros +case=stall`` was not repeated.
+       ``tests/unit/run_byte_out.sh``, which checks blocks and single steps against ``BYTEOUT``, and the top-level
+       run ``+test=zeros +case=stall``, which passes its busy limit of 11,500 cycles
