@@ -60,6 +60,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - 0
      - 0
      - die 108.324 x 90.180 um
+   * - :doc:`lane-05`
+     - 2026-12-25
+     - 1494e90
+     - GDS (top stopped at its floorplan)
+     - +29.3
+     - 0
+     - +10.4
+     - not read
+     - not run
+     - die 109.134 x 91.260 um, over the locked area
    * - :doc:`lane-06`
      - 2026-12-25
      - b6a2b1c
@@ -140,6 +150,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - 8,976 tracks over the router's reserve, none over the tracks
      - 0 router markers
      - die 473.040 x 219.780 um, 1,300 cells added and 569 resized
+   * - :doc:`top-07`
+     - 2026-12-25
+     - 679a57e
+     - GDS (both outlines), sign-off (narrowed)
+     - +52.4 base, +26.8 narrowed
+     - 0
+     - +10.0 base, +10.6 narrowed
+     - 13 base, 1,486 narrowed
+     - 0 router markers
+     - die 473.040 x 236.520 um and 473.040 x 219.780 um
 
 Cell counts
 -----------
