@@ -11,6 +11,8 @@ module ebc_tb;
   localparam int MAX_PACKET_BEATS = 1 << 17;
   localparam int MAX_ERRORS = 20;
   localparam int BLOCK_CYCLE_LIMIT = 11500;
+  localparam int MAX_BLOCKS = MAX_STREAM / BLOCK_BEATS;
+  localparam int MAX_LANE_BLOCKS = 16;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -81,6 +83,7 @@ module ebc_tb;
   int packet_count = 0;
   int round_packet_count = 0;
   int block_count = 0;
+  int block_first [0:MAX_BLOCKS-1];
   int packet_start [0:MAX_BUDGETS-1];
   int packet_budget [0:MAX_BUDGETS-1];
   int packets_before_budget [0:MAX_BUDGETS];
@@ -218,6 +221,7 @@ module ebc_tb;
   int busy_starts [0:LANES-1];
   int busy_max = 0;
   int busy_blocks = 0;
+  int busy_length [0:LANES-1][0:MAX_LANE_BLOCKS-1];
   real first_packet_end = 0.0;
   real last_packet_end = 0.0;
   int round_packets_ended = 0;
@@ -299,7 +303,10 @@ module ebc_tb;
       if (!in_config && !block_open && stream_mem[beat][65]) begin
         in_config = 1'b1;
       end
-      if (!in_config) begin
+      if (!in_config && !block_open) begin
+        if (block_count < MAX_BLOCKS) begin
+          block_first[block_count] = beat;
+        end
         block_open = 1'b1;
       end
       if (stream_mem[beat][64]) begin
@@ -355,6 +362,9 @@ module ebc_tb;
         end
         busy_run[lane]++;
       end else if (busy_run[lane] > 0) begin
+        if (busy_starts[lane] <= MAX_LANE_BLOCKS) begin
+          busy_length[lane][busy_starts[lane] - 1] = busy_run[lane];
+        end
         if (busy_run[lane] > BLOCK_CYCLE_LIMIT) begin
           fail($sformatf("lane %0d was busy for %0d cycles, over the bound of %0d", lane, busy_run[lane],
                          BLOCK_CYCLE_LIMIT));
@@ -1018,6 +1028,51 @@ module ebc_tb;
     end else begin
       $display("status_error[2] rose %0d core cycles after lane 0's first busy interval ended",
                overflow_seen_cycle - lane0_end_cycle);
+    end
+    compare_twins();
+  endtask
+
+  // the same block coded in two lanes of one round must keep both busy for the same number of cycles, since the
+  // start rule leaves nothing else in a lane's coding time. Only for cases without configuration packets, where
+  // block n goes to lane n % LANES
+  task automatic compare_twins();
+    int pairs;
+    pairs = 0;
+    wait_core(64);
+    for (int first = 0; first < block_count && first < MAX_BLOCKS; first++) begin
+      for (int second = first + 1; second < block_count && second / LANES == first / LANES; second++) begin
+        bit same;
+        int round;
+        int cycles [0:1];
+        same = 1'b1;
+        for (int beat = 0; beat < BLOCK_BEATS; beat++) begin
+          if (stream_mem[block_first[first] + beat] !== stream_mem[block_first[second] + beat]) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          round = first / LANES;
+          if (round >= MAX_LANE_BLOCKS || busy_starts[first % LANES] <= round ||
+              busy_starts[second % LANES] <= round) begin
+            fail($sformatf("no busy time of lanes %0d and %0d in round %0d", first % LANES, second % LANES,
+                           round + 1));
+          end else begin
+            cycles[0] = busy_length[first % LANES][round];
+            cycles[1] = busy_length[second % LANES][round];
+            pairs++;
+            if (cycles[0] != cycles[1]) begin
+              fail($sformatf("the same block kept lane %0d busy for %0d cycles and lane %0d for %0d in round %0d",
+                             first % LANES, cycles[0], second % LANES, cycles[1], round + 1));
+            end else begin
+              $display("round %0d: lanes %0d and %0d busy for %0d cycles with the same block",
+                       round + 1, first % LANES, second % LANES, cycles[0]);
+            end
+          end
+        end
+      end
+    end
+    if (pairs == 0) begin
+      fail("no two lanes code the same block in one round");
     end
   endtask
 

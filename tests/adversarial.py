@@ -252,6 +252,19 @@ def overflow_block():
     return Builder(nested_planes('OOONNNN', (0, 4)), paired_planes={TOP - 3, TOP - 2}).build()
 
 
+def late_cleanup_block():
+    """A block that the 2,048-byte rule ends in its last refinement pass while its last cleanup pass still codes.
+
+    The last coefficient in scan order and its three neighbours before it stay zero, so that coefficient has no
+    significant neighbour in any significance propagation pass and is coded in every cleanup pass. With those four
+    out of the refinement passes, a plan weight of 50 still ends the last refinement pass at n = 2,047.
+    """
+    first_plane = nested_planes('OOONNNN', (0, 4))
+    for row, column in ((SIZE - 2, SIZE - 2), (SIZE - 2, SIZE - 1), (SIZE - 1, SIZE - 2), (SIZE - 1, SIZE - 1)):
+        first_plane[row * SIZE + column] = -1
+    return Builder(first_plane, paired_planes={TOP - 3, TOP - 2}, weight=50).build()
+
+
 def ending_at(words, byteouts):
     """the block with bit 0 cleared in its last coefficients in scan order, so that its last refinement pass ends after
     exactly byteouts BYTEOUT calls"""

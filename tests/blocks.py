@@ -37,6 +37,14 @@ def row_zero_breaks(rng):
     return words
 
 
+def third_column(rng):
+    words = [0] * 1024
+    for row in range(SIZE):
+        for column in range(2, SIZE, 4):
+            words[index(row, column)] = signed(rng, rng.randrange(1024, 2048))
+    return words
+
+
 def dense(rng, planes=11, top=None):
     if top is None:
         top = rng.randrange(planes - 1, 15)

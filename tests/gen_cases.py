@@ -217,10 +217,18 @@ def overflow():
     case.block(adversarial.ending_at(long, 2044))
     for _ in range(LANES - 2):
         case.block(blocks.smooth(rng, 8))
-    for first in (adversarial.ending_at(long, 2045), blocks.dense(rng, top=10)):
+    dense = blocks.dense(rng, top=10)
+
+    # lane 1 codes a block ended in its last refinement pass whose last cleanup pass still codes a coefficient, and
+    # lanes 3 and 4 share a block whose cleanup passes keep the modeler as busy as the coder, so that the testbench
+    # can compare their busy times. Every smooth block is still drawn, so that the other blocks keep their content.
+    replaced = {(1, 1): adversarial.late_cleanup_block(), (2, 3): blocks.third_column(blocks.generator(114))}
+    replaced[(2, 4)] = replaced[(2, 3)]
+    for round_, first in ((1, adversarial.ending_at(long, 2045)), (2, dense)):
         case.block(first)
-        for _ in range(LANES - 1):
-            case.block(blocks.smooth(rng, 8))
+        for lane in range(1, LANES):
+            smooth = blocks.smooth(rng, 8)
+            case.block(replaced.get((round_, lane), smooth))
     case.budgets = [totals[0] for totals in case.totals()]
     return case
 
