@@ -13,7 +13,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=idle", "+test=outage", "+test=zeros", "+test=config", "+test=budgets",
-                 "+test=backpressure", "+test=core_reset", "+test=link_reset", "+test=resets", "+test=unequal"]
+                 "+test=backpressure", "+test=core_reset", "+test=link_reset", "+test=resets", "+test=unequal",
+                 "+test=zeros +case=wide"]
   },
   "spec": "doc/specification.rst",
   "model": "model/*.py",

@@ -3,7 +3,7 @@
 import math
 
 from model.lane import SIZE, Block, State, cell
-from model.mq import CONTEXT_MR, CONTEXT_RL, CONTEXT_UNI, STATES, initial_contexts
+from model.mq import CONTEXT_MR, CONTEXT_RL, CONTEXT_UNI, STATES, Encoder, initial_contexts
 
 TOP = 10
 PLANES = 11
@@ -294,3 +294,71 @@ def stall_block():
         else:
             first_plane[index] = TOP - 2 if row % 4 == 3 else TOP
     return Builder(first_plane, paired_planes={TOP - 3, TOP - 2}).build()
+
+
+def wide_step_block():
+    """A block with one step whose two LPS decisions shift 18 times with 1 bit left in the counter.
+
+    Row 0 of every column becomes significant in the top plane, except for the odd columns of the last two stripes,
+    whose row 0 coefficients train sign context 9 with positive signs. Rows 2 and 3 then give zero coding context 0
+    two decisions a column in every cleanup pass. In plane 0 one negative coefficient in row 2 meets context 0 at
+    state 44 and sign context 9 at state 4, so its step shifts 13 and 5 times and leaves 17 shifts after the first
+    BYTEOUT.
+    """
+    words = [0] * (SIZE * SIZE)
+    for stripe in range(SIZE // 4):
+        for column in range(SIZE):
+            if stripe < 6 or column % 2 == 0:
+                words[4 * stripe * SIZE + column] = 1 << TOP
+    words[(4 * 3 + 2) * SIZE + 30] = 0x8001
+    return words
+
+
+
+
+def weight_three_block():
+    """A block whose refinement pass of plane 9 has weight 3 and level 11, one above what weight 1 gives.
+
+    Behind wide_step_block() in the same lane its pass end is the lane's 11,633rd step entry, so it is written to entry
+    16 of the step FIFO from slot 0. A budget one byte above T(11) cuts the block right after that pass.
+    """
+    words = [0] * (SIZE * SIZE)
+    for row, column, word in ((4, 11, 0x0628), (5, 25, 0x82D6), (19, 20, 0x0096), (22, 7, 0x04E3), (30, 3, 0x0400)):
+        words[row * SIZE + column] = word
+    return words
+
+
+class CountingEncoder(Encoder):
+    """the reference encoder, counting the shifts of its renormalizations"""
+
+    def __init__(self):
+        super().__init__()
+        self.shifts = 0
+
+    def renormalize(self):
+        while True:
+            self.a = (self.a << 1) & 0xFFFF
+            self.c <<= 1
+            self.ct -= 1
+            self.shifts += 1
+            if self.ct == 0:
+                self.byte_out()
+            if self.a & 0x8000:
+                break
+
+
+def widest_step(words, plane_limit=PLANES):
+    """most shifts left after the first BYTEOUT of any two-decision step of the block"""
+    encoder = CountingEncoder()
+    widest = 0
+    for entry in Block(words, plane_limit, ring=1 << 20).steps():
+        if entry >> 17:
+            continue
+        counter = encoder.ct
+        encoder.shifts = 0
+        encoder.encode((entry >> 11) & 31, (entry >> 10) & 1)
+        if (entry >> 16) & 1:
+            encoder.encode((entry >> 5) & 31, (entry >> 4) & 1)
+            if encoder.shifts >= counter:
+                widest = max(widest, encoder.shifts - counter)
+    return widest

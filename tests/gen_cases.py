@@ -243,7 +243,18 @@ def stall():
     return case
 
 
-CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall)
+def wide():
+    case = Case('wide')
+    for block in (adversarial.wide_step_block(), adversarial.weight_three_block()):
+        case.block(block)
+        for _ in range(LANES - 1):
+            case.block(blocks.zero())
+    totals = case.totals()
+    case.budgets = [totals[0][0], totals[1][11] + 1]
+    return case
+
+
+CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall, wide)
 
 
 def main():

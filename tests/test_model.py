@@ -9,6 +9,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 
+import adversarial  # noqa: E402
 import blocks  # noqa: E402
 import gen_cases  # noqa: E402
 from model import trace  # noqa: E402
@@ -297,6 +298,14 @@ def test_cases(compare):
             if case.name == 'stall':
                 steps = sum(len(item.steps) for item in top.blocks[0].passes)
                 check('stall most steps', steps == 11392 and not top.blocks[0].overflow, steps)
+            if case.name == 'wide':
+                widest = adversarial.widest_step(top.blocks[0].words)
+                check('wide step of 15 shifts after its first byte out', widest >= 15, widest)
+                second = top.blocks[8]
+                entries = sum(1 for _ in top.blocks[0].steps()) + sum(len(item.steps) + 1 for item in second.passes[:3])
+                check('wide pass end of weight 3 in FIFO entry 16', second.passes[2].weight == 3 and entries % 32 == 17,
+                      entries)
+                check('wide cut after that pass', packets[1].cuts[0].passes == 3, packets[1].cuts[0])
         check('workload eleven planes', all(len(block.passes) == 31 for block in run(
             gen_cases.workload().beats, [])[0].blocks))
 
