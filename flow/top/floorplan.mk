@@ -21,11 +21,9 @@ export POST_FLOORPLAN_TCL = $(LEVEL_DIR)../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)regions.tcl
 # records enter the spine at their lanes' columns, so each lane's slots sit under its column, and
-# the shared row stage, the sums and the assembler lie between the last two columns, on the way east.
-# Each reset synchronizer is kept at its reset pin, because the flow holds test_mode at 0 and never
-# times the bypass that shift mode runs from the pin to the registers
-export TOP_SPINE_UNITS = 0.0 *ingress* *config* *distributor* *core_reset_sync* | lanes u_rate_ctrl.gen_lane@.* | \
-  0.68 *rate_ctrl* *status* | 0.80 *assembler* | 1.0 *link_fifo* *budget_cdc* *pkt_* *budget_ready* *link_reset_sync*
+# the shared row stage, the sums and the assembler lie between the last two columns, on the way east
+export TOP_SPINE_UNITS = 0.0 *ingress* *config* *distributor* | lanes u_rate_ctrl.gen_lane@.* | \
+  0.68 *rate_ctrl* *status* | 0.80 *assembler* | 1.0 *link_fifo* *budget_cdc* *pkt_* *budget_ready*
 export TOP_REGION_DENSITY = 0.6
 export TOP_REGION_DEPTH = 12
 export MACRO_PLACE_HALO = 1.0 1.0
