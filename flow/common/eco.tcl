@@ -23,6 +23,12 @@ if {[env_var_exists_and_non_empty POST_CTS_EXTRA_SDC]} {
   read_sdc $::env(POST_CTS_EXTRA_SDC)
 }
 set_propagated_clock [all_clocks]
+
+# the flow holds test_mode at 0 and so never times the reset bypass that shift mode runs from the raw reset pin.
+# Its bound of 1,250 ps is the same in both modes, so the bypass is timed and repaired here with test_mode free.
+if {[llength [get_ports -quiet test_mode]] > 0} {
+  unset_case_analysis [get_ports test_mode]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $from/6_final.spef
