@@ -101,31 +101,32 @@ Review of the plan
      - One registered drain bus for each lane row. The spine is sized by its routing, 815 wires across its middle at
        25 wires a um (35.10 um narrowed, 51.84 um base), and west and east pins lie in the band that is spine in both
        outlines.
-     - runs top-04, whose narrowed global route is over the router's reserve on 2,085 tracks but over the real tracks
-       nowhere, and top-06, which routes the narrowed outline to GDS with no router marker. The pin-position check
-       (``make own-pins``) finds the 166 west and east pins in place and the 54 south pins in order, and sign-off's
-       frozen check keeps every pin's edge and order against the base. The narrowed spine still misses timing (setup
-       -146.8 ps and 394 slew misses in run top-06).
+     - runs top-07, which lays the spine out by where the records enter it, and top-08, whose narrowed global route is
+       over the router's reserve on 2,488 tracks but over the real tracks nowhere, and which routes and signs off both
+       outlines (narrowed setup +17.3 ps and hold +9.5 ps). The pin-position check (``make own-pins``) finds the 166
+       west and east pins in place and the 54 south pins in order, and sign-off's frozen check keeps every pin's edge
+       and order against the base.
    * - R11
      - The SRAMs alone draw 120 mW. With one feed point a bump the top's drop is about 2.5%, over a 2.0% share.
      - high
      - The 3% is shared as 0.5% in a lane and 2.5% at the top, and each bump feeds the M9 straps along its 16 um pad.
        The lanes draw 33.9 mW each against the 19 mW of the estimate, so the top has M7 straps every 5.4 um and M8
        and M9 straps 1.8 um wide every 6 um, and the lane has M5 straps every 2.7 um.
-     - sign-off IR with the bump map as sources: 0.37% in the lane (run lane-04), 1.29% on VDD and 1.22% on VSS in the
-       base top (top-05), and 1.49% and 1.38% in the narrowed top (top-06).
+     - sign-off IR with the bump map as sources, in the release run of top-08: 0.36% in the lane, 1.29% on VDD and
+       1.22% on VSS in the base top, and 1.49% and 1.39% in the narrowed top.
    * - R12
      - A root gate and lane tree of about 300 ps and a trunk of about 150 ps leave about 450 ps unshared. OCV, the
        lane's skew and corner drift alone come to about 101 ps.
      - medium
      - A trunk to the middle of the spine and an H-tree to the lanes make most of each path common. The 100 ps are split
-       as 25 lane, 20 top tree, 40 OCV, 10 corner drift and 5 reserve. Measured on the base top of top-05 at SS, they
-       are 11.6 lane, 28.4 between the lanes' roots and 55.7 at the top's registers, 48.8 OCV and 7.4 drift, for a
-       skew of 109.2 ps (67.0 ps at FF). The latest sinks are rate-controller registers behind the top's clock gates.
-       The lane's skew is the spread of its sinks' arrivals without derates (11.6 ps at SS). The 50.5, 13.0 and
-       11.8 ps of earlier records are other measures, named in *Rasht-EBC specification*, section Clock tree and skew.
-     - flat timing (``make own-flat-timing``) over all 46,554 sinks at SS and FF, which fails the base top by 9.2 ps
-       and the narrowed top of top-06 at 224.4 ps, so the row stays open
+       as 25 lane, 20 top tree, 40 OCV, 10 corner drift and 5 reserve. Measured on the base top of top-08 at SS, the
+       spread without derates is 10.9 ps in a lane, 14.5 ps between the lanes' roots and 38.4 ps at the top's
+       registers, with 47.8 ps from the derates and 3.3 ps of drift between the corners, for a skew of 85.8 ps. The
+       latest sinks are rate-controller registers behind the top's clock gates. The lane's skew is the spread of its
+       sinks' arrivals without derates (10.9 ps at SS). The 50.5, 13.0 and 11.8 ps of earlier records are other
+       measures, named in *Rasht-EBC specification*, section Clock tree and skew.
+     - flat timing (``make own-flat-timing``) over every ``core_clk`` sink of both routed outlines of top-08 at SS and
+       FF: 85.8 ps in both, within the 100 ps
 
 Review of later changes
 -----------------------

@@ -1137,19 +1137,19 @@ H-tree and 300 ps of root gate and lane tree that the other does not share.
    * - lane's own skew
      - 25
      - between sinks of one lane, after its root gate
-     - 11.6 and 10.0
+     - 10.9 and 8.6
    * - top tree
      - 20
      - between lane clock pins and spine groups, with the lanes' insertion matched
-     - 28.4 and 24.8 between the lanes' roots, 55.7 and 37.2 at the top's registers
+     - 14.5 and 8.6 between the lanes' roots, 38.4 and 22.9 at the top's registers
    * - OCV on the paths not common
      - 40
      - 5% of about 400 ps on each of two paths
-     - 48.8 and 27.1
+     - 47.8 and 26.9
    * - corner drift
      - 10
      - change between SS and FF of the mismatch between the lane's cell-dominated tree and the top's wire-dominated tree
-     - 7.4
+     - 3.3
    * - reserve
      - 5
      -
@@ -1157,7 +1157,7 @@ H-tree and 300 ps of root gate and lane tree that the other does not share.
    * - total
      - 100
      -
-     - 109.2 and 67.0
+     - 85.8 and 50.3
 
 The sinks of ``core_clk`` are the clock pins of its registers, those behind clock gates included, and the clock pins
 of the SRAMs: 4,720 in each lane and 8,794 at the top. A sink's arrival is the propagated arrival of the rising clock
@@ -1176,12 +1176,12 @@ SS and FF of the lanes' mean arrival less the mean arrival at the top's register
 arrivals differ even without derates, because the ASAP7 libraries give input pins a range of capacitance and the early
 analysis takes its lower end. That difference counts as OCV.
 
-The measured column is the base top of run top-05 with the lane as routed for lane-04. Its skew is over the limit at
-SS. The latest sinks are rate-controller registers of the top behind clock gates, and the earliest are lane registers
-behind the lane's root gate. The narrowed top of run top-06 has a skew of 224.4 ps (SS) and 166.9 ps (FF).
+The measured column is the base top of run top-08. The latest sinks are rate-controller registers of the top, and
+the earliest are rate-controller registers of another lane column or lane registers. The narrowed top of the same run
+has a skew of 85.8 ps (SS) and 43.0 ps (FF).
 
 Earlier run records give other figures for the lane's skew, which measure other things. In the measure above the lane
-alone has 11.6 ps at SS and 10.0 ps at FF, the same as the worst of its eight copies in the base top.
+alone has 10.9 ps at SS and 8.6 ps at FF, the same as the worst of its eight copies in the base top.
 
 .. list-table::
    :header-rows: 1

@@ -160,6 +160,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - 13 base, 1,486 narrowed
      - 0 router markers
      - die 473.040 x 236.520 um and 473.040 x 219.780 um
+   * - :doc:`top-08`
+     - 2026-12-25
+     - 1a6cdd0
+     - GDS and sign-off (both outlines)
+     - +41.8 base, +17.3 narrowed
+     - 0
+     - +9.9 base, +9.5 narrowed
+     - 24 base, 2,488 narrowed
+     - 0 router markers
+     - die 473.040 x 236.520 um and 473.040 x 219.780 um
 
 Cell counts
 -----------
