@@ -24,7 +24,7 @@ ebc_top,exceptions,24
 ebc_top,hold_slack_ns,0.009911
 ebc_top,max_delays_ns,1.25
 ebc_top,period_ns,1.25
-ebc_top,power_mw,8.44749
+ebc_top,power_mw,280.046
 ebc_top,setup_slack_ns,0.0418
 ebc_top,synth_cells,27071
 ebc_top,timed_endpoints,38802
@@ -39,7 +39,7 @@ ebc_top_narrow,exceptions,24
 ebc_top_narrow,hold_slack_ns,0.009468
 ebc_top_narrow,max_delays_ns,1.25
 ebc_top_narrow,period_ns,1.25
-ebc_top_narrow,power_mw,8.33849
+ebc_top_narrow,power_mw,279.937
 ebc_top_narrow,setup_slack_ns,0.017304
 ebc_top_narrow,synth_cells,27071
 ebc_top_narrow,timed_endpoints,38802
