@@ -212,3 +212,39 @@ The project's own checks, run on the same build:
 
 The own checks ran once more at the end of the release run, with the same build.
 
+Hand-off
+--------
+
+``make handoff`` on the release run's build (with the own checks' power outputs) wrote every level's views and
+reports, each Liberty corner in a session of its own::
+
+   PASS handoff ebc_lane: ... (worst setup +73.1 ps, hold +11.9 ps over both modes and three corners, drop VDD 0.36%, VSS 0.32%)
+   PASS handoff ebc_top: ... (worst setup +28.9 ps, hold +10.1 ps over both modes and three corners, drop VDD 1.29%, VSS 1.22%)
+   PASS handoff ebc_top_narrow: ... (worst setup +4.3 ps, hold +10.0 ps over both modes and three corners, drop VDD 1.49%, VSS 1.39%)
+
+Timing of the narrowed outline (``reports/timing.txt``, in ps, each corner on its own SPEF)::
+
+   mode   corner    setup WNS       TNS  failing   hold WNS       TNS  failing
+   func   slow           +4.3       0.0        0      +26.2       0.0        0
+   func   typical      +279.0       0.0        0      +19.4       0.0        0
+   func   fast         +369.9       0.0        0      +10.0       0.0        0
+   shift  slow          +38.1       0.0        0      +26.2       0.0        0
+     func slow setup +4.3 core_clk u_rate_ctrl.row[274]$_DFF_P_/QN -> u_rate_ctrl.topup_diff[119]$_DFF_P_/D
+
+Static drop of each rail (``reports/ir.txt``), both outlines::
+
+   ebc_top         VDD 1.290 %  9.03 mV  worst gen_lane[3].u_lane    VSS 1.220 %  8.54 mV  worst gen_lane[7].u_lane
+   ebc_top_narrow  VDD 1.494 % 10.50 mV  worst gen_lane[7].u_lane    VSS 1.386 %  9.70 mV  worst gen_lane[6].u_lane
+
+Idle power of the standard cells (``reports/idle_power.txt``, typical corner; the SRAMs are left out, so no figure
+rests on their typical-only views)::
+
+   run         top mW  lane mW   chip mW   share      (narrowed outline)
+   workload     8.363    6.800    62.763  100.0%
+   idle         8.180    0.065     8.700   13.9%
+   outage       8.180    0.065     8.700   13.9%
+
+The base outline's idle and outage share is 14.0%. The clock latencies in the integration notes were generated again
+from these views (``scripts/integration_tables.py``): ``core_clk`` reaches the registers in 393 to 453 ps (base) and
+397 to 457 ps (narrowed) at SS. The IR and power figures rest on the SRAMs' typical views and are estimates.
+
