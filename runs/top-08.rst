@@ -210,7 +210,8 @@ The project's own checks, run on the same build:
    PASS idle power ebc_top_narrow: standard cells idle 13.9%, outage 13.9% of the workload's 62.763 mW (limit 15%, top routed, extracted wires)
    PASS latency: worst 4 cycles over 4 packets (limit 16)
 
-The own checks ran once more at the end of the release run, with the same build.
+These ran on the release run's build while its sign-off went on. ``make signoff`` runs them again at its end, and
+that second pass had not finished when this record was written.
 
 Hand-off
 --------
