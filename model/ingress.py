@@ -19,8 +19,8 @@ def read_stream(path):
     return beats
 
 
-def write_beat(beat):
-    return '%x%016x' % ((beat.user << 1) | beat.last, beat.data)
+def write_beat(beat, pace=0):
+    return '%x%016x' % ((pace << 2) | (beat.user << 1) | beat.last, beat.data)
 
 
 def block_beats(words):

@@ -194,6 +194,7 @@ module ebc_tb;
   int stream_index = 0;
   int stall_left = 0;
   int stall_index = -1;
+  int paced_index = -1;
   int coef_transfers = 0;
   real last_progress = 0.0;
 
@@ -260,6 +261,7 @@ module ebc_tb;
     end
     path = {"tests/cases/", name, "/status.hex"};
     $readmemh(path, status_mem);
+    load_bounds(name);
     final_error = status_mem[0][2:0];
     allowed_error = status_mem[1][2:0];
     final_idle = status_mem[2][0];
@@ -386,6 +388,7 @@ module ebc_tb;
     if (!core_rst_n) begin
       if (core_fall_edges >= 1) begin
         stream_index = 0;
+        paced_index = -1;
         stall_index = -1;
         stall_left = 0;
       end
@@ -405,9 +408,7 @@ module ebc_tb;
         stall_left = stall_length(stream_index);
       end
       valid = stream_on && stream_index < stream_count && stall_left == 0;
-      if (coef_gap_percent > 0 && pick(random_core, 0, 99) < coef_gap_percent) begin
-        valid = 1'b0;
-      end
+      valid = paced(valid, coef_gap_percent > 0 && pick(random_core, 0, 99) < coef_gap_percent);
       if (stream_garbage) begin
         coef_tvalid <= pick(random_core, 0, 3) != 0;
         coef_tdata <= {step_random(random_core), step_random(random_core)};
@@ -433,6 +434,64 @@ module ebc_tb;
       end
     end
   end
+
+  // beats paced by the case: flag 4 of a stream.hex line holds the beat back for exactly one cycle, and flag 8 lets
+  // no random gap come before it
+  function automatic bit paced(input bit valid, input bit gap);
+    logic [3:0] flags;
+    if (!valid) begin
+      return 1'b0;
+    end
+    flags = stream_mem[stream_index % MAX_STREAM][67:64];
+    if (flags[2] && paced_index != stream_index) begin
+      paced_index = stream_index;
+      return 1'b0;
+    end
+    return flags[2] || flags[3] || !gap;
+  endfunction
+
+  // busy time of chosen blocks against a bound from the modeler's cycles: one line of busy.hex a block, as lane,
+  // busy interval of that lane counted from the core reset, and cycles; the list ends at the first zero line
+  logic [31:0] bound_mem [0:LANES*MAX_LANE_BLOCKS-1];
+  int bound_count = 0;
+
+  task automatic load_bounds(input string name);
+    string path;
+    int handle;
+    path = {"tests/cases/", name, "/busy.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return;
+    end
+    $fclose(handle);
+    foreach (bound_mem[index]) begin
+      bound_mem[index] = '0;
+    end
+    $readmemh(path, bound_mem);
+    while (bound_count < LANES * MAX_LANE_BLOCKS && bound_mem[bound_count] != '0) begin
+      bound_count++;
+    end
+  endtask
+
+  task automatic check_bounds();
+    for (int index = 0; index < bound_count; index++) begin
+      int lane;
+      int interval;
+      int bound;
+      lane = bound_mem[index][31:28];
+      interval = bound_mem[index][27:20];
+      bound = bound_mem[index][19:0];
+      if (busy_starts[lane] <= interval) begin
+        fail($sformatf("lane %0d has no busy interval %0d to hold to its bound", lane, interval));
+      end else if (busy_length[lane][interval] > bound) begin
+        fail($sformatf("lane %0d was busy for %0d cycles in interval %0d, over its bound of %0d", lane,
+                       busy_length[lane][interval], interval, bound));
+      end else begin
+        $display("lane %0d busy for %0d cycles in interval %0d, bound %0d", lane, busy_length[lane][interval],
+                 interval, bound);
+      end
+    end
+  endtask
 
   // stalls at chosen points of a tile load
   function automatic int stall_length(input int index);
@@ -819,6 +878,7 @@ module ebc_tb;
         fail($sformatf("lane %0d was busy %0d times, for %0d blocks", lane, busy_starts[lane], status_mem[3 + lane]));
       end
     end
+    check_bounds();
   endtask
 
   task automatic start_traffic();
