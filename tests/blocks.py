@@ -96,3 +96,9 @@ def random_block(rng):
 
 def generator(seed):
     return random.Random(seed)
+
+
+def bottom_stripe():
+    words = zero()
+    words[index(30, 17)] = 0x07FF
+    return words

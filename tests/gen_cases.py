@@ -8,11 +8,16 @@ sys.path.insert(0, HERE)
 
 import adversarial  # noqa: E402
 import blocks  # noqa: E402
+from busy_bound import busy_bound  # noqa: E402
 from model.ingress import Beat, ConfigWord, block_beats, config_beats, parse, write_beat  # noqa: E402
 from model.top import LANES, THRESHOLDS, Top, cut_table, header_length, run  # noqa: E402
 
 CASES = os.path.join(HERE, 'cases')
 H = header_length()
+
+# pacing of a beat by the testbench: one idle cycle before it, or no random one
+HELD = 1
+STEADY = 2
 
 
 class Case:
@@ -20,12 +25,17 @@ class Case:
         self.name = name
         self.beats = []
         self.budgets = []
+        self.pacing = {}
+        self.bounds = []
 
     def block(self, words):
         self.beats += block_beats(words)
 
     def config(self, *words):
         self.beats += config_beats(list(words))
+
+    def pace(self, beat, pace):
+        self.pacing[beat] = pace
 
     def totals(self):
         top = Top()
@@ -40,13 +50,19 @@ class Case:
         directory = os.path.join(CASES, self.name)
         os.makedirs(directory, exist_ok=True)
         packet_beats = [beat for packet in packets for beat in packet.beats()]
-        write_lines(os.path.join(directory, 'stream.hex'), [write_beat(beat) for beat in self.beats])
+        write_lines(os.path.join(directory, 'stream.hex'),
+                    [write_beat(beat, self.pacing.get(number, 0)) for number, beat in enumerate(self.beats)])
         write_lines(os.path.join(directory, 'budgets.hex'), ['%04x' % budget for budget in self.budgets])
         write_lines(os.path.join(directory, 'packets.hex'),
                     ['%02x%x%016x' % (beat.keep, (beat.user << 1) | beat.last, beat.data) for beat in packet_beats])
         write_lines(os.path.join(directory, 'counts.hex'),
                     ['%08x' % count for count in (len(self.beats), len(self.budgets), len(packet_beats))])
         write_lines(os.path.join(directory, 'status.hex'), status_lines(self.beats, top))
+        bound_path = os.path.join(directory, 'busy.hex')
+        if self.bounds:
+            write_lines(bound_path, ['%x%02x%05x' % bound for bound in self.bounds])
+        elif os.path.exists(bound_path):
+            os.remove(bound_path)
         return top, packets
 
 
@@ -249,8 +265,28 @@ def wide():
         case.block(block)
         for _ in range(LANES - 1):
             case.block(blocks.zero())
+
+    # Lane 0 alone in two flushed rounds. The first block is ended by the 2,048-byte rule with a cleanup pass still to
+    # code. The second loads while the first codes and is held back one cycle before its last beat, and the FLUSH
+    # and the next block follow it with no gap, so the next block is offered while lane 0's load side is idle
+    # mid-load and both of its buffers are taken.
+    case.block(adversarial.late_cleanup_block())
+    case.config((0x03, 0))
+    case.block(blocks.smooth(blocks.generator(115), 8))
+    case.pace(len(case.beats) - 1, HELD)
+    case.config((0x03, 0))
+    case.pace(len(case.beats) - 1, STEADY)
+    case.pace(len(case.beats), STEADY)
+
+    # a block whose only coefficient lies in the bottom stripe, timed against the bound of the modeler's cycles
+    bottom = blocks.bottom_stripe()
+    case.block(bottom)
+    for _ in range(LANES - 1):
+        case.block(blocks.zero())
+    case.bounds = [(0, 4, busy_bound(bottom))]
+
     totals = case.totals()
-    case.budgets = [totals[0][0], totals[1][11] + 1]
+    case.budgets = [totals[0][0], totals[1][11] + 1] + [totals[number][0] for number in (2, 3, 4)]
     return case
 
 

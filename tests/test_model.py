@@ -11,6 +11,7 @@ sys.path.insert(0, HERE)
 
 import adversarial  # noqa: E402
 import blocks  # noqa: E402
+from busy_bound import significance_mask  # noqa: E402
 import gen_cases  # noqa: E402
 from model import trace  # noqa: E402
 from model.decoder import check_block, decode_block, decode_packet  # noqa: E402
@@ -306,6 +307,13 @@ def test_cases(compare):
                 check('wide pass end of weight 3 in FIFO entry 16', second.passes[2].weight == 3 and entries % 32 == 17,
                       entries)
                 check('wide cut after that pass', packets[1].cuts[0].passes == 3, packets[1].cuts[0])
+                ended = top.blocks[16]
+                check('wide block ended with its last cleanup pass to code', ended.overflow and ended.recorded == 29,
+                      ended.recorded)
+                bottom = top.blocks[18]
+                masks = [len(significance_mask(bottom.words, item.plane)) for item in bottom.passes
+                         if item.kind == lane.SIGNIFICANCE]
+                check('wide bottom block reads stripe 7 alone', masks == [8] * 10, masks)
         check('workload eleven planes', all(len(block.passes) == 31 for block in run(
             gen_cases.workload().beats, [])[0].blocks))
 
