@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Reachable fill levels of the step FIFO, from the modeler's push side.
-
-The search covers every state of the registers that decide how full the FIFO gets: its count, the push register, the
-number of entries in the step stage, the bubble after a five-entry column and the registered room. In every cycle the
-column in evaluation may have any number of entries from 0 to 5 and the coder may pop or not, so the search covers
-more than any block can give. A pass start may also clear the bubble in any cycle.
-"""
 import sys
 from collections import deque
 
@@ -13,7 +6,10 @@ DEPTH = 32
 MARGIN = 14
 
 
+# state: FIFO count, push register, step stage entries, bubble, registered room
 def successors(state):
+    # any column of 0 to 5 entries and any pop, in every cycle, and a pass start that may clear the bubble at any
+    # time, so the search covers more than a block can give
     count, push, slots, bubble, room = state
     for entries in range(6):
         for pop in (0, 1) if count else (0,):
