@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspa
 
 from model.ingress import blocks_with_limits, parse, read_stream  # noqa: E402
 from model.lane import MARGIN, Block, Pass, decision  # noqa: E402
-from model.mq import Encoder  # noqa: E402
+from model.mq import STATES, Encoder  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'cases')
 
@@ -79,6 +79,61 @@ def rare_symbols(generator):
     return steps
 
 
+def held_steps(generator, bursts):
+    """Bursts of five steps whose two decisions are both an LPS at a low Qe, so the byte stage takes an added cycle
+    for most of them and the queue fills while the coder fires in every cycle."""
+    encoder = Encoder()
+    steps = []
+    fillers = [18, 17, 0, 16]
+    pool = list(range(1, 16))
+
+    def qe(context):
+        return STATES[encoder.index[context]][0]
+
+    def add(first, bit, second=None, bit2=0):
+        encoder.encode(first, bit)
+        if second is not None:
+            encoder.encode(second, bit2)
+        steps.append(decision(first, bit, second, bit2))
+
+    # MPS decisions in the filler contexts take the interval down to just above 0x8000 without a renormalization, so
+    # the next MPS of the context in training renormalizes and moves it up the table after a few decisions
+    def train(targets):
+        pending = []
+        for context, level in targets:
+            while encoder.index[context] < level:
+                while encoder.a >= 0x8000 + qe(context):
+                    fits = [filler for filler in fillers
+                            if encoder.a - qe(filler) >= 0x8000 and qe(filler) > qe(context)]
+                    chosen = max(fits, key=qe) if fits else context
+                    pending.append((chosen, encoder.mps[chosen]))
+                    encoder.encode(chosen, encoder.mps[chosen])
+                pending.append((context, encoder.mps[context]))
+                encoder.encode(context, encoder.mps[context])
+        while pending:
+            if len(pending) > 1 and pending[0][0] != pending[1][0]:
+                steps.append(decision(*pending[0], *pending[1]))
+                del pending[:2]
+            else:
+                steps.append(decision(*pending.pop(0)))
+
+    train([(16, 5)])
+    for _ in range(bursts):
+        contexts = generator.sample(pool, 12)
+        firsts = contexts[:5]
+        seconds = contexts[5:10]
+        behind = contexts[10:]
+        levels = generator.sample([40, 41, 42, 43, 44], 5)
+        train([(context, 43) for context in firsts] + list(zip(seconds, levels)))
+        add(behind[0], encoder.mps[behind[0]])
+        for first, second in zip(firsts, seconds):
+            add(first, 1 - encoder.mps[first], second, 1 - encoder.mps[second])
+        add(behind[0], encoder.mps[behind[0]], 18, generator.randrange(2))
+        add(behind[1], encoder.mps[behind[1]], generator.choice(fillers[1:]), generator.randrange(2))
+        add(18, generator.randrange(2), behind[0], encoder.mps[behind[0]])
+    return steps
+
+
 def at_limit(generator):
     """Passes that end with exactly 2,044 byte outs (length 2,048, recorded) and then 2,045 (ended)."""
     steps = context_pairs(generator, 12000, [18, 12], 0.5)
@@ -122,6 +177,13 @@ def blocks_for(name, seed):
         yield block_from_passes(passes)
         yield block_from_words(dense_words(generator, 0, 0x800))
         yield block_from_passes(at_limit(generator))
+    elif name == 'held':
+        for _ in range(2):
+            steps = held_steps(generator, 6)
+            third = len(steps) // 3
+            yield block_from_passes([synthetic_pass(9, steps[:third], 12),
+                                     synthetic_pass(8, steps[third:2 * third], 30),
+                                     synthetic_pass(8, steps[2 * third:], 5)])
     elif name == 'workload':
         for words, limit in blocks_with_limits(parse(read_stream(os.path.join(CASES, name, 'stream.hex')))):
             yield block_from_words(words, limit)
@@ -136,7 +198,7 @@ def record_word(record):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('set', choices=('blocks', 'contexts', 'overflow', 'workload'))
+    parser.add_argument('set', choices=('blocks', 'contexts', 'overflow', 'held', 'workload'))
     parser.add_argument('directory')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()

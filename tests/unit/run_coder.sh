@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD:-build/unit/coder}
 mkdir -p "$build"
 
-sets=${SETS:-"contexts overflow blocks workload"}
+sets=${SETS:-"contexts overflow blocks held workload"}
 for name in $sets; do
   python3 tests/unit/coder_vectors.py "$name" "$build/$name" > "$build/$name.txt"
 done

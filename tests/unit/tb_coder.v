@@ -118,6 +118,7 @@ module tb_coder;
   integer decision_steps = 0;
   integer extra_cycles = 0;
   integer loop_stalls = 0;
+  integer held_second = 0;
   integer ring_stalls = 0;
   integer near_boundary = 0;
   integer forwarded = 0;
@@ -134,6 +135,11 @@ module tb_coder;
       end
       if (coder.loaded && coder.queue_full) begin
         loop_stalls <= loop_stalls + 1;
+      end
+      // a forwarded state replaces the held one, so those cycles do not count
+      if (coder.loaded && coder.queue_full && !coder.loaded_kind && coder.loaded_two && !coder.forward21
+          && !coder.forward22) begin
+        held_second <= held_second + 1;
       end
       if (out_valid && !out_ready) begin
         ring_stalls <= ring_stalls + 1;
@@ -273,7 +279,8 @@ module tb_coder;
     end
     $display("FIGURE cycles %0d steps %0d decision_steps %0d extra_cycles %0d loop_stalls %0d ring_stalls %0d",
              cycles, step_count, decision_steps, extra_cycles, loop_stalls, ring_stalls);
-    $display("FIGURE forwarded_steps %0d near_boundary_mps %0d", forwarded, near_boundary);
+    $display("FIGURE forwarded_steps %0d near_boundary_mps %0d held_second_qe %0d", forwarded, near_boundary,
+             held_second);
     if (errors == 0) begin
       $display("PASS %0s", directory);
     end else begin
