@@ -88,6 +88,7 @@ flow_checks() {
   step xcheck make xcheck
   step lane-unit bash tests/unit/run_lane.sh
   step byte-stage bash tests/unit/run_byte_out.sh
+  step coder-unit bash tests/unit/run_coder.sh
 }
 
 # the three groups share no files, so they run side by side
@@ -97,7 +98,7 @@ flow_checks &
 wait
 
 # a step that printed no verdict counts as failed
-steps=16
+steps=17
 counted=$(wc -l <"$out/times.txt")
 passed=$(grep -c ' PASS ' "$out/times.txt")
 failed=$((steps - passed))
