@@ -142,8 +142,8 @@ figures are from its whole sign-off in the first recording run, whose layout is 
      - 517,281 um
      - 505,294 um
 
-Release run
------------
+Release runs
+------------
 
 ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6`` in a clean checkout of commit cccca78, whose recorded figures
 are those above, rebuilt every layout exactly (the narrowed outline's final DEF is identical byte for byte) and gave::
@@ -157,7 +157,7 @@ are those above, rebuilt every layout exactly (the narrowed outline's final DEF 
 The tops' recording runs had been made with ``--only`` in an output folder of their own, where the power check found
 no run of the lane and counted the top's own cells alone. In the release run each lane counts with the 33.95 mW of its
 own run. Every other recorded figure agrees. The power figure was recorded again with the lanes' runs in place
-(``signoff run --record --only power``), and a release run on that record was not made in this session.
+(``signoff run --record --only power``) in commit ae3f578.
 
 Figures of the release run that the recording runs did not give:
 
@@ -210,8 +210,21 @@ The project's own checks, run on the same build:
    PASS idle power ebc_top_narrow: standard cells idle 13.9%, outage 13.9% of the workload's 62.763 mW (limit 15%, top routed, extracted wires)
    PASS latency: worst 4 cycles over 4 packets (limit 16)
 
-These ran on the release run's build while its sign-off went on. ``make signoff`` runs them again at its end, and
-that second pass had not finished when this record was written.
+These ran on the release run's build while its sign-off went on.
+
+The second release run, the same command in a clean checkout of commit 4b7b360 with an empty build folder, signs off
+every level. Its final DEF of the lane and of both outlines and the base's final netlist are identical byte for byte
+to those of the first, and its figures are those above. Its last sign-off verdict came 2 hours and 8 minutes after the
+start::
+
+   SIGNOFF PASS ebc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ebc_top_narrow: 31 passed; not applicable: antenna, rebuilt, faults
+   figures (ebc_top_narrow): power_mw=279.94 setup_slack_ns=0.017304 hold_slack_ns=0.009468 synth_cells=27071
+
+The project's own checks that ``make signoff`` runs after the sign-off gave the same lines as above, all PASS, and the
+whole command took 2 hours and 49 minutes. The scan check prints its line for the base and the narrowed netlist under
+the one name ``ebc_top``. The four-state reset check is not part of ``make signoff``; CI runs it.
 
 Hand-off
 --------
