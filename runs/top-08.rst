@@ -258,7 +258,8 @@ rests on their typical-only views)::
    idle         8.180    0.065     8.700   13.9%
    outage       8.180    0.065     8.700   13.9%
 
-The base outline's idle and outage share is 14.0%. The clock latencies in the integration notes were generated again
+The base outline's idle and outage share is 14.0%. ``make handoff`` on the build of the second release run (commit
+4b7b360) passed again for every level with the same three lines. The clock latencies in the integration notes were generated again
 from these views (``scripts/integration_tables.py``): ``core_clk`` reaches the registers in 393 to 453 ps (base) and
 397 to 457 ps (narrowed) at SS. The IR and power figures rest on the SRAMs' typical views and are estimates.
 
