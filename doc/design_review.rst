@@ -8,8 +8,8 @@ the port behaviour in *Rasht-EBC interface*.
 
 Runs named in code font are runs of the top-level testbench. The other checks named below are the four-state reset
 check of the top (``make xcheck``), the lane testbench (``tests/unit/run_lane.sh``, with its worst-case, mixed and
-random block sets and the blocks of the ``overflow`` and ``stall`` cases, the clock always on or gated, cuts delayed and
-a core reset in mid-block), the coder testbench (``tests/unit/run_coder.sh``), the byte stage's testbench
+random block sets, the blocks of the ``overflow`` and ``stall`` cases and a set that watches the modeler's busy flag,
+the clock always on or gated, cuts delayed and a core reset in mid-block), the coder testbench (``tests/unit/run_coder.sh``), the byte stage's testbench
 (``tests/unit/run_byte_out.sh``), the model's test (``tests/test_model.py``) and the layout runs of the run records.
 
 Review of the plan

@@ -8,7 +8,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, 'tests'))
 
+import adversarial  # noqa: E402
 import blocks as shapes  # noqa: E402
+import busy_search  # noqa: E402
 from model.ingress import block_beats, blocks_with_limits, parse, read_stream  # noqa: E402
 from model.lane import Block  # noqa: E402
 
@@ -57,6 +59,13 @@ def blocks_for(name, seed):
         yield from case_blocks('overflow', (0, 1, 8, 16))
     elif name == 'stall':
         yield from case_blocks('stall', (0,))
+    elif name == 'busy':
+        # the long block and the block with one zero corner of overflow, ended at n = 2,045 and 2,046, then the
+        # search's block with rows 29 to 31 held at zero in the last 16 columns, whole
+        for words, limit in case_blocks('overflow', (0, 9)):
+            for byteouts in (2045, 2046):
+                yield adversarial.ending_at(words, byteouts), limit
+        yield busy_search.build(busy_search.BAND), 11
     else:
         raise SystemExit('unknown set ' + name)
 
@@ -68,7 +77,7 @@ def record_word(record):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random', 'overflow', 'stall'))
+    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random', 'overflow', 'stall', 'busy'))
     parser.add_argument('directory')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()

@@ -42,5 +42,10 @@ python3 tests/unit/lane_vectors.py stall "$WORK/stall"
 run stall "+cycle_limit=12890 +held_limit=1424"
 run stall "+cycle_limit=11500"
 
+# the overflow case's long block and its block with one zero corner, ended at n = 2,045 and 2,046, with the modeler's
+# busy flag watched while the ring refuses bytes
+python3 tests/unit/lane_vectors.py busy "$WORK/busy"
+run busy "+busy_monitor +cycle_limit=11500"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -191,6 +191,70 @@ module tb_lane;
     end
   end
 
+  // modeler busy flag against its push register term alone, while the ring refuses bytes
+  reg     busy_monitor = 1'b0;
+  integer busy_refused = 0;
+  integer busy_differ = 0;
+  integer busy_differ_all = 0;
+  integer modeler_passes = 0;
+  integer coder_passes = 0;
+  integer dropped_pass = -1;
+  integer last_done = 0;
+  integer done_before = 0;
+  integer pad_cycle = 0;
+  integer monitored = 0;
+  integer done_cycles [0:63];
+  wire    pushed_busy = dut.u_modeler.pushed_count != 3'd0;
+
+  always @(posedge clk) begin
+    if (busy_monitor) begin
+      if (dut.block_start) begin
+        modeler_passes = 0;
+        coder_passes = 0;
+        dropped_pass = -1;
+        pad_cycle = 0;
+      end
+      if (dut.pass_done) begin
+        done_cycles[modeler_passes] = cycles;
+        modeler_passes = modeler_passes + 1;
+        done_before = last_done;
+        last_done = cycles;
+      end
+
+      if (dut.modeler_busy != pushed_busy) begin
+        busy_differ_all = busy_differ_all + 1;
+      end
+
+      // the first pass end past the 2,048-byte rule, as the coder counts its bytes
+      if (dut.pass_valid) begin
+        if (dropped_pass < 0 && dut.pass_bytes > 12'd2044) begin
+          dropped_pass = coder_passes;
+        end
+        coder_passes = coder_passes + 1;
+      end
+
+      if (dut.backend_stalled) begin
+        busy_refused = busy_refused + 1;
+        if (dut.modeler_busy != pushed_busy) begin
+          busy_differ = busy_differ + 1;
+        end
+        if (pad_cycle == 0) begin
+          pad_cycle = cycles;
+        end
+      end
+      if (rec_valid && rec_end) begin
+        $display("block %0d: the modeler ended its last pass %0d cycles after the pass before", monitored,
+                 last_done - done_before);
+        if (pad_cycle != 0 && dropped_pass >= 0) begin
+          $display("block %0d: ring refused bytes %0d cycles after the end of pass %0d and %0d after that of pass %0d",
+                   monitored, pad_cycle - done_cycles[dropped_pass], dropped_pass, pad_cycle - last_done,
+                   modeler_passes - 1);
+        end
+        monitored = monitored + 1;
+      end
+    end
+  end
+
   // cut and drain every block in order once its end record is out
   integer drained = 0;
   integer byte_index;
@@ -254,6 +318,7 @@ module tb_lane;
 
   initial begin
     gated = $test$plusargs("gated");
+    busy_monitor = $test$plusargs("busy_monitor");
     if (!$value$plusargs("dir=%s", directory)) begin
       directory = "build/lane";
     end
@@ -342,6 +407,11 @@ module tb_lane;
     end
     $display("FIGURE block_cycles %0d", most_cycles);
     $display("FIGURE byte_stage_held %0d", most_held);
+    if (busy_monitor) begin
+      $display("FIGURE busy_refused_cycles %0d", busy_refused);
+      $display("FIGURE busy_forms_differ %0d", busy_differ);
+      $display("FIGURE busy_forms_differ_all %0d", busy_differ_all);
+    end
     $display("clock enabled in %0d of %0d cycles", enabled, cycles);
     if (errors == 0) begin
       $display("PASS %0s", directory);
