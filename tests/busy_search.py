@@ -181,6 +181,7 @@ def full_specs():
     shapes_held += [('%d corner%s' % (count, 's' if count > 1 else ''), corners(count)) for count in (1, 2, 4)]
     shapes_held += [('%d edge holes' % count, edge_holes(count)) for count in (2, 4)]
     shapes_held += [('band of %d columns' % columns, bottom_band(columns)) for columns in (8, 12, 16, 20, 24)]
+    shapes_held += [('rows 28 to 31 of 11 columns', rectangle(28, SIZE - 11, 4, 11))]
     for weight in (40, 60, 100):
         for name, zeros in shapes_held:
             specs.append(dict(group='zeros', name='weight %d, %s' % (weight, name), weight=weight, zeros=zeros))
