@@ -10,6 +10,10 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-
   rtl/common/ebc_clock_gate.v rtl/lane/*.v sim/macros/*.v tests/unit/tb_lane.v > "$WORK/build.log" 2>&1 ||
   { tail -n 20 "$WORK/build.log"; exit 1; }
 
+# the busy set's blocks take the longest to write, so they are written while the other sets run
+python3 tests/unit/lane_vectors.py busy "$WORK/busy" > "$WORK/busy_vectors.log" 2>&1 &
+busy_vectors=$!
+
 passed=0
 failed=0
 run() {
@@ -42,9 +46,9 @@ python3 tests/unit/lane_vectors.py stall "$WORK/stall"
 run stall "+cycle_limit=12890 +held_limit=1424"
 run stall "+cycle_limit=11500"
 
-# the overflow case's long block and its block with one zero corner, ended at n = 2,045 and 2,046, with the modeler's
-# busy flag watched while the ring refuses bytes
-python3 tests/unit/lane_vectors.py busy "$WORK/busy"
+# the overflow case's long block and its block with one zero corner, ended at n = 2,045 and 2,046, and the busy
+# search's band block, with the modeler's busy flag watched
+wait $busy_vectors || { cat "$WORK/busy_vectors.log"; exit 1; }
 run busy "+busy_monitor +cycle_limit=11500"
 
 echo "$passed passed, $failed failed"

@@ -195,7 +195,10 @@ module tb_lane;
   reg     busy_monitor = 1'b0;
   integer busy_refused = 0;
   integer busy_differ = 0;
-  integer busy_differ_all = 0;
+  integer refinement_cycles = 0;
+  integer refinement_open = 0;
+  integer last_start = 0;
+  reg [63:0] last_open = 64'd0;
   integer modeler_passes = 0;
   integer coder_passes = 0;
   integer dropped_pass = -1;
@@ -205,6 +208,7 @@ module tb_lane;
   integer monitored = 0;
   integer done_cycles [0:63];
   wire    pushed_busy = dut.u_modeler.pushed_count != 3'd0;
+  wire    busy_open = (dut.modeler_busy != pushed_busy) & !dut.modeler_blocked;
 
   always @(posedge clk) begin
     if (busy_monitor) begin
@@ -221,8 +225,19 @@ module tb_lane;
         last_done = cycles;
       end
 
-      if (dut.modeler_busy != pushed_busy) begin
-        busy_differ_all = busy_differ_all + 1;
+      // cycles in which a refused byte would stop the lane with the push register term alone
+      if (dut.u_modeler.pass_running && dut.u_modeler.kind == 2'd1) begin
+        refinement_cycles = refinement_cycles + 1;
+        if (busy_open) begin
+          refinement_open = refinement_open + 1;
+        end
+      end
+      if (dut.pass_start && dut.pass_last) begin
+        last_start = cycles;
+        last_open = 64'd0;
+      end
+      if (dut.u_modeler.last && busy_open && cycles - last_start < 64) begin
+        last_open[63 - (cycles - last_start)] = 1'b1;
       end
 
       // the first pass end past the 2,048-byte rule, as the coder counts its bytes
@@ -245,6 +260,7 @@ module tb_lane;
       if (rec_valid && rec_end) begin
         $display("block %0d: the modeler ended its last pass %0d cycles after the pass before", monitored,
                  last_done - done_before);
+        $display("block %0d: cycles of the last pass open to a stop, from its start: %b", monitored, last_open);
         if (pad_cycle != 0 && dropped_pass >= 0) begin
           $display("block %0d: ring refused bytes %0d cycles after the end of pass %0d and %0d after that of pass %0d",
                    monitored, pad_cycle - done_cycles[dropped_pass], dropped_pass, pad_cycle - last_done,
@@ -410,7 +426,8 @@ module tb_lane;
     if (busy_monitor) begin
       $display("FIGURE busy_refused_cycles %0d", busy_refused);
       $display("FIGURE busy_forms_differ %0d", busy_differ);
-      $display("FIGURE busy_forms_differ_all %0d", busy_differ_all);
+      $display("FIGURE busy_refinement_cycles %0d", refinement_cycles);
+      $display("FIGURE busy_refinement_open %0d", refinement_open);
     end
     $display("clock enabled in %0d of %0d cycles", enabled, cycles);
     if (errors == 0) begin
