@@ -305,15 +305,49 @@ def wide_step_block():
     state 44 and sign context 9 at state 4, so its step shifts 13 and 5 times and leaves 17 shifts after the first
     BYTEOUT.
     """
+    words = row_zero_words()
+    words[(4 * 3 + 2) * SIZE + 30] = 0x8001
+    return words
+
+
+def row_zero_words():
+    """row 0 of every column significant in the top plane, except for the odd columns of the last two stripes"""
     words = [0] * (SIZE * SIZE)
     for stripe in range(SIZE // 4):
         for column in range(SIZE):
             if stripe < 6 or column % 2 == 0:
                 words[4 * stripe * SIZE + column] = 1 << TOP
-    words[(4 * 3 + 2) * SIZE + 30] = 0x8001
     return words
 
 
+# (row, column, word) in place of those of row_zero_words()
+QUEUE_CHANGES = (
+    (0, 1, 0x0420), (0, 4, 0x0440), (0, 28, 0x0420), (0, 30, 0x0401), (4, 5, 0x0402), (4, 17, 0x0480),
+    (4, 23, 0x04C0), (4, 25, 0x0401), (4, 28, 0x0410), (8, 2, 0x0440), (8, 4, 0x0420), (8, 8, 0x0402),
+    (8, 17, 0x0408), (8, 20, 0x0411), (8, 21, 0x0401), (8, 29, 0x0401), (8, 31, 0x0404), (12, 2, 0x0480),
+    (12, 4, 0x0420), (12, 6, 0x0402), (12, 7, 0x0402), (12, 10, 0x0480), (12, 19, 0x0480), (12, 24, 0x0420),
+    (12, 26, 0x0480), (16, 3, 0x0402), (16, 5, 0x0420), (16, 6, 0x0440), (16, 19, 0x0410), (16, 22, 0x0410),
+    (16, 26, 0x0420), (18, 12, 0x8001), (18, 27, 0x8010), (19, 14, 0x0001), (19, 29, 0x0010), (20, 4, 0x0444),
+    (20, 6, 0x04A1), (20, 11, 0x0480), (20, 17, 0x0410), (20, 18, 0x0420), (20, 19, 0x0500), (20, 24, 0x0580),
+    (20, 27, 0x0500), (24, 14, 0x0420), (24, 18, 0x0441), (28, 22, 0x0402), (28, 24, 0x0402), (30, 3, 0x0020),
+    (30, 14, 0x8100), (31, 4, 0x0004),
+)
+
+
+def queue_block():
+    """A block whose byte stage fills the coder's operation queue twice.
+
+    Rows 2 and 3 train zero coding context 0 as in wide_step_block(), and the refinement bits of row 0 steer the
+    interval and the counter. In planes 8, 5, 4 and 0 a coefficient in row 2 or 3 becomes significant with a zero
+    coding LPS at state 43 to 45 and a sign decision that renormalizes, 16 or 17 shifts with 1 bit left in the
+    counter. Each of these steps takes one more byte stage cycle, and the loop fires in every cycle from the first to
+    the last, so the queue is full after the third and the fourth. Both steps held there code a positive sign, the MPS
+    of sign context 9, so that the loop subtracts their second Qe. QUEUE_CHANGES comes from tests/queue_search.py.
+    """
+    words = row_zero_words()
+    for row, column, word in QUEUE_CHANGES:
+        words[row * SIZE + column] = word
+    return words
 
 
 def weight_three_block():

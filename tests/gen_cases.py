@@ -261,9 +261,10 @@ def stall():
 
 def wide():
     case = Case('wide')
-    for block in (adversarial.wide_step_block(), adversarial.weight_three_block()):
-        case.block(block)
-        for _ in range(LANES - 1):
+    for coded in ((adversarial.wide_step_block(), adversarial.queue_block()), (adversarial.weight_three_block(),)):
+        for block in coded:
+            case.block(block)
+        for _ in range(LANES - len(coded)):
             case.block(blocks.zero())
 
     # Lane 0 alone in two flushed rounds. The first block is ended by the 2,048-byte rule with a cleanup pass still to

@@ -13,6 +13,7 @@ import adversarial  # noqa: E402
 import blocks  # noqa: E402
 from busy_bound import significance_mask  # noqa: E402
 import gen_cases  # noqa: E402
+import queue_search  # noqa: E402
 from model import trace  # noqa: E402
 from model.decoder import check_block, decode_block, decode_packet  # noqa: E402
 from model.ingress import block_beats, read_stream  # noqa: E402
@@ -310,6 +311,9 @@ def test_cases(compare):
                 ended = top.blocks[16]
                 check('wide block ended with its last cleanup pass to code', ended.overflow and ended.recorded == 29,
                       ended.recorded)
+                found, held, _ = queue_search.analyse(top.blocks[1].words)
+                check('wide queue filled twice, each time on a step of two decisions',
+                      len(held) == 2 and all(found[number].entry >> 16 == 1 for number in held), held)
                 bottom = top.blocks[18]
                 masks = [len(significance_mask(bottom.words, item.plane)) for item in bottom.passes
                          if item.kind == lane.SIGNIFICANCE]
