@@ -66,6 +66,8 @@ def blocks_for(name, seed):
             for byteouts in (2045, 2046):
                 yield adversarial.ending_at(words, byteouts), limit
         yield busy_search.build(busy_search.BAND), 11
+    elif name == 'queue':
+        yield from case_blocks('wide', (1,))
     else:
         raise SystemExit('unknown set ' + name)
 
@@ -77,7 +79,7 @@ def record_word(record):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random', 'overflow', 'stall', 'busy'))
+    parser.add_argument('set', choices=('worst', 'bound', 'mixed', 'random', 'overflow', 'stall', 'busy', 'queue'))
     parser.add_argument('directory')
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()

@@ -51,5 +51,10 @@ run stall "+cycle_limit=11500"
 wait $busy_vectors || { cat "$WORK/busy_vectors.log"; exit 1; }
 run busy "+busy_monitor +cycle_limit=11500"
 
+# a block whose byte stage fills the operation queue, so that the loop waits with a step of two decisions
+python3 tests/unit/lane_vectors.py queue "$WORK/queue"
+run queue "+cycle_limit=11500 +queue_probe +queue_full_least=2"
+run queue "+gated +queue_probe +queue_full_least=2"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -160,6 +160,19 @@ module tb_lane;
     end
   end
 
+  // operation queue probe
+  integer queue_full_cycles = 0;
+  integer queue_most = 0;
+
+  always @(posedge clk) begin
+    if (clk_en && dut.u_coder.queue_full) begin
+      queue_full_cycles = queue_full_cycles + 1;
+    end
+    if (dut.u_coder.u_queue.count > queue_most) begin
+      queue_most = dut.u_coder.u_queue.count;
+    end
+  end
+
   always @(posedge clk) begin
     cycles = cycles + 1;
     coding_before <= status_coding;
@@ -402,6 +415,7 @@ module tb_lane;
   // finish
   integer cycle_limit;
   integer held_limit;
+  integer queue_full_least;
 
   initial begin
     wait (checking);
@@ -421,6 +435,10 @@ module tb_lane;
       errors = errors + 1;
       $display("the byte stage held the loop for %0d cycles of a block, more than %0d", most_held, held_limit);
     end
+    if ($value$plusargs("queue_full_least=%d", queue_full_least) && queue_full_cycles < queue_full_least) begin
+      errors = errors + 1;
+      $display("the operation queue was full in %0d cycles, fewer than %0d", queue_full_cycles, queue_full_least);
+    end
     $display("FIGURE block_cycles %0d", most_cycles);
     $display("FIGURE byte_stage_held %0d", most_held);
     if (busy_monitor) begin
@@ -428,6 +446,10 @@ module tb_lane;
       $display("FIGURE busy_forms_differ %0d", busy_differ);
       $display("FIGURE busy_refinement_cycles %0d", refinement_cycles);
       $display("FIGURE busy_refinement_open %0d", refinement_open);
+    end
+    if ($test$plusargs("queue_probe")) begin
+      $display("FIGURE queue_full_cycles %0d", queue_full_cycles);
+      $display("FIGURE queue_most %0d", queue_most);
     end
     $display("clock enabled in %0d of %0d cycles", enabled, cycles);
     if (errors == 0) begin
