@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Search of the reference model for a legal block that fills the coder's operation queue.
-
-The block starts from the rows of adversarial.row_zero_words(). From plane 8 down, each plane takes the best of a
-number of random trials, each of which sets a few refinement bits of row 0 and breaks one zero coding run in rows 2
-or 3. Trials are ranked by the byte stage cycles they add up to that plane, then by the states of zero coding context
-0 and sign context 9. A step that the queue model holds is made a step of two decisions, with its sign the MPS of
-context 9, so that its second Qe is used.
-"""
+"""Search of the reference model for a legal block that fills the coder's operation queue."""
 
 import argparse
 import os
@@ -140,6 +133,9 @@ def rank(words, plane):
 
 
 def search(first_plane, trials, seed):
+    """Each plane keeps the best of its random trials, ranked by the byte stage cycles added so far and then by the
+    states of zero coding context 0 and sign context 9. A trial sets a few refinement bits of row 0 and makes one
+    coefficient of rows 2 and 3 significant."""
     rng = random.Random(seed)
     words = row_zero_words()
     row_zero = [index for index in range(SIZE * SIZE) if words[index]]
