@@ -250,9 +250,12 @@ grt-top-narrow: place-top-narrow
 include $(ROOT)/tools/sim.mk
 include $(ROOT)/tools/equiv.mk
 
-.PHONY: model-test ci
+.PHONY: model-test formal ci
 model-test:
 	cd $(ROOT) && python3 tests/test_model.py
+
+formal:
+	$(ROOT)/tests/formal/run.sh
 
 ci:
 	bash $(ROOT)/scripts/ci.sh

@@ -1,0 +1,23 @@
+prep -top modeler_pass
+flatten
+techmap t:$shiftx t:$bmux t:$demux
+opt -fast
+setundef -zero
+
+memory_nordff
+async2sync
+chformal -assume -early
+formalff -setundef -clk2ff -ff2anyinit
+chformal -live -fair -cover -remove
+opt_clean
+setundef -undriven -anyseq
+opt -full
+techmap
+opt -fast
+memory_map -formal
+formalff -clk2ff -ff2anyinit
+simplemap
+dffunmap
+aigmap
+opt_clean
+write_aiger -I -B -zinit -map model.aim model.aig

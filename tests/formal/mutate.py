@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+# name: (source, module, [(line, text on that line, replacement), ...])
+MUTATIONS = {
+    # sign-off lane mutant 23: left_sigma[3] stuck at 1 in the negative left test of row 3
+    "context_left": ("rtl/lane/ebc_context.v", "ebc_context", [
+        (100, "wire left_negative = left_sigma[row] & left_sign[row];",
+         "wire left_negative = ((row == 3) ? 1'b1 : left_sigma[row]) & left_sign[row];"),
+    ]),
+    # not equivalent: left_sign[3] stuck at 1, so a positive left neighbour of row 3 counts as negative
+    "context_left_sign": ("rtl/lane/ebc_context.v", "ebc_context", [
+        (100, "wire left_negative = left_sigma[row] & left_sign[row];",
+         "wire left_negative = left_sigma[row] & ((row == 3) ? 1'b1 : left_sign[row]);"),
+    ]),
+    # sign-off top mutant 94: pass_start stuck at 1 as the load condition of kind, so kind loads in every cycle and
+    # the other pass registers keep their condition
+    "modeler_pass": ("rtl/lane/ebc_modeler.v", "ebc_modeler", [
+        (48, "kind <= pass_kind;", ""),
+        (52, "end", "end\n    if (core_rst_n) begin\n      kind <= pass_kind;\n    end"),
+    ]),
+}
+
+
+def mutate(name, output):
+    source, module, edits = MUTATIONS[name]
+    lines = (ROOT / source).read_text().splitlines(keepends=True)
+    for line, before, after in edits:
+        if before not in lines[line - 1]:
+            sys.exit(f"{source}:{line} no longer holds '{before}'")
+        lines[line - 1] = lines[line - 1].replace(before, after, 1)
+    text = "".join(lines)
+
+    # the copy gets a module name of its own, so both can be read into one design
+    text, renamed = re.subn(rf"\bmodule\s+{module}\b", f"module {module}_mutant", text)
+    if renamed != 1:
+        sys.exit(f"{source}: module {module} not found once")
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("name", choices=sorted(MUTATIONS))
+    parser.add_argument("output", type=pathlib.Path)
+    arguments = parser.parse_args()
+    mutate(arguments.name, arguments.output)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,83 @@
+#!/bin/sh
+# Runs every proof and exits 1 unless all end PASS. With --bad it runs the variants that must fail instead, and
+# exits 1 unless all end FAIL.
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work="$root/build/formal"
+
+expect=PASS
+runs="context_left:proof modeler_sign:proof modeler_pass:proof"
+if [ "${1:-}" = "--bad" ]; then
+  expect=FAIL
+  runs="context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule modeler_pass:free_fields"
+fi
+
+mkdir -p "$work/runs"
+for mutation in context_left context_left_sign modeler_pass; do
+  python3 "$here/mutate.py" $mutation "$work/mutants/$mutation.v" || exit 1
+done
+
+# the pass-register miter is proved by 2-step induction in ABC, with a base case of four frames
+modeler_pass() {
+  task=$1
+  run="$work/runs/modeler_pass_$task"
+  rm -rf "$run"
+  mkdir -p "$run"
+  define=""
+  check="bmc3 -F 4; ind -F 2"
+  if [ "$task" = free_fields ]; then
+    define="-D FREE_FIELDS"
+    check="bmc3 -F 12"
+  fi
+  (cd "$run" && yosys -ql model.log -p "read_slang --top modeler_pass $define \
+      $root/rtl/lane/ebc_lane_ctrl.v $root/rtl/lane/ebc_modeler.v $work/mutants/modeler_pass.v \
+      $root/rtl/lane/ebc_window.v $root/rtl/lane/ebc_context.v $root/rtl/lane/ebc_member.v \
+      $here/modeler_pass.sv; script $here/aiger.ys" 2> /dev/null &&
+    yosys-abc -c "read_aiger model.aig; fold; strash; $check" > abc.log 2>&1) || return
+  if grep -q "was asserted in frame" "$run/abc.log"; then
+    echo FAIL
+  elif grep -q "Networks are equivalent" "$run/abc.log"; then
+    echo PASS
+  fi
+}
+
+# one job for each run, at most three at a time, so the proofs take about as long as the pass-register miter
+one() {
+  proof=$1
+  task=$2
+  started=$(date +%s)
+  if [ "$proof" = modeler_pass ]; then
+    result=$(modeler_pass $task)
+  else
+    sby -f -d "$work/runs/${proof}_$task" $proof.sby $task > "$work/runs/${proof}_$task.log" 2>&1
+    result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/runs/${proof}_$task.log" | tail -1)
+  fi
+  printf '%-14s %-14s %-8s %4d s\n' "$proof" "$task" "${result:-ERROR}" $(($(date +%s) - started)) \
+    > "$work/runs/${proof}_$task.result"
+}
+
+cd "$here" || exit 1
+jobs=0
+for run in $runs; do
+  if [ $jobs -eq 3 ]; then
+    wait
+    jobs=0
+  fi
+  rm -f "$work/runs/${run%%:*}_${run#*:}.result"
+  one ${run%%:*} ${run#*:} &
+  jobs=$((jobs + 1))
+done
+wait
+
+status=0
+for run in $runs; do
+  line=$(cat "$work/runs/${run%%:*}_${run#*:}.result" 2>/dev/null)
+  echo "${line:-${run%%:*} ${run#*:} ERROR}"
+  case "$line" in
+    *" $expect "*) ;;
+    *) status=1 ;;
+  esac
+done
+exit $status
