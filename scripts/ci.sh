@@ -72,8 +72,8 @@ function_checks() {
 }
 
 # the lane's layout through global placement with its equivalence, constraints and taps of every level (the top is
-# synthesized against the lane's early views), then the model and its busy-flag search, the four-state reset check
-# and the unit benches
+# synthesized against the lane's early views), then the model and its busy-flag search, the mutant proofs, the
+# four-state reset check and the unit benches
 flow_checks() {
   step lane-flow make ci-flow
   step lane-equivalence make ci-equiv
@@ -87,6 +87,7 @@ flow_checks() {
   step lane-floorplan-turned turned_macro_caught
   step model make model-test
   step busy-search python3 tests/busy_search.py
+  step formal make formal
   step xcheck make xcheck
   step lane-unit bash tests/unit/run_lane.sh
   step byte-stage bash tests/unit/run_byte_out.sh
@@ -100,7 +101,7 @@ flow_checks &
 wait
 
 # a step that printed no verdict counts as failed
-steps=18
+steps=19
 counted=$(wc -l <"$out/times.txt")
 passed=$(grep -c ' PASS ' "$out/times.txt")
 failed=$((steps - passed))
