@@ -226,6 +226,19 @@ The project's own checks that ``make signoff`` runs after the sign-off gave the 
 whole command took 2 hours and 49 minutes. The scan check prints its line for the base and the narrowed netlist under
 the one name ``ebc_top``. The four-state reset check is not part of ``make signoff``; CI runs it.
 
+A third run of the same command, in a clean checkout of commit ffdb3aa with an empty build folder, checked the
+later tests (the ``wide`` case's block that fills the coder's operation queue, among others) on the release layouts.
+Its final DEFs of the lane and of both outlines are identical byte for byte to those of the second run. Its verdicts
+came 2 hours and 6 minutes after the start, and the whole command took 2 hours and 45 minutes::
+
+   SIGNOFF PASS ebc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ebc_top_narrow: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its timing, IR, DRC, size and power figures are those above. The lane's mutant check caught 28 of 30 and 20 of 20,
+and its coverage is 99.1% of lines and 99.1% of branches, with the testbench's twelve runs at 27.9 s (lane), 33.6 s
+(base) and 33.4 s (narrowed). The project's own checks gave the same lines as the first run's, all PASS.
+
 Hand-off
 --------
 
