@@ -404,7 +404,7 @@ define handoff_top
 	  --fast-libs "$(call handoff_libs,FF) $(HANDOFF)/ebc_lane/ebc_lane_fast.lib" \
 	  --mode func=$(ROOT)/constraints/ebc_top_func.sdc --mode shift=$(ROOT)/constraints/ebc_top_shift.sdc \
 	  --signoff $(3) --signoff-config signoff/$(1).toml --saif $(OWN)/power/$(4)/workload_top.saif --saif-scope ebc_top \
-	  --power $(OWN)/power/$(4)
+	  --power $(OWN)/power/$(4) --cell $(1)
 endef
 
 .PHONY: handoff handoff-lane
@@ -416,9 +416,11 @@ handoff-lane:
 	  --signoff $(HANDOFF_SIGNOFF_LANE) --signoff-config signoff/ebc_lane.toml \
 	  --saif $(OWN)/power/base/workload_lane.saif --saif-scope ebc_lane --power $(OWN)/power/base
 
-# both outlines run, so that a miss in one does not hide the other
+# both outlines run, so that a miss in one does not hide the other, and then one chip library must hold them
 handoff: handoff-lane
 	@status=0; \
 	$(call handoff_top,ebc_top,$(HANDOFF_TOP),$(HANDOFF_SIGNOFF_TOP),base) || status=1; \
 	$(call handoff_top,ebc_top_narrow,$(HANDOFF_TOP_NARROW),$(HANDOFF_SIGNOFF_TOP_NARROW),narrow) || status=1; \
+	python3 $(ROOT)/scripts/library_check.py $(HANDOFF)/ebc_top/ebc_top.gds $(HANDOFF)/ebc_top_narrow/ebc_top_narrow.gds \
+	  $(HANDOFF)/ebc_lane/ebc_lane.gds || status=1; \
 	exit $$status

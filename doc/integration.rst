@@ -33,7 +33,8 @@ The block uses M1 to M7 for its cells and signals and M8 and M9 for its supply. 
 block's shapes on M1 to M9 and leave gaps between them, so the chip must keep its routing off M1 to M7 over the
 whole outline, to avoid wires through those gaps. M8 and M9 are free between the supply straps.
 
-Both outlines carry the cell name ``ebc_top``, so a chip library holds one of them.
+The views of the base outline name the block ``ebc_top`` and those of the narrowed outline ``ebc_top_narrow``, so one
+chip library can hold both (see "Views" below).
 
 Pins
 ----
@@ -187,10 +188,11 @@ suffix, so that a later stage of the layout can be handed off in its place.
      - Made by
    * - GDS, the top merged with its lanes
      - ``<level>.gds``
-     - ``make gds-top``, ``make gds-top-narrow``, copied by ``make handoff``
+     - ``make gds-top``, ``make gds-top-narrow``, copied, moved to the origin, cleaned of repeated shapes and (the
+       narrowed outline) renamed by ``make handoff``
    * - GDS of the lane alone
      - ``ebc_lane/ebc_lane.gds``
-     - ``make gds-lane``, copied by ``make handoff``
+     - ``make gds-lane``, copied and cleaned of repeated shapes by ``make handoff``
    * - LEF abstract
      - ``<level>.lef``
      - ``make handoff``
@@ -212,6 +214,21 @@ suffix, so that a later stage of the layout can be handed off in its place.
    * - Pin and clock tables of this document
      - ``doc/integration_pins.rst``, ``doc/integration_clocks.rst``
      - ``python3 scripts/integration_tables.py``
+
+The routed layouts of both outlines, and their sign-off, name the top cell ``ebc_top``. ``make handoff`` renames the
+narrowed outline's views to ``ebc_top_narrow``: the GDS top cell, the LEF macro and its ``FOREIGN`` cell, the Liberty
+cell, the netlist module, the SPEF design and the SDC's ``current_design``. The via cells that the narrowed top uses
+outside its lanes take the prefix ``ebc_top_narrow_``, since the base top holds vias of the same names with other
+sizes (``VIA_VIA56_3_2_66_58`` has an M6 pad 0.192 um long in one and 0.212 um in the other). The lanes, the SRAMs and
+the kit's cells keep their names and are the same in every GDS.
+
+The flow's GDS merge adds a cell's shapes again for every file that holds it, so the kit's cells and the shared vias
+of a routed top hold each shape twice or more (18,348 repeats in the base top, 18,363 in the narrowed top and 333 in
+the lane, in the layouts of run top-08). ``make handoff`` removes the repeats. Both steps check that every cell holds
+the same set of shapes and instances as before, so the handed-off geometry is the signed-off geometry.
+``scripts/library_check.py``, the last step of ``make handoff``, then reads the three GDS files together and fails
+unless each has a top cell of its own name and every cell that several of them hold is the same in each. On the GDS
+files that ``make handoff`` wrote from the same layouts without these steps, it finds 166 conflicts.
 
 Each Liberty view is written in a separate router session, with one corner loaded, on that corner's extracted wires
 and with propagated clocks. The function-mode constraints are read with ``TIMING_VIEWS=1``, which leaves out the

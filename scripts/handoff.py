@@ -357,6 +357,14 @@ def lane_cell(path, name):
     return sum(1 for _ in cell.each_inst()), shapes
 
 
+def design_name(path):
+    with open(path) as handle:
+        names = re.findall(r"^module (\w+)", handle.read(), re.M)
+    if len(names) != 1:
+        raise Failure(f"{path} holds {len(names)} modules, one expected")
+    return names[0]
+
+
 def die_area(path):
     unit = None
     with open(path) as handle:
@@ -408,6 +416,127 @@ def move_to_origin(args, x0, y0, x1, y1):
     layout.write(path)
 
 
+def cell_content(layout, cell, names=None):
+    # shapes and instances as sets, so that repeated copies count once, with child names mapped back by names
+    names = names or {}
+    shapes = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes.update((info.layer, info.datatype, str(shape)) for shape in cell.shapes(index).each())
+    instances = set()
+    for instance in cell.each_inst():
+        child = layout.cell(instance.cell_index).name
+        instances.add((names.get(child, child), str(instance.cplx_trans), str(instance.cell_inst.a),
+                       str(instance.cell_inst.b), instance.cell_inst.na, instance.cell_inst.nb))
+    return shapes, instances
+
+
+def remove_repeats(args):
+    # the flow's GDS merge adds a cell's shapes again for every file that holds the cell, so the kit's cells and the
+    # vias of a merged top come twice or more
+    import klayout.db as db
+    path = os.path.join(args.out, f"{args.level}.gds")
+    layout = db.Layout()
+    layout.read(path)
+    before = {cell.name: cell_content(layout, cell) for cell in layout.each_cell()}
+    removed = 0
+    for cell in layout.each_cell():
+        for index in layout.layer_indexes():
+            seen = set()
+            repeats = []
+            for shape in cell.shapes(index).each():
+                key = str(shape)
+                if key in seen:
+                    repeats.append(shape)
+                else:
+                    seen.add(key)
+            for shape in repeats:
+                cell.shapes(index).erase(shape)
+            removed += len(repeats)
+        seen = set()
+        repeats = []
+        for instance in cell.each_inst():
+            key = (instance.cell_index, str(instance.cplx_trans), str(instance.cell_inst.a), str(instance.cell_inst.b),
+                   instance.cell_inst.na, instance.cell_inst.nb)
+            if key in seen:
+                repeats.append(instance)
+            else:
+                seen.add(key)
+        for instance in repeats:
+            instance.delete()
+        removed += len(repeats)
+    layout.write(path)
+
+    layout = db.Layout()
+    layout.read(path)
+    after = {cell.name: cell_content(layout, cell) for cell in layout.each_cell()}
+    if after != before:
+        raise Failure(f"{path}: the cells differ from those before the repeats were removed")
+    return removed
+
+
+def rename_cell(args, old, new):
+    # the narrowed outline hands off under a name of its own, so that one chip library can hold both outlines
+    rules = {".v": [(rf"^module {old} \(", f"module {new} (")],
+             ".lef": [(rf"^MACRO {old}$", f"MACRO {new}"), (rf"^  FOREIGN {old} 0 0 ;$", f"  FOREIGN {new} 0 0 ;"),
+                      (rf"^END {old}$", f"END {new}")],
+             ".lib": [(rf'^  cell \("{old}"\) \{{$', f'  cell ("{new}") {{')],
+             ".spef": [(rf'^\*DESIGN "{old}"$', f'*DESIGN "{new}"')],
+             ".sdc": [(rf"^current_design {old}$", f"current_design {new}")]}
+    for name in sorted(os.listdir(args.out)):
+        path = os.path.join(args.out, name)
+        suffix = os.path.splitext(name)[1]
+        if suffix not in rules or not os.path.isfile(path):
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        for pattern, replacement in rules[suffix]:
+            text, count = re.subn(pattern, replacement, text, flags=re.M)
+            if count != 1:
+                raise Failure(f"{path}: {count} lines match {pattern!r}, one expected")
+        with open(path, "w") as handle:
+            handle.write(text)
+
+    # the top's own vias are renamed with it, since the other outline holds vias of the same names and other sizes
+    import klayout.db as db
+    path = os.path.join(args.out, f"{args.level}.gds")
+    layout = db.Layout()
+    layout.read(path)
+    cells = layout.top_cells()
+    if len(cells) != 1 or cells[0].name != old or layout.cell(new) is not None:
+        raise Failure(f"{path} does not hold one top cell {old} and no cell {new}")
+    top = cells[0]
+    below = set()
+    if args.block:
+        block = layout.cell(args.block)
+        if block is None:
+            raise Failure(f"{path} holds no cell {args.block}")
+        below = set(block.called_cells()) | {block.cell_index()}
+    before = {layout.cell(index).name: cell_content(layout, layout.cell(index)) for index in top.called_cells()}
+    before[old] = cell_content(layout, top)
+    renamed = {old: new}
+    for index in top.called_cells():
+        name = layout.cell(index).name
+        if index not in below and name.startswith("VIA_"):
+            renamed[name] = f"{new}_{name}"
+    taken = [name for name in renamed.values() if layout.cell(name) is not None]
+    if taken:
+        raise Failure(f"{path} already holds cells {', '.join(taken)}")
+    for name, to in renamed.items():
+        layout.rename_cell(layout.cell(name).cell_index(), to)
+    layout.write(path)
+
+    layout = db.Layout()
+    layout.read(path)
+    after = {}
+    for cell in layout.each_cell():
+        after[cell.name] = cell_content(layout, cell, {to: name for name, to in renamed.items()})
+    back = {renamed.get(name, name): content for name, content in before.items()}
+    if set(after) != set(back) or any(after[name] != back[name] for name in back):
+        raise Failure(f"{path}: the cells differ from those before the rename")
+    args.renamed_vias = len(renamed) - 1
+
+
 def levels_check(args):
     # the lane inside the merged GDS against the lane handed off beside it
     block_gds = os.path.join(args.block_dir, f"{args.block}.gds")
@@ -443,6 +572,14 @@ def manifest(args, estimates, drop_note, idle_notes, levels):
               "(typical wires); the corners differ in their cells only.",
               "SDC: written by the router after reading each mode's constraints at the slow corner, with the",
               "reference pins of the port delays resolved on this layout."]
+    lines += ["", f"GDS: {args.repeats} repeated shapes and instances removed, which the flow's merge adds for every file",
+              "that holds a cell; every cell holds the same set of shapes and instances as before."]
+    if args.renamed:
+        lines += [f"Cell name: the GDS top cell, LEF macro, Liberty cell, netlist module, SPEF design and SDC design are",
+                  f"renamed from {args.renamed[0]} to {args.renamed[1]}, and the top's own {args.renamed_vias} via cells "
+                  f"take the prefix {args.renamed[1]}_;",
+                  f"the routed layout, its sign-off and the reports keep {args.renamed[0]}. Every cell holds the same "
+                  "shapes and instances after the rename."]
     if any(args.offset):
         lines += [f"LEF and GDS: the die starts at ({args.offset[0]:.3f}, {args.offset[1]:.3f}) um in the layout, so both "
                   "are moved to put",
@@ -483,6 +620,7 @@ def main():
     parser.add_argument("--saif-scope", required=True)
     parser.add_argument("--power", required=True, help="output folder of make own-idle-power")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--cell", default="", help="name of the views' cell, if not the netlist's own")
     args = parser.parse_args()
     args.times = []
     args.libs = {corner: getattr(args, f"{corner}_libs").split() for corner in CORNERS}
@@ -533,6 +671,16 @@ def main():
         estimates = write_timing(args, rows)
         rails, drop_note = drop_report(args, sha256(args.source + ".def"))
         idle_notes = idle_report(args)
+        start = time.time()
+        args.repeats = remove_repeats(args)
+        args.times.append(("repeats", time.time() - start))
+        args.renamed = None
+        design = design_name(args.source + ".v")
+        if args.cell and args.cell != design:
+            start = time.time()
+            rename_cell(args, design, args.cell)
+            args.renamed = (design, args.cell)
+            args.times.append(("rename", time.time() - start))
         levels = None
         if args.block:
             start = time.time()
