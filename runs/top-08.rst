@@ -276,3 +276,23 @@ The base outline's idle and outage share is 14.0%. ``make handoff`` on the build
 from these views (``scripts/integration_tables.py``): ``core_clk`` reaches the registers in 393 to 453 ps (base) and
 397 to 457 ps (narrowed) at SS. The IR and power figures rest on the SRAMs' typical views and are estimates.
 
+One library for both outlines
+-----------------------------
+
+The views above named both outlines ``ebc_top``, and ``scripts/library_check.py`` finds 166 conflicts when it reads
+their three GDS files together. The tops share the name, the narrowed top's ``VIA_VIA56_3_2_66_58`` has an M6 pad
+0.212 um long against the base's 0.192 um, and the kit's cells and the shared vias of each top hold their shapes
+twice, since the flow's GDS merge adds a cell's shapes again for every file that holds it (18,348 repeats in the base
+top, 18,363 in the narrowed top and 333 in the lane). Inside each top no via of the same name differs from the lane's,
+so the repeats change no geometry. ``make handoff`` at commit 14a4ad9 removes the repeats, renames the narrowed
+outline's views and its 36 own via cells to ``ebc_top_narrow``, and checks that every cell holds the same set of shapes
+and instances as before. On the build of the third release run (commit ffdb3aa's layouts) it passed for every level
+with the same three lines as above and then::
+
+   PASS library: top cells ebc_lane, ebc_top, ebc_top_narrow, 237 shared cells the same in every file
+
+It took 8 minutes 23 seconds in all, of which about 4 minutes in removing repeats and 73 s in the rename. The router also
+read both LEF abstracts and both slow Liberty views in one session, as the macros and cells ``ebc_top`` and
+``ebc_top_narrow``. That session ran once and is not part of ``make handoff``. The GDS files that sign-off
+reads still hold the repeats, since removing them in the flow would change the signed-off files and needs a new
+release run.

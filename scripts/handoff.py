@@ -575,7 +575,7 @@ def manifest(args, estimates, drop_note, idle_notes, levels):
     lines += ["", f"GDS: {args.repeats} repeated shapes and instances removed, which the flow's merge adds for every file",
               "that holds a cell; every cell holds the same set of shapes and instances as before."]
     if args.renamed:
-        lines += [f"Cell name: the GDS top cell, LEF macro, Liberty cell, netlist module, SPEF design and SDC design are",
+        lines += ["", f"Cell name: the GDS top cell, LEF macro, Liberty cell, netlist module, SPEF design and SDC design are",
                   f"renamed from {args.renamed[0]} to {args.renamed[1]}, and the top's own {args.renamed_vias} via cells "
                   f"take the prefix {args.renamed[1]}_;",
                   f"the routed layout, its sign-off and the reports keep {args.renamed[0]}. Every cell holds the same "
