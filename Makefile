@@ -43,6 +43,10 @@ endef
 # extracted in a variant of its own ($(2)_eco), which gets its own GDS; hold endpoints that the repair leaves get a
 # buffer each
 ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
+
+# the GDS merge repeats the shapes of every cell that several of its input files hold; the final GDS is written
+# again without them, and a file without repeats is left as it is
+GDS_CLEAN = python3 $(ROOT)/scripts/gds_clean.py
 define eco_stages
 "eco|run,FLOW_VARIANT=$(2)_eco,ECO_FROM=$(1),ECO_HOLD_CELL=$(ECO_HOLD_CELL),RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl,RUN_LOG_NAME_STEM=7_eco|$(ROOT)/flow/common/eco.tcl" \
 "eco-gds|do-gds,FLOW_VARIANT=$(2)_eco|"
@@ -112,6 +116,7 @@ route-lane: place-lane
 gds-lane: route-lane
 	$(LANE_FLOW) $(ROOT)/flow/common/run_stages.sh $(LANE_DIR)/stamps "lane" $(LANE_STAGES) "gds|do-gds|" \
 	  $(call eco_stages,$(LANE_RESULTS),base)
+	$(GDS_CLEAN) $(LANE_FINAL)/6_final.gds
 
 # final views for the top from the ECO's database: each Liberty corner in its own session, timed on the extracted wires
 LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -215,6 +220,7 @@ route-top: grt-top
 
 gds-top: route-top
 	$(call top_stages,base,$(call route_stages,top) "gds|do-gds|" $(call eco_stages,$(call top_routed,base),base))
+	$(GDS_CLEAN) $(call top_final,base)/6_final.gds
 
 cts-top-narrow: place-top-narrow
 	$(call top_stages,narrow,$(call cts_stage,top))
@@ -227,6 +233,7 @@ route-top-narrow: grt-top-narrow-stage
 
 gds-top-narrow: route-top-narrow
 	$(call top_stages,narrow,$(call route_stages,top) "gds|do-gds|" $(call eco_stages,$(call top_routed,narrow),narrow))
+	$(GDS_CLEAN) $(call top_final,narrow)/6_final.gds
 
 # pictures of the routed outlines and the supply sources for sign-off: bumps on a 40 um grid with 16 um pads, copied
 # into the files that the top's sign-off configurations include

@@ -12,6 +12,8 @@ import sys
 import time
 import tomllib
 
+from gds_clean import Failure as CleanFailure, cell_content, remove_repeats, write as write_gds
+
 FLOW = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "common")
 CORNERS = ("slow", "typical", "fast")
 RUNS = ("workload", "idle", "outage")
@@ -413,66 +415,7 @@ def move_to_origin(args, x0, y0, x1, y1):
     box = cells[0].dbbox()
     if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3:
         raise Failure(f"{path} does not start at 0,0 after the move: {box}")
-    layout.write(path)
-
-
-def cell_content(layout, cell, names=None):
-    # shapes and instances as sets, so that repeated copies count once, with child names mapped back by names
-    names = names or {}
-    shapes = set()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        shapes.update((info.layer, info.datatype, str(shape)) for shape in cell.shapes(index).each())
-    instances = set()
-    for instance in cell.each_inst():
-        child = layout.cell(instance.cell_index).name
-        instances.add((names.get(child, child), str(instance.cplx_trans), str(instance.cell_inst.a),
-                       str(instance.cell_inst.b), instance.cell_inst.na, instance.cell_inst.nb))
-    return shapes, instances
-
-
-def remove_repeats(args):
-    # the flow's GDS merge adds a cell's shapes again for every file that holds the cell, so the kit's cells and the
-    # vias of a merged top come twice or more
-    import klayout.db as db
-    path = os.path.join(args.out, f"{args.level}.gds")
-    layout = db.Layout()
-    layout.read(path)
-    before = {cell.name: cell_content(layout, cell) for cell in layout.each_cell()}
-    removed = 0
-    for cell in layout.each_cell():
-        for index in layout.layer_indexes():
-            seen = set()
-            repeats = []
-            for shape in cell.shapes(index).each():
-                key = str(shape)
-                if key in seen:
-                    repeats.append(shape)
-                else:
-                    seen.add(key)
-            for shape in repeats:
-                cell.shapes(index).erase(shape)
-            removed += len(repeats)
-        seen = set()
-        repeats = []
-        for instance in cell.each_inst():
-            key = (instance.cell_index, str(instance.cplx_trans), str(instance.cell_inst.a), str(instance.cell_inst.b),
-                   instance.cell_inst.na, instance.cell_inst.nb)
-            if key in seen:
-                repeats.append(instance)
-            else:
-                seen.add(key)
-        for instance in repeats:
-            instance.delete()
-        removed += len(repeats)
-    layout.write(path)
-
-    layout = db.Layout()
-    layout.read(path)
-    after = {cell.name: cell_content(layout, cell) for cell in layout.each_cell()}
-    if after != before:
-        raise Failure(f"{path}: the cells differ from those before the repeats were removed")
-    return removed
+    write_gds(layout, path)
 
 
 def rename_cell(args, old, new):
@@ -524,7 +467,7 @@ def rename_cell(args, old, new):
         raise Failure(f"{path} already holds cells {', '.join(taken)}")
     for name, to in renamed.items():
         layout.rename_cell(layout.cell(name).cell_index(), to)
-    layout.write(path)
+    write_gds(layout, path)
 
     layout = db.Layout()
     layout.read(path)
@@ -572,8 +515,8 @@ def manifest(args, estimates, drop_note, idle_notes, levels):
               "(typical wires); the corners differ in their cells only.",
               "SDC: written by the router after reading each mode's constraints at the slow corner, with the",
               "reference pins of the port delays resolved on this layout."]
-    lines += ["", f"GDS: {args.repeats} repeated shapes and instances removed, which the flow's merge adds for every file",
-              "that holds a cell; every cell holds the same set of shapes and instances as before."]
+    lines += ["", f"GDS: {args.repeats} repeated shapes and instances removed (scripts/gds_clean.py); every cell holds the",
+              "same set of shapes and instances as before."]
     if args.renamed:
         lines += ["", f"Cell name: the GDS top cell, LEF macro, Liberty cell, netlist module, SPEF design and SDC design are",
                   f"renamed from {args.renamed[0]} to {args.renamed[1]}, and the top's own {args.renamed_vias} via cells "
@@ -672,7 +615,7 @@ def main():
         rails, drop_note = drop_report(args, sha256(args.source + ".def"))
         idle_notes = idle_report(args)
         start = time.time()
-        args.repeats = remove_repeats(args)
+        args.repeats = remove_repeats(os.path.join(args.out, f"{args.level}.gds"))
         args.times.append(("repeats", time.time() - start))
         args.renamed = None
         design = design_name(args.source + ".v")
@@ -687,7 +630,7 @@ def main():
             levels = levels_check(args)
             args.times.append(("levels", time.time() - start))
         manifest(args, estimates, drop_note, idle_notes, levels)
-    except (Failure, OSError, KeyError, ValueError) as error:
+    except (Failure, CleanFailure, OSError, KeyError, ValueError) as error:
         print(f"FAIL {name}: {error}")
         return 1
 
