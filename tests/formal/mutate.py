@@ -24,6 +24,11 @@ MUTATIONS = {
         (48, "kind <= pass_kind;", ""),
         (52, "end", "end\n    if (core_rst_n) begin\n      kind <= pass_kind;\n    end"),
     ]),
+    # sign-off lane mutant 16: write_back stuck at 1 at the register file's write enable, so a word is written in
+    # every cycle
+    "regfile_write": ("rtl/lane/ebc_regfile_64x64.v", "ebc_regfile_64x64", [
+        (18, ".wen_in    (write),", ".wen_in    (1'b1),"),
+    ]),
 }
 
 

@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/bin/bash
 # Runs every proof and exits 1 unless all end PASS. With --bad it runs the variants that must fail instead, and
 # exits 1 unless all end FAIL.
 set -u
@@ -8,14 +8,15 @@ root=$(cd "$here/../.." && pwd)
 work="$root/build/formal"
 
 expect=PASS
-runs="context_left:proof modeler_sign:proof modeler_pass:proof"
+runs="modeler_pass:proof modeler_sign:proof context_left:proof regfile_write:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
-  runs="context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule modeler_pass:free_fields"
+  runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
+    regfile_write:free_passes"
 fi
 
 mkdir -p "$work/runs"
-for mutation in context_left context_left_sign modeler_pass; do
+for mutation in context_left context_left_sign modeler_pass regfile_write; do
   python3 "$here/mutate.py" $mutation "$work/mutants/$mutation.v" || exit 1
 done
 
@@ -43,7 +44,7 @@ modeler_pass() {
   fi
 }
 
-# one job for each run, at most three at a time, so the proofs take about as long as the pass-register miter
+# one job for each run, at most three at a time
 one() {
   proof=$1
   task=$2
@@ -59,15 +60,15 @@ one() {
 }
 
 cd "$here" || exit 1
-jobs=0
+running=0
 for run in $runs; do
-  if [ $jobs -eq 3 ]; then
-    wait
-    jobs=0
+  if [ $running -eq 3 ]; then
+    wait -n
+    running=$((running - 1))
   fi
   rm -f "$work/runs/${run%%:*}_${run#*:}.result"
   one ${run%%:*} ${run#*:} &
-  jobs=$((jobs + 1))
+  running=$((running + 1))
 done
 wait
 
