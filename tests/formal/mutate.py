@@ -29,6 +29,17 @@ MUTATIONS = {
     "regfile_write": ("rtl/lane/ebc_regfile_64x64.v", "ebc_regfile_64x64", [
         (18, ".wen_in    (write),", ".wen_in    (1'b1),"),
     ]),
+    # sign-off top mutant 4: write_offset[9] stuck at 0 in lane 7's next start row, so a block of 512 to 1,023 or
+    # 1,536 to 2,047 bytes moves the next block's start 64 rows lower
+    "ring_start": ("rtl/lane/ebc_ring.v", "ebc_ring", [
+        (117, "write_start <= write_start + write_offset[11:3];",
+         "write_start <= write_start + {write_offset[11:10], 1'b0, write_offset[8:3]};"),
+    ]),
+    # the same mutation at write_offset[3], so a block of 8 bytes moves the next block's start one row lower
+    "ring_start_row": ("rtl/lane/ebc_ring.v", "ebc_ring", [
+        (117, "write_start <= write_start + write_offset[11:3];",
+         "write_start <= write_start + {write_offset[11:4], 1'b0};"),
+    ]),
 }
 
 

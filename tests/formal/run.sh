@@ -8,15 +8,15 @@ root=$(cd "$here/../.." && pwd)
 work="$root/build/formal"
 
 expect=PASS
-runs="modeler_pass:proof modeler_sign:proof context_left:proof regfile_write:proof"
+runs="modeler_pass:proof modeler_sign:proof ring_start:proof context_left:proof regfile_write:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
-    regfile_write:free_passes"
+    regfile_write:free_passes ring_start:early_bytes"
 fi
 
 mkdir -p "$work/runs"
-for mutation in context_left context_left_sign modeler_pass regfile_write; do
+for mutation in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row; do
   python3 "$here/mutate.py" $mutation "$work/mutants/$mutation.v" || exit 1
 done
 
