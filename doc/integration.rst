@@ -188,11 +188,11 @@ suffix, so that a later stage of the layout can be handed off in its place.
      - Made by
    * - GDS, the top merged with its lanes
      - ``<level>.gds``
-     - ``make gds-top``, ``make gds-top-narrow``, copied, moved to the origin, cleaned of repeated shapes and (the
-       narrowed outline) renamed by ``make handoff``
+     - ``make gds-top``, ``make gds-top-narrow``, copied, moved to the origin and (the narrowed outline) renamed by
+       ``make handoff``
    * - GDS of the lane alone
      - ``ebc_lane/ebc_lane.gds``
-     - ``make gds-lane``, copied and cleaned of repeated shapes by ``make handoff``
+     - ``make gds-lane``, copied by ``make handoff``
    * - LEF abstract
      - ``<level>.lef``
      - ``make handoff``
@@ -223,9 +223,12 @@ sizes (``VIA_VIA56_3_2_66_58`` has an M6 pad 0.192 um long in one and 0.212 um i
 the kit's cells keep their names and are the same in every GDS.
 
 The flow's GDS merge adds a cell's shapes again for every file that holds it, so the kit's cells and the shared vias
-of a routed top hold each shape twice or more (18,348 repeats in the base top, 18,363 in the narrowed top and 333 in
-the lane, in the layouts of run top-08). ``make handoff`` removes the repeats. Both steps check that every cell holds
-the same set of shapes and instances as before, so the handed-off geometry is the signed-off geometry.
+of a routed top came with each shape twice or more (18,348 repeats in the base top, 18,363 in the narrowed top and 333
+in the lane, in the layouts of run top-08). ``make gds-lane``, ``make gds-top`` and ``make gds-top-narrow`` write the
+final GDS again without them (``scripts/gds_clean.py``), so sign-off reads the clean files. The lane is cleaned first,
+so the tops' merges then repeat 18,015 and 18,030 shapes. ``make handoff`` runs the same step on its copies and finds
+none. Both the clean step and the rename check that every cell holds the
+same set of shapes and instances as before, so the handed-off geometry is the signed-off geometry.
 ``scripts/library_check.py``, the last step of ``make handoff``, then reads the three GDS files together and fails
 unless each has a top cell of its own name and every cell that several of them hold is the same in each. On the GDS
 files that ``make handoff`` wrote from the same layouts without these steps, it finds 166 conflicts.

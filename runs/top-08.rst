@@ -239,6 +239,22 @@ Its timing, IR, DRC, size and power figures are those above. The lane's mutant c
 and its coverage is 99.1% of lines and 99.1% of branches, with the testbench's twelve runs at 27.9 s (lane), 33.6 s
 (base) and 33.4 s (narrowed). The project's own checks gave the same lines as the first run's, all PASS.
 
+A fourth run of the same command, in a clean checkout of commit 908c079 with an empty build folder, writes the final
+GDS of every level without the repeated shapes of the flow's GDS merge (section One library for both outlines below)::
+
+   gds clean: 333 repeated shapes and instances removed from .../ebc_lane/base_eco/6_final.gds
+   gds clean: 18015 repeated shapes and instances removed from .../ebc_top/base_eco/6_final.gds
+   gds clean: 18030 repeated shapes and instances removed from .../ebc_top/narrow_eco/6_final.gds
+   SIGNOFF PASS ebc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ebc_top_narrow: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its final DEFs and netlists of the lane and of both outlines are identical byte for byte to those of the third run,
+and only the GDS files differ. Every figure of the three sign-off reports is the same as in the third run, apart from
+the run times and the testbench's twelve runs at 27.9 s (lane), 29.2 s (base) and 28.7 s (narrowed). The verdicts came
+1 hour and 35 minutes after the start, with a CI run and the formal proofs on the machine for part of the time, and
+the whole command, with the own checks all passing as before, took 2 hours and 10 minutes.
+
 Hand-off
 --------
 
@@ -294,5 +310,12 @@ with the same three lines as above and then::
 It took 8 minutes 23 seconds in all, of which about 4 minutes in removing repeats and 73 s in the rename. The router also
 read both LEF abstracts and both slow Liberty views in one session, as the macros and cells ``ebc_top`` and
 ``ebc_top_narrow``. That session ran once and is not part of ``make handoff``. The GDS files that sign-off
-reads still hold the repeats, since removing them in the flow would change the signed-off files and needs a new
-release run.
+read at that commit still held the repeats. The clean step's own check was seen to fail once, on the lane's GDS with
+the step made to drop one shape that had no repeat (``the cells differ from those before the repeats were removed``),
+in a run that is not kept.
+
+From commit 908c079 the flow itself writes the final GDS without them, and the fourth release run signed off the
+clean files. ``make handoff`` on its build took 6 minutes 53 seconds, found no repeats in any copy and passed with the
+same timing and drop lines as above and the same library line::
+
+   PASS library: top cells ebc_lane, ebc_top, ebc_top_narrow, 237 shared cells the same in every file
