@@ -40,9 +40,9 @@ Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the registers of the level. Each file sources the sign-off helper
-(``/opt/signoff/sdc.tcl``) and takes the clock and reference pin from ``at_mean_arrival``, so the same file serves
-before the clock tree, with ideal clocks, and after it.
+Port delays count from the mean clock arrival at the registers of the level. Each file sources the SDC procedures of
+the sign-off command (``/opt/signoff/sdc.tcl``) and takes the clock and reference pin from ``at_mean_arrival``, so the
+same file serves before the clock tree, with ideal clocks, and after it.
 
 .. list-table:: Top-level budgets in ``func``
    :header-rows: 1
