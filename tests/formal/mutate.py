@@ -40,7 +40,17 @@ MUTATIONS = {
         (117, "write_start <= write_start + write_offset[11:3];",
          "write_start <= write_start + {write_offset[11:4], 1'b0};"),
     ]),
+    # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
+    "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
+        (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
+        (658, "first_beat_pending |=> (first_beat_wait <= LATENCY_LIMIT));", ""),
+        (660, "decision_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
+        (661, "decision_pending |=> (decision_wait <= LATENCY_LIMIT));", ""),
+    ]),
 }
+
+# copies that keep their module name, because no proof reads them beside the original
+KEEP_NAME = {"rate_ctrl"}
 
 
 def mutate(name, output):
@@ -53,9 +63,10 @@ def mutate(name, output):
     text = "".join(lines)
 
     # the copy gets a module name of its own, so both can be read into one design
-    text, renamed = re.subn(rf"\bmodule\s+{module}\b", f"module {module}_mutant", text)
-    if renamed != 1:
-        sys.exit(f"{source}: module {module} not found once")
+    if name not in KEEP_NAME:
+        text, renamed = re.subn(rf"\bmodule\s+{module}\b", f"module {module}_mutant", text)
+        if renamed != 1:
+            sys.exit(f"{source}: module {module} not found once")
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(text)
 

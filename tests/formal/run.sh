@@ -8,16 +8,17 @@ root=$(cd "$here/../.." && pwd)
 work="$root/build/formal"
 
 expect=PASS
-runs="modeler_pass:proof modeler_sign:proof ring_start:proof context_left:proof regfile_write:proof"
+runs="modeler_pass:proof modeler_sign:proof ring_start:proof rate_final:proof context_left:proof regfile_write:proof
+  gate_enable:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
-    regfile_write:free_passes ring_start:early_bytes"
+    regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded"
 fi
 
 mkdir -p "$work/runs"
-for mutation in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row; do
-  python3 "$here/mutate.py" $mutation "$work/mutants/$mutation.v" || exit 1
+for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row rate_ctrl; do
+  python3 "$here/mutate.py" $copy "$work/mutants/$copy.v" || exit 1
 done
 
 # the pass-register miter is proved by 2-step induction in ABC, with a base case of four frames
