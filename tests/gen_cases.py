@@ -198,7 +198,44 @@ def budgets():
     assert totals[7][6] > totals[7][7] > totals[7][8]
     assert totals[8][1] > totals[8][2] and totals[9][2] < totals[9][1] - 1
     case.budgets += [totals[5][15], totals[6][15] - 1, totals[7][7], totals[8][2], totals[9][1] - 1]
+    slot_reuse(case)
     return case
+
+
+def slot_reuse(case):
+    """Three rounds on the rate controller's round slots, after the ten of budgets(), with four planes a block.
+
+    Lane 3 reaches level 15 in round 10 and codes a block with no pass above level 2 in round 12, which is offered
+    T(9) with T(8) > T(9) > T(10), so a level-9 length left in that lane's slot from round 10 would move t*. Round 11
+    holds lane 0 alone and is flushed, so lanes 1 to 7 code their blocks of round 12 while round 11 is undecided.
+    """
+    first = len(case.totals())
+    case.config((0x01, 4))
+    rng = blocks.generator(121)
+    for lane in range(LANES):
+        case.block(blocks.sparse(rng, 60, top=12) if lane == 3 else blocks.zero())
+
+    case.block(blocks.smooth(blocks.generator(131), 5))
+    case.config((0x03, 0))
+
+    rng = blocks.generator(142)
+    for lane in range(LANES):
+        if lane == 3:
+            case.block(blocks.smooth(rng, 5))
+        elif lane in (0, 4):
+            case.block(blocks.zero())
+        else:
+            case.block(blocks.sparse(rng, 20 + 6 * lane, top=9 + lane % 3))
+
+    top = Top()
+    top.feed(case.beats)
+    assert len(top.rounds) == first + 3
+    assert max(record.level for record in top.rounds[first].blocks[3].records) == 15
+    late = top.rounds[first + 2].blocks[3]
+    assert max(record.level for record in late.records) < 9 and late.final_length > 0
+    totals = case.totals()[first:]
+    assert totals[2][8] > totals[2][9] > totals[2][10]
+    case.budgets += [totals[0][0], totals[1][0], totals[2][9]]
 
 
 def sparse():
