@@ -205,7 +205,7 @@ def budgets():
 def slot_reuse(case):
     """Three rounds on the rate controller's round slots, after the ten of budgets(), with four planes a block.
 
-    Lane 3 reaches level 15 in round 10 and codes a block with no pass above level 2 in round 12, which is offered
+    Lane 3 reaches level 15 in round 10 and codes a block with no pass above level 1 in round 12, which is offered
     T(9) with T(8) > T(9) > T(10), so a level-9 length left in that lane's slot from round 10 would move t*. Round 11
     holds lane 0 alone and is flushed, so lanes 1 to 7 code their blocks of round 12 while round 11 is undecided.
     """
