@@ -194,7 +194,8 @@ Status flags
      - lane ``k`` is coding a block: high from the cycle after the lane starts its first pass (or finds it all-zero)
        until the cycle after its block-end record, and low for at least one cycle between two blocks
    * - ``status_idle``
-     - no lane holds a code block, no round or budget is held, and the link FIFO is empty
+     - no lane holds a code block, no round or budget is held, and the link FIFO is empty. A round is held from the
+       deal of its first block until its packet has entered the link FIFO, also while it is still open
 
 The error flags are cleared by a reset and by the ``STATUS_CLEAR`` register.
 
@@ -505,15 +506,16 @@ of ``link_clk``, with both clocks running. Each is synchronized in its own domai
    * - Event
      - Outcome
    * - ``core_rst_n`` low
-     - Every core register is cleared: lanes, rounds, records, held budgets' pairing, configuration registers. Both sides of
-       both crossings are cleared. ``coef_tready`` is 0 from the second ``core_clk`` edge after the fall. On the link side,
-       from the third ``link_clk`` edge after the fall, ``budget_ready`` is 0, held budgets are discarded, and a packet in
-       flight on ``pkt_*`` is closed by one beat with ``pkt_tlast``, ``pkt_tuser``, ``pkt_tkeep`` = 0x01 and data 0, held
-       until accepted. Budgets accepted before that edge are discarded too.
+     - Every core register is cleared: lanes, rounds, records, held budgets' pairing, configuration registers. Both
+       sides of both crossings are cleared. ``coef_tready``, ``status_error``, ``status_busy`` and ``status_idle`` are 0
+       from the second ``core_clk`` edge after the fall. On the link side, from the third ``link_clk`` edge after the
+       fall, ``budget_ready`` is 0, held budgets are discarded, and a packet in flight on ``pkt_*`` is closed by one
+       beat with ``pkt_tlast``, ``pkt_tuser``, ``pkt_tkeep`` = 0x01 and data 0, held until accepted. Budgets accepted
+       before that edge are discarded too.
    * - ``link_rst_n`` low
-     - Link registers and both sides of both crossings are cleared. ``pkt_tvalid`` and ``budget_ready`` are 0 from the
-       second ``link_clk`` edge. Held budgets are discarded. The rest of the packet being written is dropped on the core side
-       and its round counts as sent; later rounds wait for new budgets. The core domain otherwise runs on.
+     - Link registers and both sides of both crossings are cleared. ``budget_ready`` and every ``pkt_*`` output are 0
+       from the second ``link_clk`` edge. Held budgets are discarded. The rest of the packet being written is dropped on
+       the core side and its round counts as sent; later rounds wait for new budgets. The core domain otherwise runs on.
    * - Release
      - ``coef_tready`` can rise on the second ``core_clk`` edge after the core reset is released. ``budget_ready`` rises
        once both resets are released and synchronized in the link domain, within four ``link_clk`` edges of the later

@@ -796,6 +796,28 @@ module ebc_tb;
   assert property (budget_held) else $error("budget_* changed while budget_valid was 1 and budget_ready 0");
   assert property (no_packet_without_budget) else $error("pkt_tvalid rose after a reset before any budget");
 
+  // reset values of the registered outputs, from the second edge of their own reset
+  int core_low_edges = 0;
+  int link_low_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_seen && !finished && !core_rst_n && core_low_edges >= 2 &&
+        {status_error, status_busy, status_idle} !== '0) begin
+      fail($sformatf("status_error %b status_busy %b status_idle %b in a core reset", status_error, status_busy,
+                     status_idle));
+    end
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+  end
+
+  always @(posedge link_clk) begin
+    if (link_reset_seen && core_reset_seen && !finished && !link_rst_n && link_low_edges >= 2 &&
+        {pkt_tdata, pkt_tkeep, pkt_tlast, pkt_tuser} !== '0) begin
+      fail($sformatf("pkt_tkeep %h pkt_tlast %b pkt_tuser %b pkt_tdata %h in a link reset", pkt_tkeep, pkt_tlast,
+                     pkt_tuser, pkt_tdata));
+    end
+    link_low_edges = link_rst_n ? 0 : link_low_edges + 1;
+  end
+
   // reset pulses
   function automatic real minimum_reset();
     real core_length;
@@ -992,6 +1014,65 @@ module ebc_tb;
       fail($sformatf("status_idle %b budget_ready %b after a link reset dropped the held budgets",
                      status_idle, budget_ready));
     end
+    idle_open_round();
+  endtask
+
+  // two all-zero blocks leave their round open: not idle until a FLUSH and a budget send its packet
+  task automatic check_not_idle(input string held);
+    wait_core(16);
+    repeat (64) begin
+      @(posedge core_clk);
+      if (status_idle !== 1'b0) begin
+        fail($sformatf("status_idle %b with %s", status_idle, held));
+        break;
+      end
+    end
+  endtask
+
+  task automatic idle_open_round();
+    for (int beat = 0; beat < 2 * BLOCK_BEATS; beat++) begin
+      stream_mem[beat] = {3'b000, beat % BLOCK_BEATS == BLOCK_BEATS - 1, 64'd0};
+    end
+    stream_mem[2 * BLOCK_BEATS] = {4'b0011, 64'h0000_0003_0000_0000};
+    stream_count = 2 * BLOCK_BEATS;
+    stream_on = 1'b1;
+    fork
+      wait (stream_index >= stream_count && busy_starts[1] >= 1 && status_busy == '0);
+      #(4000.0);
+    join_any
+    disable fork;
+    if (busy_starts[0] != 1 || busy_starts[1] != 1 || status_busy !== '0) begin
+      fail($sformatf("lanes 0 and 1 busy %0d and %0d times for one all-zero block each, status_busy %b",
+                     busy_starts[0], busy_starts[1], status_busy));
+    end
+    check_not_idle("an open round of two blocks");
+
+    // FLUSH closes it, and the round waits for its budget
+    stream_count = 2 * BLOCK_BEATS + 1;
+    wait (stream_index >= stream_count);
+    check_not_idle("a flushed round waiting for its budget");
+
+    // header only: round 0, flushed, all fields zero
+    budget_mem[7] = 16'd32;
+    packet_mem[2] = {8'hff, 4'h0, 64'h0001_0008_0020_0000};
+    packet_mem[3] = {8'hff, 4'h0, 64'd0};
+    packet_mem[4] = {8'hff, 4'h0, 64'd0};
+    packet_mem[5] = {8'hff, 4'h1, 64'd0};
+    packet_beat_count = 6;
+    packet_start[1] = 2;
+    packet_budget[1] = 7;
+    packet_count = 2;
+    budget_count = 8;
+    fork
+      wait (expected_packet >= 2);
+      #(2000.0);
+    join_any
+    disable fork;
+    wait_core(64);
+    if (expected_packet != 2 || status_idle !== 1'b1 || status_busy !== '0 || status_error !== 3'b000) begin
+      fail($sformatf("%0d packets, status_idle %b status_busy %b status_error %b after the flushed round was sent",
+                     expected_packet, status_idle, status_busy, status_error));
+    end
   endtask
 
   task automatic run_outage();
@@ -1136,6 +1217,8 @@ module ebc_tb;
     end
   endtask
 
+  int closing_before = 0;
+
   task automatic run_core_reset();
     load_case(case_name == "" ? "sparse" : case_name);
     start_traffic();
@@ -1154,9 +1237,22 @@ module ebc_tb;
     wait (expected_beat >= 1 || finished);
     ready_force_low = 1'b1;
     #(300.0 + phase_offset());
+    closing_before = closing_beats;
     pulse_reset(1'b1, 1'b0, minimum_reset());
     #(100.0);
     ready_force_low = 1'b0;
+
+    // a link reset just after that closing beat, long before the next packet
+    fork
+      wait (closing_beats > closing_before || finished);
+      #(1000.0);
+    join_any
+    disable fork;
+    if (closing_beats == closing_before) begin
+      fail("no closing beat after the core reset with the link stalled");
+    end
+    #(phase_offset());
+    pulse_reset(1'b0, 1'b1, minimum_reset());
 
     wait_done(400.0);
     $display("closing beats seen %0d", closing_beats);
