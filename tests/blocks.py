@@ -102,3 +102,24 @@ def bottom_stripe():
     words = zero()
     words[index(30, 17)] = 0x07FF
     return words
+
+
+def edge_members():
+    # pairs of rows of magnitude 1,024 in the last column of a word (23, 3 and 19) or the first (28 and 12), so that
+    # the neighbours give words whose members lie only in their first column or only in their last. Word 37 is the
+    # only word of stripe 4 with a significant coefficient, and stripes 0 to 3 have none
+    words = zero()
+    for row, column in ((16, 23), (20, 3), (20, 28), (24, 12), (24, 19)):
+        for offset in (0, 1):
+            words[index(row + offset, column)] = 0x0400
+    return words
+
+
+def dense_stripe():
+    # every fourth column of stripe 1 holds magnitude 1,024 in rows 4 and 5, so the significance propagation passes
+    # push 56 entries in the first 16 of their 77 cycles and then read 48 words without a member
+    words = zero()
+    for column in range(1, SIZE, 4):
+        for row in (4, 5):
+            words[index(row, column)] = 0x0400
+    return words

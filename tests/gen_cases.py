@@ -282,6 +282,7 @@ def overflow():
         for lane in range(1, LANES):
             smooth = blocks.smooth(rng, 8)
             case.block(replaced.get((round_, lane), smooth))
+    edge_round(case, range(LANES))
     case.budgets = [totals[0] for totals in case.totals()]
     return case
 
@@ -322,13 +323,39 @@ def wide():
     for _ in range(LANES - 1):
         case.block(blocks.zero())
     case.bounds = [(0, 4, busy_bound(bottom))]
+    edge_round(case, [0])
 
     totals = case.totals()
-    case.budgets = [totals[0][0], totals[1][11] + 1] + [totals[number][0] for number in (2, 3, 4)]
+    case.budgets = [totals[0][0], totals[1][11] + 1] + [totals[number][0] for number in (2, 3, 4, 5)]
     return case
 
 
-CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall, wide)
+def edge_round(case, lanes):
+    # a round of the block with members at word edges in the given lanes and all-zero blocks in the others, each
+    # timed against its bound as the lane's next busy interval
+    block = blocks.edge_members()
+    intervals = status_lines(case.beats, run(case.beats, [])[0])[3:]
+    for lane in range(LANES):
+        if lane in lanes:
+            case.block(block)
+            case.bounds.append((lane, int(intervals[lane], 16), busy_bound(block)))
+        else:
+            case.block(blocks.zero())
+
+
+def holds():
+    # lane 0 codes a block whose modeler is held for room early in each significance propagation pass
+    case = Case('holds')
+    block = blocks.dense_stripe()
+    case.block(block)
+    for _ in range(LANES - 1):
+        case.block(blocks.zero())
+    case.bounds = [(0, 0, busy_bound(block))]
+    case.budgets = [case.totals()[0][0]]
+    return case
+
+
+CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall, wide, holds)
 
 
 def main():
