@@ -451,7 +451,7 @@ and 2.9 shifts a decision, and its stream is 2,053 bytes long. Its 30th pass end
 records 29 passes, closes the block at 1,885 bytes and sets ``status_error[2]``. The case also holds two blocks whose
 last refinement pass ends at ``n`` = 2,044 and 2,045, one ``BYTEOUT`` either side of the rule. The first is recorded
 whole. The second is ended, although its flushed stream of 2,046 bytes would fit, because its pass end needs 2,049 bytes
-to cover the code register. The top-level run ``overflow`` checks the packets of the case's three rounds and that
+to cover the code register. The top-level run ``overflow`` checks the packets of the case's four rounds and that
 ``status_error[2]`` rises within 2 core cycles of the end of lane 0's busy time for the long block. It also checks
 that two lanes given the same block in one round are busy for the same number of cycles. The lane testbench's
 ``overflow`` set codes the three blocks and then the dense one in one lane and checks their records and bytes.
