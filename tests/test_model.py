@@ -11,7 +11,7 @@ sys.path.insert(0, HERE)
 
 import adversarial  # noqa: E402
 import blocks  # noqa: E402
-from busy_bound import significance_mask  # noqa: E402
+from busy_bound import pass_cycles, significance_mask, word_positions  # noqa: E402
 import gen_cases  # noqa: E402
 import queue_search  # noqa: E402
 from model import trace  # noqa: E402
@@ -318,6 +318,21 @@ def test_cases(compare):
                 masks = [len(significance_mask(bottom.words, item.plane)) for item in bottom.passes
                          if item.kind == lane.SIGNIFICANCE]
                 check('wide bottom block reads stripe 7 alone', masks == [8] * 10, masks)
+            if case.name in ('overflow', 'wide'):
+                edge = top.blocks[-8] if case.name == 'wide' else top.blocks[24]
+                check('%s edge block' % case.name, edge.words == blocks.edge_members())
+                significant = {word for word in range(64)
+                               if any(edge.words[position] for position in word_positions(word))}
+                check('edge block word 37 alone in stripes 0 to 4', significant & set(range(40)) == {37}, significant)
+                passes = [item for item in edge.passes if item.kind == lane.SIGNIFICANCE]
+                check('edge block reads stripes 4 to 7 with fewer entries than cycles',
+                      all(len(significance_mask(edge.words, item.plane)) == 32 and
+                          len(item.steps) + 1 < pass_cycles(edge.words, item) for item in passes) and len(passes) == 10)
+            if case.name == 'holds':
+                held = top.blocks[0]
+                masks = [len(significance_mask(held.words, item.plane)) for item in held.passes
+                         if item.kind == lane.SIGNIFICANCE]
+                check('holds block reads stripes 1 to 7', masks == [56] * 10, masks)
         check('workload eleven planes', all(len(block.passes) == 31 for block in run(
             gen_cases.workload().beats, [])[0].blocks))
 
