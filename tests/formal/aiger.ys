@@ -1,4 +1,3 @@
-prep -top modeler_pass
 flatten
 techmap t:$shiftx t:$bmux t:$demux
 opt -fast

@@ -40,6 +40,24 @@ MUTATIONS = {
         (117, "write_start <= write_start + write_offset[11:3];",
          "write_start <= write_start + {write_offset[11:4], 1'b0};"),
     ]),
+    # lane draw 3 mutant 0: pass_running inverted in stream_active, so the word stream counts as active only outside
+    # a pass
+    "modeler_stream": ("rtl/lane/ebc_modeler.v", "ebc_modeler", [
+        (62, "wire        stream_active = pass_running & (remaining != 64'd0);",
+         "wire        stream_active = !pass_running & (remaining != 64'd0);"),
+    ]),
+    # top draw 2 mutant 17: the near test of row 3 stuck at 1 in the current word's member test of column 1. Both
+    # of the current word's member tests of columns 0 and 1 are inverted here, which covers any value they can take
+    "modeler_member": ("rtl/lane/ebc_modeler.v", "ebc_modeler", [
+        (234, "(after_selected & cur_static & ~(4'b0001 << right_column))",
+         "(after_selected & {cur_static[3:2], ~cur_static[1:0]} & ~(4'b0001 << right_column))"),
+    ]),
+    # not equivalent: the candidates without the mask of the columns after the selected one, so that the current
+    # word's member tests of columns 0 and 1 are read
+    "modeler_member_all": ("rtl/lane/ebc_modeler.v", "ebc_modeler", [
+        (234, "(after_selected & cur_static & ~(4'b0001 << right_column))",
+         "(cur_static & ~(4'b0001 << right_column))"),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),

@@ -8,16 +8,18 @@ root=$(cd "$here/../.." && pwd)
 work="$root/build/formal"
 
 expect=PASS
-runs="modeler_pass:proof modeler_sign:proof ring_start:proof rate_final:proof context_left:proof regfile_write:proof
-  gate_enable:proof"
+runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof ring_start:proof
+  rate_final:proof context_left:proof regfile_write:proof gate_enable:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
-    regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded"
+    regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded
+    modeler_same:modeler_member_all"
 fi
 
 mkdir -p "$work/runs"
-for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row rate_ctrl; do
+for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row rate_ctrl \
+    modeler_member modeler_member_all modeler_stream; do
   python3 "$here/mutate.py" $copy "$work/mutants/$copy.v" || exit 1
 done
 
@@ -36,7 +38,30 @@ modeler_pass() {
   (cd "$run" && yosys -ql model.log -p "read_slang --top modeler_pass $define \
       $root/rtl/lane/ebc_lane_ctrl.v $root/rtl/lane/ebc_modeler.v $work/mutants/modeler_pass.v \
       $root/rtl/lane/ebc_window.v $root/rtl/lane/ebc_context.v $root/rtl/lane/ebc_member.v \
-      $here/modeler_pass.sv; script $here/aiger.ys" 2> /dev/null &&
+      $here/modeler_pass.sv; prep -top modeler_pass; script $here/aiger.ys" 2> /dev/null &&
+    yosys-abc -c "read_aiger model.aig; fold; strash; $check" > abc.log 2>&1) || return
+  if grep -q "was asserted in frame" "$run/abc.log"; then
+    echo FAIL
+  elif grep -q "Networks are equivalent" "$run/abc.log"; then
+    echo PASS
+  fi
+}
+
+# a modeler beside a mutated copy that keeps the same state, by 2-step induction in ABC; the variant that is not
+# equivalent must fail within 12 frames
+modeler_same() {
+  mutation=$1
+  run="$work/runs/modeler_same_$mutation"
+  rm -rf "$run"
+  mkdir -p "$run"
+  check="bmc3 -F 4; ind -F 2"
+  case "$mutation" in
+    *_all) check="bmc3 -F 12" ;;
+  esac
+  (cd "$run" && yosys -ql model.log -p "read_slang --top modeler_same \
+      $root/rtl/lane/ebc_lane_ctrl.v $root/rtl/lane/ebc_modeler.v $work/mutants/$mutation.v \
+      $root/rtl/lane/ebc_window.v $root/rtl/lane/ebc_context.v $root/rtl/lane/ebc_member.v \
+      $here/modeler_same.sv; prep -top modeler_same; script $here/aiger.ys" 2> /dev/null &&
     yosys-abc -c "read_aiger model.aig; fold; strash; $check" > abc.log 2>&1) || return
   if grep -q "was asserted in frame" "$run/abc.log"; then
     echo FAIL
@@ -52,6 +77,8 @@ one() {
   started=$(date +%s)
   if [ "$proof" = modeler_pass ]; then
     result=$(modeler_pass $task)
+  elif [ "$proof" = modeler_same ]; then
+    result=$(modeler_same $task)
   else
     sby -f -d "$work/runs/${proof}_$task" $proof.sby $task > "$work/runs/${proof}_$task.log" 2>&1
     result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/runs/${proof}_$task.log" | tail -1)
