@@ -58,6 +58,15 @@ MUTATIONS = {
         (234, "(after_selected & cur_static & ~(4'b0001 << right_column))",
          "(cur_static & ~(4'b0001 << right_column))"),
     ]),
+    # top draw 3 mutant 96: the pass-wait branch of pass_kind taken in every state, so the set-up of a block no longer
+    # sets the kind to CLEANUP and a pass end would move it in any state
+    "ctrl_kind": ("rtl/lane/ebc_lane_ctrl.v", "ebc_lane_ctrl", [
+        (232, "pass_kind <= CLEANUP;", ""),
+        (269, "endcase", "endcase\n      if (pass_done && !pass_last) begin\n"
+         "        pass_kind <= (pass_kind == CLEANUP) ? SIGNIFICANCE :\n"
+         "                     (pass_kind == SIGNIFICANCE) ? REFINEMENT : CLEANUP;\n"
+         "      end"),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
