@@ -350,6 +350,49 @@ def queue_block():
     return words
 
 
+# (row, column, word) in place of those of row_zero_words(): tests/queue_search.py with --seed 31 --trials 150, then the
+# coefficient of the held step (row 30, column 6) made negative
+HELD_CHANGES = (
+    (0, 2, 0x0460), (0, 5, 0x0480), (0, 6, 0x0401), (0, 12, 0x0500), (0, 14, 0x0408), (0, 17, 0x0440),
+    (0, 21, 0x0480), (0, 28, 0x0420), (4, 1, 0x0408), (4, 2, 0x0408), (4, 3, 0x0410), (4, 7, 0x04B0),
+    (4, 9, 0x0410), (4, 10, 0x0500), (4, 20, 0x0402), (4, 25, 0x0500), (8, 7, 0x0410), (8, 11, 0x0440),
+    (8, 22, 0x0420), (8, 25, 0x0440), (8, 28, 0x0410), (12, 0, 0x0480), (12, 10, 0x0404), (12, 14, 0x0500),
+    (12, 19, 0x0401), (12, 20, 0x0410), (12, 24, 0x0482), (12, 31, 0x0502), (14, 1, 0x8100), (15, 0, 0x0080),
+    (16, 1, 0x0410), (16, 6, 0x0402), (16, 10, 0x0500), (16, 11, 0x0440), (16, 21, 0x0411), (16, 27, 0x0402),
+    (20, 5, 0x0408), (20, 7, 0x0540), (20, 13, 0x0410), (20, 24, 0x0480), (20, 28, 0x04C0), (24, 2, 0x0428),
+    (24, 4, 0x0440), (24, 6, 0x0440), (24, 18, 0x0406), (24, 20, 0x0440), (24, 24, 0x0408), (27, 30, 0x8008),
+    (28, 4, 0x0402), (28, 10, 0x0408), (28, 14, 0x0500), (28, 18, 0x0401), (28, 28, 0x0518), (30, 1, 0x8040),
+    (30, 6, 0x8008), (31, 2, 0x0020), (31, 3, 0x0010), (31, 5, 0x0004), (31, 7, 0x0002),
+)
+
+
+def held_block():
+    """A block whose byte stage fills the coder's operation queue once, with a step that reads its contexts itself.
+
+    Built as queue_block(). Long steps in planes 8, 6 and 3 fill the queue in the cleanup pass of plane 3, and the
+    loop waits with the step of row 30, column 6: a zero coding LPS of context 0, which the step before it also
+    codes, and a negative sign, an LPS of sign context 9 at state 27. No step before it in the queue codes context 9,
+    so the loop takes that state, its shift count of 3 and its next LPS state 25 from what the step read itself,
+    while the next step in the FIFO, a zero coding step of context 3, is offered below it.
+    """
+    words = row_zero_words()
+    for row, column, word in HELD_CHANGES:
+        words[row * SIZE + column] = word
+    return words
+
+
+def forward_block():
+    """held_block() with row 31, column 5 significant in plane 3, a positive sign of sign context 9.
+
+    That coefficient's step is the one before the held step, whose zero coding context becomes 1, and it still
+    waits. Both steps code sign context 9, so the held step takes that context's state from the step before it, as
+    that step wrote it, and its sign LPS uses that state's renormalized Qe.
+    """
+    words = held_block()
+    words[31 * SIZE + 5] = 1 << 3
+    return words
+
+
 def weight_three_block():
     """A block whose refinement pass of plane 9 has weight 3 and level 11, one above what weight 1 gives.
 

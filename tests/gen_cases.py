@@ -199,6 +199,7 @@ def budgets():
     assert totals[8][1] > totals[8][2] and totals[9][2] < totals[9][1] - 1
     case.budgets += [totals[5][15], totals[6][15] - 1, totals[7][7], totals[8][2], totals[9][1] - 1]
     slot_reuse(case)
+    level_rounds(case)
     return case
 
 
@@ -238,6 +239,32 @@ def slot_reuse(case):
     case.budgets += [totals[0][0], totals[1][0], totals[2][9]]
 
 
+def level_rounds(case):
+    """Two rounds of one-pass blocks under a plane limit of 1, each pass also its block's last. The first round holds
+    a pass at level 0 of 2 bytes in lane 0 and passes of weight 3 to 9 at level 12 or 13 in lanes 1 to 7, and is
+    offered T(1). A lane whose pass fell to level 0 would leave its bytes as room, which lane 0 takes first. The
+    second round holds a pass at level 12 in lane 0 and one of the same length at level 10 in lane 1, and is offered
+    T(12), so lane 0's pass at level 0 would let the threshold fall and lane 1's pass take its place."""
+    rng = blocks.generator(116)
+    case.config((0x01, 1))
+    case.block(single(0x8001))
+    for _ in range(LANES - 1):
+        case.block(blocks.sparse(rng, 2, top=10))
+    case.block(single(0x0400))
+    case.block(single(0x0200))
+    for _ in range(LANES - 2):
+        case.block(blocks.zero())
+    totals = case.totals()
+    case.budgets += [totals[-2][1], totals[-1][12]]
+
+
+def single(word):
+    """a block with one nonzero coefficient, at row 13 and column 7"""
+    words = blocks.zero()
+    words[13 * 32 + 7] = word
+    return words
+
+
 def sparse():
     rng = blocks.generator(105)
     case = Case('sparse')
@@ -263,21 +290,26 @@ def overflow():
     rng = blocks.generator(112)
     case = Case('overflow')
     long = adversarial.overflow_block()
+    held = held_blocks()
 
-    # lane 0 ends its first two blocks early and codes a dense one next; the last refinement passes of lane 1's first
-    # block and of lane 0's second end at n = 2,044 and 2,045, so L is 2,048 and 2,049
+    # lane 0 ends its first two blocks early; the last refinement passes of lane 1's first block and of lane 0's second
+    # end at n = 2,044 and 2,045, so L is 2,048 and 2,049
     case.block(long)
     case.block(adversarial.ending_at(long, 2044))
-    for _ in range(LANES - 2):
-        case.block(blocks.smooth(rng, 8))
-    dense = blocks.dense(rng, top=10)
+    for lane in range(2, LANES):
+        blocks.smooth(rng, 8)
+        case.block(held[lane])
+    blocks.dense(rng, top=10)
 
     # lane 1 codes a block ended in its last refinement pass whose last cleanup pass still codes a coefficient, and
     # lanes 3 and 4 share a block whose cleanup passes keep the modeler as busy as the coder, so that the testbench
-    # can compare their busy times. Every smooth block is still drawn, so that the other blocks keep their content.
+    # can compare their busy times. Lane 3's second block ends at n = 2,046. Every smooth block, and the dense block
+    # that lane 0 once coded third, is still drawn, so that the other blocks keep their content.
     replaced = {(1, 1): adversarial.late_cleanup_block(), (2, 3): blocks.third_column(blocks.generator(114))}
     replaced[(2, 4)] = replaced[(2, 3)]
-    for round_, first in ((1, adversarial.ending_at(long, 2045)), (2, dense)):
+    replaced[(1, 3)] = adversarial.ending_at(long, 2046)
+    replaced[(2, 1)] = held[1]
+    for round_, first in ((1, adversarial.ending_at(long, 2045)), (2, held[0])):
         case.block(first)
         for lane in range(1, LANES):
             smooth = blocks.smooth(rng, 8)
@@ -285,6 +317,13 @@ def overflow():
     edge_round(case, range(LANES))
     case.budgets = [totals[0] for totals in case.totals()]
     return case
+
+
+def held_blocks():
+    """Blocks whose coder loop waits once on a full operation queue, for each lane: those of lanes 3 and 6 hold a
+    step that takes its sign context from the step before it. Lanes 2 to 7 code them in the first round of overflow
+    and lanes 0 and 1 in the third."""
+    return [adversarial.forward_block() if lane in (3, 6) else adversarial.held_block() for lane in range(LANES)]
 
 
 def stall():
@@ -299,7 +338,9 @@ def stall():
 
 def wide():
     case = Case('wide')
-    for coded in ((adversarial.wide_step_block(), adversarial.queue_block()), (adversarial.weight_three_block(),)):
+    first = (adversarial.wide_step_block(), adversarial.queue_block(), adversarial.held_block(),
+             adversarial.forward_block())
+    for coded in (first, (adversarial.weight_three_block(),)):
         for block in coded:
             case.block(block)
         for _ in range(LANES - len(coded)):

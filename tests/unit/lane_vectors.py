@@ -55,7 +55,7 @@ def blocks_for(name, seed):
             else:
                 yield shapes.smooth(rng, rng.randrange(0, 15)), 11
     elif name == 'overflow':
-        # the overflow case's long block, the blocks that end at n = 2,044 and 2,045, and the dense block after them
+        # the overflow case's long block, the blocks that end at n = 2,044 and 2,045, and lane 0's block after them
         yield from case_blocks('overflow', (0, 1, 8, 16))
     elif name == 'stall':
         yield from case_blocks('stall', (0,))
