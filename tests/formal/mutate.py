@@ -35,6 +35,19 @@ MUTATIONS = {
         (117, "write_start <= write_start + write_offset[11:3];",
          "write_start <= write_start + {write_offset[11:10], 1'b0, write_offset[8:3]};"),
     ]),
+    # sign-off lane mutant 7 of the third draw: write_offset[10] stuck at 1 in the next start row, so a block under
+    # 1,024 bytes moves the next block's start 128 rows on
+    "ring_start_high": ("rtl/lane/ebc_ring.v", "ebc_ring", [
+        (117, "write_start <= write_start + write_offset[11:3];",
+         "write_start <= write_start + (write_offset[11:3] | 9'h080);"),
+    ]),
+    # sign-off top mutant 12 of the second draw: write_start[1] stuck at 0 at the register's output, so every start
+    # row, write address and drain row of lane 7 is taken with bit 1 clear
+    "ring_start_bit": ("rtl/lane/ebc_ring.v", "ebc_ring", [
+        (23, "reg [8:0]  write_start;", "reg [8:0]  write_start_q;\n  wire [8:0] write_start = write_start_q & 9'h1fd;"),
+        (113, "write_start <= 9'd0;", "write_start_q <= 9'd0;"),
+        (117, "write_start <= write_start + write_offset[11:3];", "write_start_q <= write_start + write_offset[11:3];"),
+    ]),
     # the same mutation at write_offset[3], so a block of 8 bytes moves the next block's start one row lower
     "ring_start_row": ("rtl/lane/ebc_ring.v", "ebc_ring", [
         (117, "write_start <= write_start + write_offset[11:3];",

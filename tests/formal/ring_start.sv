@@ -142,11 +142,24 @@ module ring_start (
   wire [9:0] even_word = {1'b0, row, 1'b0};
   wire [8:0] rows = length[11:3];
 
+  // the mutant's next start row while a block is held
+`ifdef START_HIGH
+  wire [8:0] mutant_next = mutant.block_head + (rows | 9'h080);
+`elsif START_BIT
+  wire [8:0] mutant_next = (mutant.block_head + rows) & 9'h1fd;
+`else
+  wire [8:0] mutant_next = mutant.block_head + (rows & 9'h1bf);
+`endif
+
   integer index;
 
   always @(*) begin
     if (started && core_rst_n) begin
+`ifdef START_BIT
+      assert (!in_valid || (in_ready[0] == in_ready[1]));
+`else
       assert (in_ready[0] == in_ready[1]);
+`endif
       assert (drain_valid_out[0] == drain_valid_out[1]);
       assert (active[0] == active[1]);
 `ifdef EARLY_BYTES
@@ -159,13 +172,15 @@ module ring_start (
       assert (original.write_offset == mutant.write_offset);
       assert (original.pack_data == mutant.pack_data);
       assert (original.write_offset <= 12'd2048);
+`ifndef START_BIT
       assert (start_offset[5:0] == 6'd0);
+`endif
 
       // queues
       assert (original.u_buffer.count == mutant.u_buffer.count);
       assert (original.u_buffer.read_pointer == mutant.u_buffer.read_pointer);
       assert (original.u_buffer.write_pointer == mutant.u_buffer.write_pointer);
-      assert (original.u_buffer.count <= 3'd4);
+      assert (original.u_buffer.count <= 3'd1);
       assert (original.u_buffer.write_pointer == original.u_buffer.read_pointer + original.u_buffer.count[1:0]);
       assert (original.u_blocks.count == mutant.u_blocks.count);
       assert (original.u_blocks.read_pointer == mutant.u_blocks.read_pointer);
@@ -204,7 +219,7 @@ module ring_start (
           assert ((original.write_offset == 12'd0) && (original.pack_data == 24'd0));
           assert ((length <= 12'd2048) && (length[2:0] == 3'd0));
           assert (original.write_start - original.block_head == rows);
-          assert (mutant.write_start - mutant.block_head == (rows & 9'h1bf));
+          assert (mutant.write_start == mutant_next);
           assert (({1'b0, row} >= rows) || ((original_even == mutant_even) && (original_odd == mutant_odd)));
           if (phase == CLOSED) begin
             assert (original.cut_empty && (original.drain_index == 9'd0));

@@ -9,7 +9,8 @@ work="$root/build/formal"
 
 expect=PASS
 runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof ring_start:proof
-  rate_final:proof context_left:proof regfile_write:proof gate_enable:proof ctrl_kind:proof"
+  ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof gate_enable:proof
+  ctrl_kind:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
@@ -18,8 +19,8 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 
 mkdir -p "$work/runs"
-for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row rate_ctrl \
-    modeler_member modeler_member_all modeler_stream ctrl_kind; do
+for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row ring_start_high \
+    ring_start_bit rate_ctrl modeler_member modeler_member_all modeler_stream ctrl_kind; do
   python3 "$here/mutate.py" $copy "$work/mutants/$copy.v" || exit 1
 done
 
