@@ -293,21 +293,21 @@ def overflow():
     held = held_blocks()
 
     # lane 0 ends its first two blocks early; the last refinement passes of lane 1's first block and of lane 0's second
-    # end at n = 2,044 and 2,045, so L is 2,048 and 2,049
+    # end at n = 2,044 and 2,045, so L is 2,048 and 2,049. Lane 3's first block ends it at n = 2,046, after lane 0's
+    # long block has set status_error[2].
     case.block(long)
     case.block(adversarial.ending_at(long, 2044))
     for lane in range(2, LANES):
         blocks.smooth(rng, 8)
-        case.block(held[lane])
+        case.block(adversarial.ending_at(long, 2046) if lane == 3 else held[lane])
     blocks.dense(rng, top=10)
 
     # lane 1 codes a block ended in its last refinement pass whose last cleanup pass still codes a coefficient, and
     # lanes 3 and 4 share a block whose cleanup passes keep the modeler as busy as the coder, so that the testbench
-    # can compare their busy times. Lane 3's second block ends at n = 2,046. Every smooth block, and the dense block
-    # that lane 0 once coded third, is still drawn, so that the other blocks keep their content.
+    # can compare their busy times. Every smooth block, and the dense block that lane 0 once coded third, is still
+    # drawn, so that the other blocks keep their content.
     replaced = {(1, 1): adversarial.late_cleanup_block(), (2, 3): blocks.third_column(blocks.generator(114))}
     replaced[(2, 4)] = replaced[(2, 3)]
-    replaced[(1, 3)] = adversarial.ending_at(long, 2046)
     replaced[(2, 1)] = held[1]
     for round_, first in ((1, adversarial.ending_at(long, 2045)), (2, held[0])):
         case.block(first)
@@ -320,10 +320,10 @@ def overflow():
 
 
 def held_blocks():
-    """Blocks whose coder loop waits once on a full operation queue, for each lane: those of lanes 3 and 6 hold a
-    step that takes its sign context from the step before it. Lanes 2 to 7 code them in the first round of overflow
-    and lanes 0 and 1 in the third."""
-    return [adversarial.forward_block() if lane in (3, 6) else adversarial.held_block() for lane in range(LANES)]
+    """Blocks whose coder loop waits once on a full operation queue, for each lane but lane 3: those of lanes 5 and 6
+    hold a step that takes its sign context from the step before it. Lanes 2 and 4 to 7 code them in the first round
+    of overflow and lanes 0 and 1 in the third."""
+    return [adversarial.forward_block() if lane in (5, 6) else adversarial.held_block() for lane in range(LANES)]
 
 
 def stall():
