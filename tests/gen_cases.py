@@ -286,9 +286,9 @@ def unequal():
     return case
 
 
-def overflow():
+def overflow(name='overflow', twin_end=False):
     rng = blocks.generator(112)
-    case = Case('overflow')
+    case = Case(name)
     long = adversarial.overflow_block()
     held = held_blocks()
 
@@ -309,6 +309,8 @@ def overflow():
     replaced = {(1, 1): adversarial.late_cleanup_block(), (2, 3): blocks.third_column(blocks.generator(114))}
     replaced[(2, 4)] = replaced[(2, 3)]
     replaced[(2, 1)] = held[1]
+    if twin_end:
+        replaced[(1, 3)] = adversarial.ending_at(long, 2045)
     for round_, first in ((1, adversarial.ending_at(long, 2045)), (2, held[0])):
         case.block(first)
         for lane in range(1, LANES):
@@ -384,6 +386,12 @@ def edge_round(case, lanes):
             case.block(blocks.zero())
 
 
+def twins():
+    # lane 3 codes lane 0's block ended at n = 2,045 in the same round, which pads a last row while the ring refuses
+    # bytes, so the lanes' busy times may differ with the lane clock's other enables
+    return overflow('twins', twin_end=True)
+
+
 def holds():
     # lane 0 codes a block whose modeler is held for room early in each significance propagation pass
     case = Case('holds')
@@ -396,7 +404,7 @@ def holds():
     return case
 
 
-CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall, wide, holds)
+CASE_MAKERS = (workload, zeros, config, budgets, sparse, unequal, overflow, stall, wide, holds, twins)
 
 
 def main():
