@@ -297,9 +297,15 @@ def overflow(name='overflow', twin_end=False):
     # long block has set status_error[2].
     case.block(long)
     case.block(adversarial.ending_at(long, 2044))
+    # lane 6 keeps its smooth block, whose coding exposes an error in the interval's doubled subtraction
     for lane in range(2, LANES):
-        blocks.smooth(rng, 8)
-        case.block(adversarial.ending_at(long, 2046) if lane == 3 else held[lane])
+        smooth = blocks.smooth(rng, 8)
+        if lane == 3:
+            case.block(adversarial.ending_at(long, 2046))
+        elif lane == 6:
+            case.block(smooth)
+        else:
+            case.block(held[lane])
     blocks.dense(rng, top=10)
 
     # lane 1 codes a block ended in its last refinement pass whose last cleanup pass still codes a coefficient, and
@@ -322,9 +328,9 @@ def overflow(name='overflow', twin_end=False):
 
 
 def held_blocks():
-    """Blocks whose coder loop waits once on a full operation queue, for each lane but lane 3: those of lanes 5 and 6
-    hold a step that takes its sign context from the step before it. Lanes 2 and 4 to 7 code them in the first round
-    of overflow and lanes 0 and 1 in the third."""
+    """Blocks whose coder loop waits once on a full operation queue, for each lane but lanes 3 and 6: that of lane 5
+    holds a step that takes its sign context from the step before it. Lanes 2, 4, 5 and 7 code them in the first
+    round of overflow and lanes 0 and 1 in the third."""
     return [adversarial.forward_block() if lane in (5, 6) else adversarial.held_block() for lane in range(LANES)]
 
 
