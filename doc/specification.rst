@@ -454,7 +454,7 @@ whole. The second is ended, although its flushed stream of 2,046 bytes would fit
 to cover the code register. The top-level run ``overflow`` checks the packets of the case's four rounds and that
 ``status_error[2]`` rises within 2 core cycles of the end of lane 0's busy time for the long block. It also checks
 that two lanes given the same block in one round are busy for the same number of cycles. The lane testbench's
-``overflow`` set codes the three blocks and then lane 0's block of the last round, whose coder loop waits once on a
+``overflow`` set codes the three blocks and then lane 0's block of the third round, whose coder loop waits once on a
 full operation queue, in one lane and checks their records and bytes.
 
 Start rule

@@ -200,3 +200,9 @@ seven (the top's own count shrinks a little with ``LANES``, which has not been s
 while seven would have come nearer by placed count. Eight lanes are kept because they give the chip's 40 SRAM macros
 (five a lane) and the floorplan's two rows of four, and every run is built with them. The reworked
 rate controller of :doc:`top-04` then took the top down to 25,710 synthesized cells.
+
+Verification records
+--------------------
+
+Runs that decided something outside the layout flow have records of their own: :doc:`power-01` (idle and outage
+power of the standard cells) and :doc:`mutants-01` (other draws of the mutant check, and the tests that followed).
