@@ -319,6 +319,8 @@ The step FIFO holds 32 entries of 18 bits. The modeler is held while the FIFO's 
 and 14 more would exceed 32. The check is registered, and the 14 are the entries still on their way when it takes
 effect: four in the push register, five in the pack stage and five from the column then in evaluation. The FIFO holds at
 least 18 entries whenever the modeler is held. An assertion in ``ebc_step_fifo`` checks that the FIFO never overflows.
+In the workload of *Test cases* the FIFO holds at most 26 entries and at least 18 in every cycle in which the modeler
+is held (``tests/fifo_probe.sh``). The margin keeps the six entries above for a coder that takes no entry for a while.
 
 .. list-table::
    :header-rows: 1
@@ -543,6 +545,14 @@ turnaround included, plus the fill and the flush. The FIFO's lead lowers it furt
 more entries than it takes cycles leaves entries queued, and the coder takes them during the next turnaround. The
 coder waits only when a stretch without pushed steps outlasts the lead. Counted in this way with every turnaround in
 full, the block with 128 breaks in row 0 takes 11,471 cycles, and 11,494 with the fill and the flush.
+
+The rule of the larger of the two fails for a pass that pushes more entries ahead of the coder than the FIFO can
+hold and then reads words without a member. The modeler is held for room there, and its held cycles add to the pass
+because no entry is pushed after them: in the case ``holds`` of *Test cases* each significance propagation pass
+pushes 56 entries in 16 cycles, is held for 18 cycles and takes 95 cycles, against 77 by the rule. No hold margin
+avoids this, since at least 38 entries would have to wait at once. The bound below does not rest on the rule: it
+counts the entries and every cycle that pushes nothing in full, and the coder waits only when the FIFO is empty,
+which never happens while the modeler is held (it then holds at least 18 entries).
 
 Apart from words read without a member, which are counted in full above, the longest stretch without a pushed step is 11
 cycles: the turnaround after a non-empty pass through two empty passes (a cleanup pass and the next significance

@@ -11,7 +11,7 @@ module ebc_step_fifo (
   input  wire        step_ready
 );
 
-  // a modeler that stops for room leaves at least 22 entries, more than the dead cycles of several
+  // a modeler that stops for room leaves at least 18 entries, more than the dead cycles of several
   // pass turnarounds in a row; 16 entries cost the worst blocks about six cycles more
   localparam DEPTH = 32;
 
