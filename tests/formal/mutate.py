@@ -80,6 +80,15 @@ MUTATIONS = {
          "                     (pass_kind == SIGNIFICANCE) ? REFINEMENT : CLEANUP;\n"
          "      end"),
     ]),
+    # top draw 2 mutant at ebc_reset_sync.v:26: test_mode stuck at 0 at the inverter of the core synchronizer's
+    # bypass, so the bypass becomes test_mode & rst_n_in | stage2
+    "reset_bypass": ("rtl/common/ebc_reset_sync.v", "ebc_reset_sync", [
+        (27, ".A (test_mode),", ".A (1'b0),"),
+    ]),
+    # not equivalent: test_mode stuck at 0 at the bypass's first input, so the raw reset never bypasses the stages
+    "reset_bypass_lost": ("rtl/common/ebc_reset_sync.v", "ebc_reset_sync", [
+        (32, ".A1 (test_mode),", ".A1 (1'b0),"),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
