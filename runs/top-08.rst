@@ -255,6 +255,25 @@ the run times and the testbench's twelve runs at 27.9 s (lane), 29.2 s (base) an
 1 hour and 35 minutes after the start, with a CI run and the formal proofs on the machine for part of the time, and
 the whole command, with the own checks all passing as before, took 2 hours and 10 minutes.
 
+A fifth run of the same command, in a clean checkout of commit 98e5874 with an empty build folder, signs off release
+1.0.2: the tests, cases and formal proofs that answered the probe of other mutant draws (``runs/mutants-01.rst``) and
+a corrected comment in ``rtl/lane/ebc_step_fifo.v``, with no logic changed::
+
+   SIGNOFF PASS ebc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ebc_top_narrow: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its synthesized netlists, final DEFs, netlists and GDS files of the lane and of both outlines are identical byte for
+byte to those of the fourth run, and every recorded figure agrees with ``runs/signoff.csv``. The function figures
+rose with the new cases: the top's coverage is 99.2% of lines and 99.1% of branches (98.7% and 98.7% before), and the
+lane's 99.1% and 99.1%. The default draws of the mutant check are unchanged (top 28 of 30 and 16 of 20, lane 28 of 30
+and 20 of 20). The testbench's twelve runs took 34.4 s (lane), 36.1 s (base) and 36.5 s (narrowed), with two CI runs
+and the formal proofs on the machine for part of the time. The verdicts came 2 hours and 4 minutes after the start,
+and the whole command, whose own checks gave the same lines as before, all PASS, took 2 hours and 46 minutes.
+``make handoff`` on that build then passed for every level with the same three lines as below and the library check,
+in 8 minutes. Its views and reports are identical to those of the fourth run's build apart from the build folder's
+path in their headers and the session times in the manifests.
+
 Hand-off
 --------
 
