@@ -89,6 +89,25 @@ MUTATIONS = {
     "reset_bypass_lost": ("rtl/common/ebc_reset_sync.v", "ebc_reset_sync", [
         (32, ".A1 (test_mode),", ".A1 (1'b0),"),
     ]),
+    # top draw 2 mutant 6: mode[0] stuck at 0 in the ingress idle term, so a gap in a block load reads as idle
+    "ingress_idle": ("rtl/top/ebc_ingress.v", "ebc_ingress", [
+        (42, "(mode == MODE_IDLE) && !beat_valid", "({mode[2:1], 1'b0} == MODE_IDLE) && !beat_valid"),
+    ]),
+    # not equivalent: mode[1] stuck at 0 in the same term, so a gap in a configuration packet reads as idle
+    "ingress_config": ("rtl/top/ebc_ingress.v", "ebc_ingress", [
+        (42, "(mode == MODE_IDLE) && !beat_valid", "({mode[2], 1'b0, mode[0]} == MODE_IDLE) && !beat_valid"),
+    ]),
+    # not a mutant: blocks of two beats, so that lane 7 is dealt a block within a short bounded run
+    "ingress_short": ("rtl/top/ebc_ingress.v", "ebc_ingress", [
+        (82, "if (position == 8'd255) begin", "if (position == 8'd1) begin"),
+        (101, "if (position == 8'd255) begin", "if (position == 8'd1) begin"),
+    ]),
+    # the idle mutant of top draw 2 with blocks of two beats
+    "ingress_idle_short": ("rtl/top/ebc_ingress.v", "ebc_ingress", [
+        (42, "(mode == MODE_IDLE) && !beat_valid", "({mode[2:1], 1'b0} == MODE_IDLE) && !beat_valid"),
+        (82, "if (position == 8'd255) begin", "if (position == 8'd1) begin"),
+        (101, "if (position == 8'd255) begin", "if (position == 8'd1) begin"),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
@@ -99,7 +118,7 @@ MUTATIONS = {
 }
 
 # copies that keep their module name, because no proof reads them beside the original
-KEEP_NAME = {"rate_ctrl"}
+KEEP_NAME = {"rate_ctrl", "ingress_short"}
 
 
 def mutate(name, output):
