@@ -145,6 +145,16 @@ At the end of pass ``k`` (``k`` = 0 for the top plane's cleanup pass) of plane `
 Slope levels never rise within a block, so cutting a block at a threshold ``t`` keeps the passes whose level is at least
 ``t``, which are a prefix of the block's passes.
 
+A pass that adds bytes without weight (``W_k`` = 0 and ``D_k`` above 0) gets level 0, and so does every pass after it.
+This is common, since a significance propagation pass whose zero coding decisions make no coefficient significant can
+still complete a byte. ``tests/level_drop.py`` finds such a pass before the last pass in 224 of 369 random blocks with
+two or more passes (the model's random blocks of seeds 0 to 399), with a median of 62% of the block's weight after
+it, and in 11 of the 32 blocks of the ``workload`` case, with a median of 25%. At a threshold above 0 such a block
+keeps only the passes before it, and only the room shared in lane order can add later ones. The packet length is
+still exact, and no requirement bounds the quality of the cut. A rule that carried such a pass's bytes into the rate
+of the next pass with weight would keep more weight for the same budget, but it would change the recorder and the
+model, and the design keeps the rule above.
+
 Bytes at offsets above 2,047 of a block's stream are never stored. If a pass ends with ``L_k`` above 2,048, it is not
 recorded: the stream is flushed there, the block ends with a record that has ``rec_pass`` = 0, ``rec_end`` = 1, the pass
 count of the last recorded pass and ``min(L_{k-1}, F)`` as its length (``F`` being the flushed length), and
