@@ -108,6 +108,33 @@ MUTATIONS = {
         (82, "if (position == 8'd255) begin", "if (position == 8'd1) begin"),
         (101, "if (position == 8'd255) begin", "if (position == 8'd1) begin"),
     ]),
+    # top draw 2 mutant 10: zero_pending || zero_block inverted in the logic of rec_end only, so rec_end is set in
+    # every cycle with neither a rate record nor an all-zero block, and holds its value in the cycle of an all-zero
+    # block's record
+    "recorder_end": ("rtl/lane/ebc_recorder.v", "ebc_recorder", [
+        (178, "rec_end <= 1'b0;", ""),
+        (191, "rec_end <= 1'b1;", ""),
+        (198, "rec_end <= rate_last;", ""),
+        (207, "rec_end <= 1'b1;", ""),
+        (217, "end", "end\n\n  always @(posedge core_clk) begin\n"
+         "    if (!core_rst_n) begin\n"
+         "      rec_end <= 1'b0;\n"
+         "    end else if (rate_valid) begin\n"
+         "      if (rate_over) begin\n"
+         "        rec_end <= 1'b1;\n"
+         "      end else begin\n"
+         "        rec_end <= rate_last;\n"
+         "      end\n"
+         "    end else if (!(zero_pending || zero_block)) begin\n"
+         "      rec_end <= 1'b1;\n"
+         "    end\n"
+         "  end"),
+    ]),
+    # not equivalent: the all-zero record leaves rec_end as it is, so an all-zero first block after reset ends
+    # without rec_end
+    "recorder_end_held": ("rtl/lane/ebc_recorder.v", "ebc_recorder", [
+        (207, "rec_end <= 1'b1;", ""),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
