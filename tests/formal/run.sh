@@ -10,13 +10,13 @@ work="$root/build/formal"
 expect=PASS
 runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof ring_start:proof
   ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof gate_enable:proof
-  ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof"
+  ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof rate_end:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
     regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded
     modeler_same:modeler_member_all ctrl_kind:free_done reset_bypass:bypass_lost ingress_idle:config_gap
-    ingress_idle:early_end recorder_end:free_passes recorder_end:free_zero recorder_end:zero_held"
+    ingress_idle:early_end recorder_end:free_passes recorder_end:free_zero recorder_end:zero_held rate_end:free_end"
 fi
 
 mkdir -p "$work/runs"
@@ -73,6 +73,26 @@ modeler_same() {
   fi
 }
 
+# one step of two rate controllers from the same state, with the registers cut open, in one SAT call
+rate_end() {
+  task=$1
+  run="$work/runs/rate_end_$task"
+  rm -rf "$run"
+  mkdir -p "$run"
+  define=""
+  if [ "$task" = free_end ]; then
+    define="-D FREE_END"
+  fi
+  (cd "$run" && yosys -ql model.log -p "read_slang --top rate_end $define $work/mutants/rate_ctrl.v \
+      $root/rtl/common/ebc_clock_gate.v $root/sim/macros/ICGx2_ASAP7_75t_R.v $here/rate_end.sv; \
+      script $here/rate_end.ys" > /dev/null 2>&1)
+  if grep -q "model found: FAIL" "$run/model.log"; then
+    echo FAIL
+  elif grep -q "no model found: SUCCESS" "$run/model.log"; then
+    echo PASS
+  fi
+}
+
 # one job for each run, at most three at a time
 one() {
   proof=$1
@@ -82,6 +102,8 @@ one() {
     result=$(modeler_pass $task)
   elif [ "$proof" = modeler_same ]; then
     result=$(modeler_same $task)
+  elif [ "$proof" = rate_end ]; then
+    result=$(rate_end $task)
   else
     sby -f -d "$work/runs/${proof}_$task" $proof.sby $task > "$work/runs/${proof}_$task.log" 2>&1
     result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/runs/${proof}_$task.log" | tail -1)
