@@ -131,7 +131,7 @@ module recorder_end (
     same = same && (block_overflow[0] == block_overflow[1]);
   end
 
-  // stage registers without reset are compared only while their stage is valid
+  // every other register, a stage register without reset only while its stage holds a pass end
   always @(*) begin
     held = 1'b1;
     held = held && (control.state <= FINISH);
