@@ -12,7 +12,7 @@ dffunmap
 autoname
 expose -evert-dff
 opt_clean
-select -assert-none t:$dff t:$ff t:$mem_v2
+select -assert-none t:$*ff* t:$*latch* t:$mem* t:$anyinit
 
 # two copies of one netlist, so that the registers match by name
 rename rate_end original
