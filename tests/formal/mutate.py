@@ -135,6 +135,12 @@ MUTATIONS = {
     "recorder_end_held": ("rtl/lane/ebc_recorder.v", "ebc_recorder", [
         (207, "rec_end <= 1'b1;", ""),
     ]),
+    # not equivalent: the byte stage also sends a pass end at the fifth phase of a flush, so a flushed pass end step
+    # gives two
+    "byte_out_twice": ("rtl/lane/ebc_mq_byte_out.v", "ebc_mq_byte_out", [
+        (277, "pass_valid <= step & work_kind & ~discard & pass_done;",
+         "pass_valid <= step & work_kind & ~discard & (pass_done | (phase == 3'd5));"),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
@@ -145,7 +151,7 @@ MUTATIONS = {
 }
 
 # copies that keep their module name, because no proof reads them beside the original
-KEEP_NAME = {"rate_ctrl", "ingress_short"}
+KEEP_NAME = {"rate_ctrl", "ingress_short", "byte_out_twice"}
 
 
 def mutate(name, output):

@@ -10,19 +10,22 @@ work="$root/build/formal"
 expect=PASS
 runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof ring_start:proof
   ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof gate_enable:proof
-  ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof rate_end:proof"
+  ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof rate_end:proof
+  coder_end:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
     regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded
     modeler_same:modeler_member_all ctrl_kind:free_done reset_bypass:bypass_lost ingress_idle:config_gap
-    ingress_idle:early_end recorder_end:free_passes recorder_end:free_zero recorder_end:zero_held rate_end:free_end"
+    ingress_idle:early_end recorder_end:free_passes recorder_end:free_zero recorder_end:zero_held rate_end:free_end
+    coder_end:twice"
 fi
 
 mkdir -p "$work/runs"
 for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row ring_start_high \
     ring_start_bit rate_ctrl modeler_member modeler_member_all modeler_stream ctrl_kind reset_bypass \
-    reset_bypass_lost ingress_idle ingress_config ingress_short ingress_idle_short recorder_end recorder_end_held; do
+    reset_bypass_lost ingress_idle ingress_config ingress_short ingress_idle_short recorder_end recorder_end_held \
+    byte_out_twice; do
   python3 "$here/mutate.py" $copy "$work/mutants/$copy.v" || exit 1
 done
 
