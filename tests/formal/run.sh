@@ -8,7 +8,7 @@ root=$(cd "$here/../.." && pwd)
 work="$root/build/formal"
 
 expect=PASS
-runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof ring_start:proof
+runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof lane_end:proof ring_start:proof
   ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof gate_enable:proof
   ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof rate_end:proof
   coder_end:proof"
@@ -18,7 +18,7 @@ if [ "${1:-}" = "--bad" ]; then
     regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded
     modeler_same:modeler_member_all ctrl_kind:free_done reset_bypass:bypass_lost ingress_idle:config_gap
     ingress_idle:early_end recorder_end:free_passes recorder_end:free_zero recorder_end:zero_held rate_end:free_end
-    coder_end:twice"
+    lane_end:free_valid coder_end:twice"
 fi
 
 mkdir -p "$work/runs"
@@ -76,6 +76,30 @@ modeler_same() {
   fi
 }
 
+# the lane's pass ends under the coder's rule, by 2-step induction in ABC with a base case of four frames
+lane_end() {
+  task=$1
+  run="$work/runs/lane_end_$task"
+  rm -rf "$run"
+  mkdir -p "$run"
+  define=""
+  check="bmc3 -F 4; ind -F 2"
+  if [ "$task" = free_valid ]; then
+    define="-D FREE_VALID"
+    check="bmc3 -F 8"
+  fi
+  (cd "$run" && yosys -ql model.log -p "read_slang --top lane_end $define \
+      $root/rtl/lane/ebc_lane_ctrl.v $root/rtl/lane/ebc_modeler.v $root/rtl/lane/ebc_window.v \
+      $root/rtl/lane/ebc_context.v $root/rtl/lane/ebc_member.v $root/rtl/lane/ebc_step_fifo.v \
+      $root/rtl/lane/ebc_recorder.v $here/pass_end_rule.sv $here/lane_end.sv; script $here/lane_end.ys" 2> /dev/null &&
+    yosys-abc -c "read_aiger model.aig; fold; strash; orpos; $check" > abc.log 2>&1) || return
+  if grep -q "was asserted in frame" "$run/abc.log"; then
+    echo FAIL
+  elif grep -q "Networks are equivalent" "$run/abc.log"; then
+    echo PASS
+  fi
+}
+
 # one step of two rate controllers from the same state, with the registers cut open, in one SAT call
 rate_end() {
   task=$1
@@ -107,6 +131,8 @@ one() {
     result=$(modeler_same $task)
   elif [ "$proof" = rate_end ]; then
     result=$(rate_end $task)
+  elif [ "$proof" = lane_end ]; then
+    result=$(lane_end $task)
   else
     sby -f -d "$work/runs/${proof}_$task" $proof.sby $task > "$work/runs/${proof}_$task.log" 2>&1
     result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/runs/${proof}_$task.log" | tail -1)
