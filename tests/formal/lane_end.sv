@@ -193,10 +193,10 @@ module lane_end (
 
   // one row for each place outside the FIFO: the coder's six, the output register, the push register and the
   // step stage
-  reg [9:0] place_end;
-  reg [9:0] place_last;
-  reg [9:0] place_older;
-  reg [9:0] place_newer;
+  reg [8:0] place_end;
+  reg [8:0] place_last;
+  reg [8:0] place_older;
+  reg [8:0] place_newer;
 
   always @(*) begin
     for (position = 0; position < 6; position = position + 1) begin
@@ -217,19 +217,15 @@ module lane_end (
     place_last[8] = modeler.slot_data[16];
     place_older[8] = (held != 3'd0) || step_end || fifo_any || pushed_end;
     place_newer[8] = 1'b0;
-    place_end[9] = 1'b0;
-    place_last[9] = 1'b0;
-    place_older[9] = 1'b0;
-    place_newer[9] = 1'b0;
   end
 
-  wire [41:0] every_end = {place_end, fifo_end};
-  wire [41:0] every_last = {place_last, fifo_last};
-  wire [41:0] every_older = {place_older, fifo_older};
-  wire [41:0] every_newer = {place_newer, fifo_newer};
+  wire [40:0] every_end = {place_end, fifo_end};
+  wire [40:0] every_last = {place_last, fifo_last};
+  wire [40:0] every_older = {place_older, fifo_older};
+  wire [40:0] every_newer = {place_newer, fifo_newer};
 
-  wire [41:0] end_last = every_end & every_last;
-  wire [41:0] end_plain = every_end & ~every_last;
+  wire [40:0] end_last = every_end & every_last;
+  wire [40:0] end_plain = every_end & ~every_last;
 
   wire any_end = |every_end;
   // a last pass end lies only at either end of the row
