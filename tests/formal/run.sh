@@ -8,10 +8,10 @@ root=$(cd "$here/../.." && pwd)
 work="$root/build/formal"
 
 expect=PASS
-runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof lane_end:proof ring_start:proof
-  ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof gate_enable:proof
-  ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof rate_end:proof
-  coder_end:proof"
+runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof lane_end:proof
+  ring_start:proof ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof
+  gate_enable:proof ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof
+  rate_end:proof coder_end:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
