@@ -141,6 +141,10 @@ MUTATIONS = {
         (277, "pass_valid <= step & work_kind & ~discard & pass_done;",
          "pass_valid <= step & work_kind & ~discard & (pass_done | (phase == 3'd5));"),
     ]),
+    # not equivalent: the tile store marks its buffer full at every beat, so a block can start before its last beat
+    "tile_full_early": ("rtl/lane/ebc_tile_store.v", "ebc_tile_store", [
+        (64, "wire load_done = tile_valid & tile_last;", "wire load_done = tile_valid;"),
+    ]),
     # not a mutant: the rate controller without its two latency assertions, whose |=> read_slang does not take
     "rate_ctrl": ("rtl/top/ebc_rate_ctrl.v", "ebc_rate_ctrl", [
         (657, "first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)", ""),
@@ -151,7 +155,7 @@ MUTATIONS = {
 }
 
 # copies that keep their module name, because no proof reads them beside the original
-KEEP_NAME = {"rate_ctrl", "ingress_short", "byte_out_twice"}
+KEEP_NAME = {"rate_ctrl", "ingress_short", "byte_out_twice", "tile_full_early"}
 
 
 def mutate(name, output):

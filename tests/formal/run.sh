@@ -9,23 +9,23 @@ work="$root/build/formal"
 
 expect=PASS
 runs="modeler_pass:proof modeler_same:modeler_member modeler_same:modeler_stream modeler_sign:proof lane_end:proof
-  ring_start:proof ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof regfile_write:proof
-  gate_enable:proof ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks recorder_end:proof
-  rate_end:proof coder_end:proof"
+  lane_record:proof ring_start:proof ring_start:start_high ring_start:start_bit rate_final:proof context_left:proof
+  regfile_write:proof gate_enable:proof ctrl_kind:proof reset_bypass:proof ingress_idle:proof ingress_idle:short_blocks
+  recorder_end:proof rate_end:proof coder_end:proof"
 if [ "${1:-}" = "--bad" ]; then
   expect=FAIL
   runs="modeler_pass:free_fields context_left:dropped_rule context_left:sign_stuck modeler_sign:dropped_rule
     regfile_write:free_passes ring_start:early_bytes rate_final:free_beats gate_enable:always_loaded
     modeler_same:modeler_member_all ctrl_kind:free_done reset_bypass:bypass_lost ingress_idle:config_gap
     ingress_idle:early_end recorder_end:free_passes recorder_end:free_zero recorder_end:zero_held rate_end:free_end
-    lane_end:free_valid coder_end:twice"
+    lane_end:free_valid coder_end:twice lane_record:full_early"
 fi
 
 mkdir -p "$work/runs"
 for copy in context_left context_left_sign modeler_pass regfile_write ring_start ring_start_row ring_start_high \
     ring_start_bit rate_ctrl modeler_member modeler_member_all modeler_stream ctrl_kind reset_bypass \
     reset_bypass_lost ingress_idle ingress_config ingress_short ingress_idle_short recorder_end recorder_end_held \
-    byte_out_twice; do
+    byte_out_twice tile_full_early; do
   python3 "$here/mutate.py" $copy "$work/mutants/$copy.v" || exit 1
 done
 
@@ -100,6 +100,34 @@ lane_end() {
   fi
 }
 
+# the lane's block-end records against the last beats that its tile store took, with lane_end's assertions assumed,
+# by 2-step induction in ABC with a base case of four frames
+lane_record() {
+  task=$1
+  run="$work/runs/lane_record_$task"
+  rm -rf "$run"
+  mkdir -p "$run"
+  define=""
+  store="$root/rtl/lane/ebc_tile_store.v"
+  check="bmc3 -F 4; ind -F 2"
+  if [ "$task" = full_early ]; then
+    define="-D FULL_EARLY"
+    store="$work/mutants/tile_full_early.v"
+    check="bmc3 -F 12"
+  fi
+  (cd "$run" && yosys -ql model.log -p "read_slang --top lane_record $define \
+      $root/rtl/lane/ebc_lane_ctrl.v $root/rtl/lane/ebc_modeler.v $root/rtl/lane/ebc_window.v \
+      $root/rtl/lane/ebc_context.v $root/rtl/lane/ebc_member.v $root/rtl/lane/ebc_step_fifo.v \
+      $root/rtl/lane/ebc_recorder.v $store $root/rtl/lane/ebc_ram_256x64.v $here/pass_end_rule.sv \
+      $here/lane_end.sv $here/lane_record.sv; script $here/lane_record.ys" 2> /dev/null &&
+    yosys-abc -c "read_aiger model.aig; fold; strash; orpos; $check" > abc.log 2>&1) || return
+  if grep -q "was asserted in frame" "$run/abc.log"; then
+    echo FAIL
+  elif grep -q "Networks are equivalent" "$run/abc.log"; then
+    echo PASS
+  fi
+}
+
 # one step of two rate controllers from the same state, with the registers cut open, in one SAT call
 rate_end() {
   task=$1
@@ -133,6 +161,8 @@ one() {
     result=$(rate_end $task)
   elif [ "$proof" = lane_end ]; then
     result=$(lane_end $task)
+  elif [ "$proof" = lane_record ]; then
+    result=$(lane_record $task)
   else
     sby -f -d "$work/runs/${proof}_$task" $proof.sby $task > "$work/runs/${proof}_$task.log" 2>&1
     result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/runs/${proof}_$task.log" | tail -1)
