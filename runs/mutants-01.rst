@@ -98,8 +98,8 @@ Each is listed with its reason in *Test cases*, section "Surviving mutants" and 
 After this run the proof ``reset_bypass`` of ``tests/formal`` showed the synchronizer's ``test_mode`` inverter
 equivalent as well, with the kit cells' models, so three of the six are proved and two rest on argument. The proofs
 ``ingress_idle`` and ``recorder_end`` (with ``rate_end``, ``coder_end`` and ``lane_end``) later showed those two
-equivalent, the first under an assumption on the lane's block-end records that is argued from the RTL, so five of the
-six are proved.
+equivalent, the first with its lane rule proved at the lane's ports by ``lane_record`` and the steps from those ports
+to the top argued, so five of the six are proved.
 
 At commit 71fbf86 the function checks passed at every level: the bench (twelve runs) and coverage in CI (top 99.2%
 of lines and 99.1% of branches, up from 98.7% and 98.7%; lane 99.1% and 99.1%), and gate simulation on the
