@@ -856,10 +856,42 @@ brought into its own clock through a plain ``ebc_sync`` (two flops, reset by the
 side therefore changes only on its own clock, and a reset of one domain alone holds both sides of both crossings.
 
 A reset clears a side's Gray pointer to 0, which can change several bits at once, and the other side's synchronizer can
-capture a mixture. This is harmless because the other side is already in reset when it could use that value. In a core
-reset the core pointers change at ``core_clk`` edge 2, at least one core period after the fall, and reach the link
-side's logic through two flops. The reset left at the fall and reaches it through two flops as well, so it arrives no
-later. A link reset is the same with the roles exchanged, and its pointers change at ``link_clk`` edge 2.
+capture a mixture. This is harmless because the other side is already in reset when that value arrives. Each reset
+leaves its domain at the fall, from the synchronizer's output ahead of the distribution register, and passes two flops
+of the other clock. The pointers change at edge 2 of their own clock, behind the distribution register: in a core reset
+at least one core period after the fall, in a link reset at least one link period after it. They pass two flops as
+well, so the reset arrives no later than a mixed pointer. A link reset arrives at least one ``core_clk`` edge earlier,
+while a core reset and the cleared core pointers can reach the link side at the same edge.
+
+In the first cycle of a side's reset its own pointers are not cleared yet and can still show held words, and the link
+side can see a mixed core pointer in that cycle. The logic that reads the core side's outputs is not cleared by a link
+reset (the rate controller, the assembler and the status logic run on through it), so each side's outputs are masked
+by the side's own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - While its side is in reset
+     - Read by
+   * - budget FIFO ``head_valid``
+     - 0, so no budget is popped
+     - rate controller, status (``status_idle``)
+   * - budget FIFO ``head_bytes``
+     - not masked, read only with ``head_valid``
+     - rate controller
+   * - link FIFO ``full``
+     - 0
+     - assembler, rate controller (first-beat wait)
+   * - link FIFO ``core_empty``
+     - 1
+     - status (``status_idle``)
+   * - budget FIFO ``budget_ready``
+     - 0, a register of the link side
+     - link port
+   * - link FIFO output slice
+     - loads no word
+     - link port
 
 At release, a side leaves reset with its pointer synchronizers at 0 and samples the other side afresh. The other side's
 pointer must have settled by then. After a core reset the link pointers settle at ``link_clk`` edge 3, at most 8.0 ns

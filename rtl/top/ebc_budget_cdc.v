@@ -68,7 +68,8 @@ module ebc_budget_cdc (
   // read side, core clock
   wire [2:0] read_pointer_next = read_pointer + 3'd1;
 
-  assign head_valid = (read_gray != write_gray_core);
+  // the rate controller is not cleared by a link reset, so no budget is offered while this side is in reset
+  assign head_valid = core_live_n && (read_gray != write_gray_core);
   assign head_bytes = entries[read_pointer[1:0]];
 
   always @(posedge core_clk) begin

@@ -35,8 +35,9 @@ module ebc_link_fifo (
 
   wire [4:0] write_pointer_next = write_pointer + 5'd1;
 
-  assign full       = (write_gray == {~read_gray_core[4:3], read_gray_core[2:0]});
-  assign core_empty = (write_gray == read_gray_core);
+  // the assembler, rate controller and status are not cleared by a link reset, so this side reads as empty in reset
+  assign full       = core_live_n && (write_gray == {~read_gray_core[4:3], read_gray_core[2:0]});
+  assign core_empty = !core_live_n || (write_gray == read_gray_core);
 
   always @(posedge core_clk) begin
     if (!core_live_n) begin

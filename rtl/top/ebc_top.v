@@ -35,7 +35,8 @@ module ebc_top #(
 
   // resets
   wire core_reset_early_n;
-  wire link_reset_n;
+  wire link_reset_early_n;
+  reg  link_reset_n;
   wire core_reset_in_link_n;
   wire link_reset_in_core_n;
   reg  core_reset_n;
@@ -55,11 +56,15 @@ module ebc_top #(
     .clk       (link_clk),
     .rst_n_in  (link_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (link_reset_n)
+    .rst_n_out (link_reset_early_n)
   );
 
-  // the synchronizer output is taken before the distribution register, so that a core reset reaches the
-  // link side at the third link_clk edge after the pin falls
+  always @(posedge link_clk) begin
+    link_reset_n <= link_reset_early_n;
+  end
+
+  // each synchronizer output is taken ahead of its distribution register, so that a reset reaches the other domain
+  // no later than the cleared pointers of the crossings do
   ebc_sync u_core_reset_in_link (
     .clk   (link_clk),
     .rst_n (link_reset_n),
@@ -70,7 +75,7 @@ module ebc_top #(
   ebc_sync u_link_reset_in_core (
     .clk   (core_clk),
     .rst_n (core_reset_n),
-    .d     (link_reset_n),
+    .d     (link_reset_early_n),
     .q     (link_reset_in_core_n)
   );
 

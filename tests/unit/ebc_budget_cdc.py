@@ -14,7 +14,9 @@ def main():
     os.makedirs(BUILD, exist_ok=True)
     objects = os.path.join(BUILD, 'obj')
     sources = [os.path.join(HERE, 'ebc_budget_cdc_tb.sv'), os.path.join(ROOT, 'rtl/top/ebc_budget_cdc.v'),
-               os.path.join(ROOT, 'rtl/common/ebc_sync.v'), os.path.join(ROOT, 'rtl/common/ebc_reset_sync.v')]
+               os.path.join(ROOT, 'rtl/common/ebc_sync.v'), os.path.join(ROOT, 'rtl/common/ebc_reset_sync.v'),
+               os.path.join(ROOT, 'sim/macros/INVx1_ASAP7_75t_R.v'),
+               os.path.join(ROOT, 'sim/macros/AO22x1_ASAP7_75t_R.v')]
     subprocess.run(['verilator', '--binary', '--timing', '-j', '4', '-Wno-fatal', '-Wno-lint', '-Wno-style',
                     '--top-module', 'ebc_budget_cdc_tb', '-Mdir', objects, '-o', 'sim'] + sources, check=True,
                    stdout=subprocess.DEVNULL)

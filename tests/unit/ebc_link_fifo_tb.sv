@@ -11,7 +11,8 @@ module ebc_link_fifo_tb;
 
   // reset network as in the top
   wire core_reset_early_n;
-  wire link_reset_n;
+  wire link_reset_early_n;
+  reg  link_reset_n = 1'b0;
   wire core_reset_in_link_n;
   wire link_reset_in_core_n;
   reg  core_reset_n = 1'b0;
@@ -20,10 +21,11 @@ module ebc_link_fifo_tb;
                               .rst_n_out(core_reset_early_n));
   always @(posedge core_clk) core_reset_n <= core_reset_early_n;
   ebc_reset_sync u_link_sync (.clk(link_clk), .rst_n_in(link_rst_n), .test_mode(test_mode),
-                              .rst_n_out(link_reset_n));
+                              .rst_n_out(link_reset_early_n));
+  always @(posedge link_clk) link_reset_n <= link_reset_early_n;
   ebc_sync u_core_in_link (.clk(link_clk), .rst_n(link_reset_n), .d(core_reset_early_n),
                            .q(core_reset_in_link_n));
-  ebc_sync u_link_in_core (.clk(core_clk), .rst_n(core_reset_n), .d(link_reset_n), .q(link_reset_in_core_n));
+  ebc_sync u_link_in_core (.clk(core_clk), .rst_n(core_reset_n), .d(link_reset_early_n), .q(link_reset_in_core_n));
 
   wire core_live_n = core_reset_n && link_reset_in_core_n;
   wire link_live_n = link_reset_n && core_reset_in_link_n;
