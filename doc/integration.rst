@@ -50,7 +50,8 @@ Clocks
 
 ``core_clk`` (800 MHz, west edge) and ``link_clk`` (500 MHz, east edge) are asynchronous to each other. All paths
 between them end in a synchronizer or a FIFO word inside the block, so the chip does not balance one against the
-other.
+other. Either clock may also run slower, in any ratio to the other (*Rasht-EBC interface*, section "Clocks and
+modes").
 
 The table gives the latency from each clock pin to the block's registers, the lanes' trees included, as the
 Liberty views give it (``min_clock_tree_path`` and ``max_clock_tree_path``).
@@ -96,15 +97,13 @@ Budgets and packets
 Both handshakes are in the ``link_clk`` domain on the east edge and transfer in a cycle in which valid and ready are
 both high. ``budget_ready`` is registered.
 
-* A transfer on ``budget_bytes[15:0]`` grants one packet of that many bytes. Budgets pair with rounds of
-  eight code blocks in order, and up to four are held ahead of their rounds, with ``budget_ready`` low while four are
-  held. A budget below the header length of 32 bytes is answered with a packet of that many fill bytes, or with none
-  if it is 0.
+* A transfer on ``budget_bytes[15:0]`` grants one packet of that many bytes. How budgets pair with rounds, how many
+  are held and what a budget below the header length gives are in *Rasht-EBC interface*, section "Budgets".
 * A packet leaves on ``pkt_tdata[63:0]`` with byte 0 in bits 7:0. ``pkt_tkeep`` marks the valid bytes of a beat,
   contiguous from byte 0, and ``pkt_tlast`` the last beat. ``pkt_tuser`` marks the closing beat of a packet that a
   reset cut short. ``pkt_tready`` may be low for any time, and no data are lost.
 
-The packet format is in *Rasht-EBC interface*, sections "Budgets" and "Packets".
+The packet format is in *Rasht-EBC interface*, section "Packets".
 
 Status outputs
 --------------

@@ -10,7 +10,9 @@ section "Coding").
 Top-level ports
 ---------------
 
-``LANES`` is a parameter of ``ebc_top`` with default 8 and legal values 6 to 8. ``CHAINS`` is ``2*LANES+3``.
+``LANES`` is a parameter of ``ebc_top`` with default 8 and legal values 6 to 8. Six lanes miss the throughput
+requirement (about 387 million coefficients a second, *Rasht-EBC specification*, section "Start rule"). ``CHAINS`` is
+``2*LANES+3``.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +199,11 @@ Status flags
      - no lane holds a code block, no round or budget is held, and the link FIFO is empty. A round is held from the
        deal of its first block until its packet has entered the link FIFO, also while it is still open
 
-The error flags are cleared by a reset and by the ``STATUS_CLEAR`` register.
+The error flags are cleared by a reset and by the ``STATUS_CLEAR`` register. ``status_error[0]`` and ``status_error[1]``
+are set, and ``STATUS_CLEAR`` clears, at the first ``core_clk`` edge after the edge that takes the beat that sets or
+clears them. ``status_error[2]`` is set at the second ``core_clk`` edge after the lane loads the block's closing record
+(see "Records"). The lane's ``status_busy`` falls at the same edge, or later if steps of the ended block are still
+passing through the lane. A set wins over a clear at the same edge.
 
 Coefficient stream
 ------------------
@@ -207,16 +213,19 @@ split into eight stripes of four rows, and each stripe into 32 stripe columns. T
 first, and within a stripe column 0 first: beat ``n`` carries stripe ``n/32`` column ``n%32``, with the coefficient of row ``r`` of the stripe (``r`` = 0 at the top) in ``coef_tdata[16r+15:16r]``. The last
 beat carries ``coef_tlast``. A coefficient of magnitude 0 with the sign bit set is coded as 0.
 
-Blocks are dealt to the lanes in round robin, lane 0 first after a reset. Block ``j`` after a reset goes to lane
-``j % LANES`` and belongs to round ``j / LANES``. ``coef_tready`` is low while the lane that is to take the next block
-has no free tile buffer, during a core reset and in the cycle after it ends.
+Blocks are dealt in round robin, lane 0 first after a reset and after a ``FLUSH`` that closes a round, and a round
+holds the blocks of lanes 0 to ``LANES-1``, or those up to its ``FLUSH``. ``coef_tready`` is low while the lane that is
+to take the next block has no free tile buffer, while that lane received no block of the previous round and two or more
+earlier rounds are undecided, during a core reset and in the cycle after it ends. It is also low in the cycle after the
+last beat of a configuration packet and while a short block is padded (see below).
 
 A beat whose ``coef_tuser`` is 1 while no block is open starts a configuration packet. Every beat of it, up to and
 including the one with ``coef_tlast``, is a configuration word. ``coef_tuser`` is not looked at on other beats.
 
 If ``coef_tlast`` comes before the 256th beat, the block is closed with zero beats in place of the missing ones (with
 ``coef_tready`` low while they are inserted) and ``status_error[0]`` is set. If the 256th beat has no ``coef_tlast``, the
-block ends there, the beats up to the next ``coef_tlast`` are dropped, and ``status_error[0]`` is set.
+block ends there, the beats up to and including the next ``coef_tlast`` are dropped, whatever their ``coef_tuser``,
+and ``status_error[0]`` is set.
 
 Configuration words and registers
 ---------------------------------
@@ -254,19 +263,22 @@ A configuration word carries the register address in ``coef_tdata[39:32]`` and t
      - 
      - Each bit set clears that bit of ``status_error``.
 
-Any other address sets ``status_error[1]``. ``PLANE_LIMIT`` travels with each block to its lane. ``FRAME_ID`` and the
-flush of a partial round are queued with their round.
+Any other address sets ``status_error[1]``. Value bits above a register's field are ignored and set no error.
+``PLANE_LIMIT`` travels with each block to its lane. ``FRAME_ID`` and the flush of a partial round are queued with their
+round.
 
 Budgets
 -------
 
 Each transfer on ``budget_*`` grants one packet of exactly ``budget_bytes`` bytes. Budgets pair with rounds in order,
-whichever arrives first: the first budget after a reset is for the first round, and so on. Up to four budgets are held
-ahead of their rounds; ``budget_ready`` is low while four are held.
+whichever arrives first: the first budget after a reset is for the first round, and so on.
 
 A budget below the header length ``H = 8 + 3*LANES`` bytes (32 for eight lanes) is answered with a packet of exactly
 that many fill bytes (0x00), or with no packet if it is 0, and does not use up a round: the round waits for the next
 budget.
+
+Up to four budgets, fill and zero budgets included, are held until their turn comes, and ``budget_ready`` is low while
+four are held.
 
 Packets
 -------
@@ -514,8 +526,9 @@ of ``link_clk``, with both clocks running. Each is synchronized in its own domai
        before that edge are discarded too.
    * - ``link_rst_n`` low
      - Link registers and both sides of both crossings are cleared. ``budget_ready`` and every ``pkt_*`` output are 0
-       from the second ``link_clk`` edge. Held budgets are discarded. The rest of the packet being written is dropped on
-       the core side and its round counts as sent; later rounds wait for new budgets. The core domain otherwise runs on.
+       from the second ``link_clk`` edge at the latest. Held budgets are discarded. The rest of the packet being
+       written is dropped on the core side and its round counts as sent; later rounds wait for new budgets. The core
+       domain otherwise runs on.
    * - Release
      - ``coef_tready`` can rise on the second ``core_clk`` edge after the core reset is released. ``budget_ready`` rises
        once both resets are released and synchronized in the link domain, within four ``link_clk`` edges of the later
@@ -538,3 +551,6 @@ Clocks and modes
      - 10 ns
 
 In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and the chains shift at 100 MHz.
+
+Either clock may run slower than in the table, in any ratio to the other. The throughput figures are those of the
+``func`` periods.
