@@ -665,9 +665,9 @@ Decision latency
 ----------------
 
 The first header beat of a packet must enter the link FIFO within 16 core cycles of the last of three events: the
-round's final record, the arrival of its budget in the core domain, and the last beat of the previous packet entering
-the FIFO. The final record is the last pass's record, which carries ``rec_end``, except for an all-zero block or a block
-ended at 2,048 bytes.
+round's final record (for a round closed by ``FLUSH``, the later of its final record and the ``FLUSH`` word), the
+arrival of its budget in the core domain, and the last beat of the previous packet entering the FIFO. The final record
+is the last pass's record, which carries ``rec_end``, except for an all-zero block or a block ended at 2,048 bytes.
 
 The rate controller keeps ``len_b(t)`` and ``passes_b(t)`` for ``t`` = 0 to 15 in one row for each lane and round slot.
 A pass record of level ``V_k`` writes ``L_k`` and its pass count into every entry ``t <= V_k`` of its lane's row. Each
