@@ -64,10 +64,11 @@ module ebc_top #(
   end
 
   // each synchronizer output is taken ahead of its distribution register, so that a reset reaches the other domain
-  // no later than the cleared pointers of the crossings do
+  // no later than the cleared pointers of the crossings do; the core reset's synchronizer in the link domain is
+  // released by that output too, so that budget_ready rises no later than without the register
   ebc_sync u_core_reset_in_link (
     .clk   (link_clk),
-    .rst_n (link_reset_n),
+    .rst_n (link_reset_early_n),
     .d     (core_reset_early_n),
     .q     (core_reset_in_link_n)
   );

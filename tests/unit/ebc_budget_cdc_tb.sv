@@ -21,7 +21,7 @@ module ebc_budget_cdc_tb;
   ebc_reset_sync u_link_sync (.clk(link_clk), .rst_n_in(link_rst_n), .test_mode(1'b0),
                               .rst_n_out(link_reset_early_n));
   always @(posedge link_clk) link_reset_n <= link_reset_early_n;
-  ebc_sync u_core_in_link (.clk(link_clk), .rst_n(link_reset_n), .d(core_reset_early_n),
+  ebc_sync u_core_in_link (.clk(link_clk), .rst_n(link_reset_early_n), .d(core_reset_early_n),
                            .q(core_reset_in_link_n));
   ebc_sync u_link_in_core (.clk(core_clk), .rst_n(core_reset_n), .d(link_reset_early_n), .q(link_reset_in_core_n));
 
