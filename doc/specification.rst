@@ -831,7 +831,7 @@ Link reset
    * - link registers and the link side of both crossings cleared, ``pkt_tvalid`` and ``budget_ready`` low
      - 2
      -
-   * - ``link_reset_in_core_n`` low
+   * - ``link_reset_in_core_n`` low, outputs of the core side of both crossings masked
      -
      - 2
    * - core side of both crossings cleared, the packet being written is dropped
@@ -840,8 +840,14 @@ Link reset
    * - after the pin rises: synchronizer output high
      - 2
      -
-   * - link registers run, ``budget_ready`` can rise
+   * - ``link_reset_n`` high
+     - 3
+     -
+   * - link registers run
      - 4
+     -
+   * - ``core_reset_in_link_n`` high, ``budget_ready`` can rise
+     - 5
      -
    * - core side of both crossings runs
      -
@@ -851,7 +857,9 @@ Crossings
 ~~~~~~~~~
 
 Each side of the link FIFO and of the budget FIFO is reset by its own domain's reset and by the other domain's reset
-brought into its own clock through a plain ``ebc_sync`` (two flops, reset by the own domain's reset). The core sides use
+brought into its own clock through a plain ``ebc_sync`` of two flops. That synchronizer is reset by ``core_reset_n`` in
+the core domain and by the link reset synchronizer's output in the link domain, so that ``budget_ready`` rises no later
+after a link reset than it would without the link's distribution register. The core sides use
 ``core_reset_n & link_reset_in_core_n`` and the link sides ``link_reset_n & core_reset_in_link_n``. Every output of a
 side therefore changes only on its own clock, and a reset of one domain alone holds both sides of both crossings.
 
