@@ -1258,7 +1258,191 @@ module ebc_tb;
     $display("closing beats seen %0d", closing_beats);
   endtask
 
+  // a round of all-zero blocks in the testbench's own stream, and the packets expected of it
+  task automatic add_zero_round(input int round);
+    for (int beat = round * LANES * BLOCK_BEATS; beat < (round + 1) * LANES * BLOCK_BEATS; beat++) begin
+      stream_mem[beat] = {3'b000, beat % BLOCK_BEATS == BLOCK_BEATS - 1, 64'd0};
+    end
+  endtask
+
+  task automatic expect_packet(input int budget, input int round);
+    int bytes;
+    bytes = budget_mem[budget];
+    packet_start[packet_count] = packet_beat_count;
+    packet_budget[packet_count] = budget;
+    packet_count++;
+    for (int first = 0; first < bytes; first += 8) begin
+      logic [63:0] data;
+      logic [7:0] keep;
+      data = '0;
+      if (first == 0 && round >= 0) begin
+        data = {16'd0, round[7:0], LANES[7:0], bytes[15:0], 16'd0};
+      end
+      keep = (bytes - first >= 8) ? 8'hff : 8'hff >> (8 - (bytes - first));
+      packet_mem[packet_beat_count] = {keep, 3'b000, first + 8 >= bytes, data};
+      packet_beat_count++;
+    end
+  endtask
+
+  // link reset alone, falling lead ns ahead of a link_clk edge with no core_clk edge between the fall and that edge
+  task automatic link_reset_before_edge(input real lead);
+    real link_edge;
+    real core_edge;
+    real fall;
+    real first_link;
+    real first_core;
+
+    forever begin
+      @(posedge link_clk);
+      link_edge = $realtime + link_period;
+      fall = link_edge - lead;
+      core_edge = core_period / 2.0 + $floor((link_edge - core_period / 2.0) / core_period) * core_period;
+      if (core_edge < fall - 0.01 && core_edge + core_period > link_edge + 0.01) begin
+        break;
+      end
+    end
+    #(fall - $realtime);
+    $display("link reset at %0.3f ns, %0.3f ns before a link_clk edge and %0.3f ns after a core_clk edge",
+             $realtime, lead, $realtime - core_edge);
+    fork
+      pulse_reset(1'b0, 1'b1, minimum_reset());
+      begin
+        @(posedge link_clk);
+        first_link = $realtime;
+      end
+      begin
+        @(posedge core_clk);
+        first_core = $realtime;
+      end
+    join
+    if (first_link - fall < lead - 0.002 || first_link - fall > lead + 0.002 || first_core <= first_link) begin
+      fail($sformatf("link reset fell at %0.3f ns, %0.3f ns before a link_clk edge, with a core_clk edge at %0.3f ns",
+                     fall, first_link - fall, first_core));
+    end
+  endtask
+
+  function automatic int fewest_blocks();
+    int fewest;
+    fewest = busy_starts[0];
+    foreach (busy_starts[lane]) begin
+      if (busy_starts[lane] < fewest) begin
+        fewest = busy_starts[lane];
+      end
+    end
+    return fewest;
+  endfunction
+
+  // a round complete and waiting for its budget when the link reset comes
+  task automatic waiting_round_reset(input real lead);
+    int lead_ps;
+
+    lead_ps = int'(lead * 1000.0);
+    for (int round = 0; round < 3; round++) begin
+      add_zero_round(round);
+    end
+    budget_mem[0] = 16'd8;
+    budget_mem[1] = 16'd175;
+    budget_mem[2] = 16'd8;
+    budget_mem[3] = 16'd8;
+    budget_mem[4] = 16'd8;
+    budget_mem[5] = 16'd200;
+    budget_mem[6] = 16'd40;
+    packet_count = 0;
+    packet_beat_count = 0;
+    expect_packet(0, -1);
+    expect_packet(1, 0);
+    for (int budget = 2; budget < 5; budget++) begin
+      expect_packet(budget, -1);
+    end
+    expect_packet(5, 1);
+    expect_packet(6, 2);
+
+    // round 0 and four fill packets, so the budget FIFO's pointers stand at 5
+    stream_count = LANES * BLOCK_BEATS;
+    budget_count = 5;
+    compare_on = 1'b1;
+    stream_on = 1'b1;
+    budget_on = 1'b1;
+    fork
+      wait (expected_packet >= 5 && expected_beat == 0);
+      #(6000.0);
+    join_any
+    disable fork;
+    if (expected_packet != 5) begin
+      fail($sformatf("%0d of the first 5 packets before the link reset %0d ps ahead of a link_clk edge",
+                     expected_packet, lead_ps));
+      return;
+    end
+
+    // round 1 coded, every block-end record in, no budget
+    stream_count = 2 * LANES * BLOCK_BEATS;
+    fork
+      wait (stream_index >= stream_count && fewest_blocks() >= 2 && status_busy == '0);
+      #(6000.0);
+    join_any
+    disable fork;
+    wait_core(200);
+    if (fewest_blocks() < 2 || status_busy !== '0) begin
+      fail($sformatf("round 1 not coded before the link reset %0d ps ahead of a link_clk edge", lead_ps));
+    end
+    if (expected_packet != 5 || packet_seen) begin
+      fail($sformatf("round 1 left before its budget (packet %0d beat %0d)", expected_packet, expected_beat));
+    end
+
+    link_reset_before_edge(lead);
+    wait_link(16);
+    if (expected_packet != 5 || packet_seen) begin
+      fail($sformatf("a packet left after the link reset %0d ps ahead of a link_clk edge, before any new budget",
+                     lead_ps));
+    end
+
+    // round 1 leaves with the new budget and its own number
+    budget_count = 6;
+    fork
+      wait (expected_packet >= 6 && expected_beat == 0);
+      #(1000.0);
+    join_any
+    disable fork;
+    if (expected_packet != 6) begin
+      fail($sformatf({"round 1, waiting for its budget at the link reset %0d ps ahead of a link_clk edge, did not ",
+                      "leave within 1000 ns of the 200-byte budget given after the release"}, lead_ps));
+    end
+
+    // round 2 follows
+    stream_count = 3 * LANES * BLOCK_BEATS;
+    budget_count = 7;
+    fork
+      wait (expected_packet >= 7 && expected_beat == 0);
+      #(6000.0);
+    join_any
+    disable fork;
+    if (expected_packet != 7) begin
+      fail($sformatf("round 2 did not leave after the link reset %0d ps ahead of a link_clk edge (%0d packets)",
+                     lead_ps, expected_packet));
+    end
+    if (status_error !== 3'b000) begin
+      fail($sformatf("status_error %b after the link reset %0d ps ahead of a link_clk edge", status_error, lead_ps));
+    end
+  endtask
+
+  task automatic waiting_round_resets();
+    real leads [0:3];
+
+    leads = '{0.02, 0.1, 0.25, 0.4};
+    foreach (leads[index]) begin
+      waiting_round_reset(leads[index]);
+      stream_on = 1'b0;
+      budget_on = 1'b0;
+      #(0.25);
+      pulse_reset(1'b1, 1'b1, minimum_reset());
+      wait (!old_stream_open);
+      wait_core(64);
+    end
+  endtask
+
   task automatic run_link_reset();
+    waiting_round_resets();
+
     load_case(case_name == "" ? "sparse" : case_name);
     budget_one_at_a_time = 1'b1;
     ready_random = 1'b1;
