@@ -190,6 +190,10 @@ module ebc_tb;
   int ready_rise_edges = 4;
   bit budget_ready_seen = 1'b0;
 
+  // an edge at the instant of a reset pin change is not counted, because the change misses that edge's setup window
+  real core_change_time = 0.0;
+  real link_change_time = 0.0;
+
   // coefficient side state
   int stream_index = 0;
   int stall_left = 0;
@@ -423,14 +427,16 @@ module ebc_tb;
     end
 
     // reset edge counts; releases count from the second edge, where the synchronizers let go
-    core_released = core_rst_n && core_rise_edges >= 1;
-    if (!core_rst_n) begin
-      core_fall_edges++;
-      core_rise_edges = 0;
-    end else begin
-      core_fall_edges = 0;
-      if (core_rise_edges < 1000) begin
-        core_rise_edges++;
+    if ($realtime > core_change_time) begin
+      core_released = core_rst_n && core_rise_edges >= 1;
+      if (!core_rst_n) begin
+        core_fall_edges++;
+        core_rise_edges = 0;
+      end else begin
+        core_fall_edges = 0;
+        if (core_rise_edges < 1000) begin
+          core_rise_edges++;
+        end
       end
     end
   end
@@ -648,29 +654,35 @@ module ebc_tb;
     end
 
     // reset edge counts; releases count from the second edge, where the synchronizers let go
-    link_released = link_rst_n && link_rise_edges >= 1;
-    if (!link_rst_n) begin
-      link_fall_edges++;
-      link_rise_edges = 0;
-    end else begin
-      link_fall_edges = 0;
-      if (link_rise_edges < 1000) begin
-        link_rise_edges++;
+    if ($realtime > link_change_time) begin
+      link_released = link_rst_n && link_rise_edges >= 1;
+      if (!link_rst_n) begin
+        link_fall_edges++;
+        link_rise_edges = 0;
+      end else begin
+        link_fall_edges = 0;
+        if (link_rise_edges < 1000) begin
+          link_rise_edges++;
+        end
       end
     end
     if (old_stream_open) begin
       old_stream_edges++;
     end
-    if (!core_rst_n) begin
-      link_core_fall_edges++;
-    end else begin
-      link_core_fall_edges = 0;
+    if ($realtime > core_change_time) begin
+      if (!core_rst_n) begin
+        link_core_fall_edges++;
+      end else begin
+        link_core_fall_edges = 0;
+      end
     end
-    if (!core_released || !core_rst_n || !link_released || !link_rst_n) begin
-      link_both_edges = 0;
-      budget_ready_seen = 1'b0;
-    end else if (link_both_edges < 1000) begin
-      link_both_edges++;
+    if ($realtime > core_change_time && $realtime > link_change_time) begin
+      if (!core_released || !core_rst_n || !link_released || !link_rst_n) begin
+        link_both_edges = 0;
+        budget_ready_seen = 1'b0;
+      end else if (link_both_edges < 1000) begin
+        link_both_edges++;
+      end
     end
   end
 
@@ -806,7 +818,9 @@ module ebc_tb;
       fail($sformatf("status_error %b status_busy %b status_idle %b in a core reset", status_error, status_busy,
                      status_idle));
     end
-    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    if ($realtime > core_change_time) begin
+      core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    end
   end
 
   always @(posedge link_clk) begin
@@ -815,7 +829,9 @@ module ebc_tb;
       fail($sformatf("pkt_tkeep %h pkt_tlast %b pkt_tuser %b pkt_tdata %h in a link reset", pkt_tkeep, pkt_tlast,
                      pkt_tuser, pkt_tdata));
     end
-    link_low_edges = link_rst_n ? 0 : link_low_edges + 1;
+    if ($realtime > link_change_time) begin
+      link_low_edges = link_rst_n ? 0 : link_low_edges + 1;
+    end
   end
 
   // reset pulses
@@ -833,18 +849,22 @@ module ebc_tb;
     end
     if (core) begin
       core_rst_n = 1'b0;
+      core_change_time = $realtime;
       core_reset_seen = 1'b1;
     end
     if (link) begin
       link_rst_n = 1'b0;
+      link_change_time = $realtime;
       link_reset_seen = 1'b1;
     end
     #(length);
     if (core) begin
       core_rst_n = 1'b1;
+      core_change_time = $realtime;
     end
     if (link) begin
       link_rst_n = 1'b1;
+      link_change_time = $realtime;
     end
   endtask
 
@@ -853,14 +873,18 @@ module ebc_tb;
   task automatic power_up();
     #(0.2);
     core_rst_n = 1'b0;
+    core_change_time = $realtime;
     link_rst_n = 1'b0;
+    link_change_time = $realtime;
     #(link_offset + 1.3);
     core_reset_seen = 1'b1;
     link_reset_seen = 1'b1;
     #(2.0 * minimum_reset());
     core_rst_n = 1'b1;
+    core_change_time = $realtime;
     #(1.7);
     link_rst_n = 1'b1;
+    link_change_time = $realtime;
     wait_core(8);
   endtask
 
@@ -1478,7 +1502,9 @@ module ebc_tb;
     stream_on = 1'b1;
     #(1000.0 + pick(random_control, 0, 3000) + phase_offset());
     core_rst_n = 1'b0;
+    core_change_time = $realtime;
     link_rst_n = 1'b0;
+    link_change_time = $realtime;
     #(minimum_reset());
     errors_judged = 1'b1;
     stream_garbage = 1'b0;
@@ -1487,7 +1513,9 @@ module ebc_tb;
     compare_on = 1'b1;
     budget_on = 1'b1;
     core_rst_n = 1'b1;
+    core_change_time = $realtime;
     link_rst_n = 1'b1;
+    link_change_time = $realtime;
 
     // each reset swept across a budget crossing
     for (int reset_kind = 0; reset_kind < 2; reset_kind++) begin
