@@ -14,7 +14,9 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $top {*}$::env(SYNTH_FILES)
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
+}
 
 # instantiated clock gates stay, also where the enable is tied on
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
