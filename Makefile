@@ -149,6 +149,7 @@ views-lane: gds-lane
 # top: LANES copies of the lane's early abstract around the spine
 TOP_DIR := $(BUILD)/ebc_top
 TOP_SDC := $(call sdc_for,ebc_top)
+TOP_SYNTH_SDC := $(ROOT)/constraints/ebc_top_synth.sdc
 TOP_RTL := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/top/*.v)
 TOP_CHAINS := core_clk:$(shell echo $$((2 * $(LANES)))) core_clk:$(shell echo $$((2 * $(LANES) + 1))) \
   link_clk:$(shell echo $$((2 * $(LANES) + 2)))
@@ -173,7 +174,7 @@ synth-top: $(if $(filter early,$(TOP_LANE_VIEWS)),abstract-lane,views-lane)
 	mkdir -p $(TOP_DIR)/synth/reports
 	SYNTH_TOP=ebc_top SYNTH_OUT=$(TOP_DIR)/synth/next.v SYNTH_REPORTS=$(TOP_DIR)/synth/reports \
 	SYNTH_LIBS="$(call corner_libs,SS) $(LANE_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC="$(TOP_SDC) $(TOP_SYNTH_SDC)" SYNTH_SDC_DIR=$(SDC_HELPERS) \
 	$(SYNTH) 2>&1 | tee $(TOP_DIR)/synth/synth.log
 	cmp -s $(TOP_DIR)/synth/next.v $(TOP_DIR)/synth/ebc_top.v || mv $(TOP_DIR)/synth/next.v $(TOP_DIR)/synth/ebc_top.v
 	rm -f $(TOP_DIR)/synth/next.v

@@ -37,6 +37,11 @@ Every clock has a setup uncertainty of 38 ps and a hold uncertainty of 8 ps. Cel
 and late. The SRAM and register file macros have a typical Liberty view only, so the lane derates them by 10%.
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
 
+Synthesis of the top also reads ``ebc_top_synth.sdc``, which raises the setup uncertainty of ``core_clk`` to 118 ps.
+The layout flow and sign-off do not read it. Synthesis builds each path only as fast as its estimate of the layout
+needs, and the routed top has come out up to 50 ps below that estimate on the rate controller's decision paths, where
+the clock tree's derates and skew weigh most. The extra 80 ps leave the router that much in hand.
+
 Port budgets
 ------------
 
