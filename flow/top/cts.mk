@@ -11,8 +11,10 @@ export PRE_CTS_TCL = $(LEVEL_DIR)clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)../common/post_cts.tcl
 export POST_CTS_SDC = $(LEVEL_SDC)
-export SETUP_SLACK_MARGIN = 10
+# the narrowed outline's repairs keep 30 ps in hand: with 10 its routed ECO ended at +12.9 ps in the router's timing,
+# which sign-off read as -5.3 ps on the same path from the rate controller's slot select
+export SETUP_SLACK_MARGIN = $(if $(filter narrow,$(TOP_OUTLINE)),30,10)
 export HOLD_SLACK_MARGIN = 10
-# the routed ECO repairs setup wherever an endpoint keeps less than this in hand in the router's own timing, which
-# reads the narrowed outline's worst path 13 ps worse than sign-off does and agrees with the flat timing of all lanes
+# the routed ECO repairs setup wherever an endpoint keeps less than this (or the margin above) in hand in the router's
+# own timing, which has read the narrowed outline's worst path both 13 ps worse and 18 ps better than sign-off
 export ECO_SETUP_MARGIN = 25
