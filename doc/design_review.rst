@@ -246,3 +246,15 @@ Review of later changes
      - the lane testbench's ``stall`` set, 11,445 cycles with no held cycle, against the bound and the target, and
        ``tests/unit/run_byte_out.sh``, which checks blocks and single steps against ``BYTEOUT``, and the top-level
        run ``+test=zeros +case=stall``, which passes its busy limit of 11,500 cycles
+   * - S13
+     - A link reset that falls shortly before a ``link_clk`` edge, with no ``core_clk`` edge in between, can reach the
+       core side at the same edge as the budget FIFO's cleared write pointer. In that cycle ``head_valid`` was still 1,
+       and the rate controller, which the link reset does not clear, started a waiting round with a stale budget. The
+       round was lost and every later round paired with the budget meant for the one before.
+     - high
+     - Each FIFO's core side masks ``head_valid``, ``full`` and ``core_empty`` with its own reset, and the link reset is
+       distributed through a register, so that it reaches the core side at least one ``core_clk`` edge before the
+       cleared pointers (*Rasht-EBC specification*, section "Crossings").
+     - fixed
+     - ``link_reset``, which resets the link domain 20, 100, 250 and 400 ps before a ``link_clk`` edge while a round
+       waits for its budget, and fails at all four on the RTL before the fix

@@ -1056,7 +1056,8 @@ Synthesized sizes
 ~~~~~~~~~~~~~~~~~
 
 Synthesis at the slow corner gives the sizes below, with the SRAM macros and the lane instances left out of the
-counts.
+counts. The rate controller was also synthesized alone, with the core clock on its ``clk`` port, the top's synthesis
+uncertainty and no port delays.
 
 .. list-table::
    :header-rows: 1
@@ -1068,28 +1069,28 @@ counts.
      - Cell area
    * - lane (``ebc_lane``)
      - 3,000 um2
-     - 24,087
-     - 4,714
-     - 3,320 um2
+     - 24,176
+     - 4,691
+     - 3,322 um2
    * - top's own logic
      - about 16,000 cells
-     - 25,632
-     - 8,972
-     - 4,373 um2
+     - 27,465
+     - 8,973
+     - 4,487 um2
    * - rate controller alone
      -
-     - 16,352
+     - 18,203
      - 6,467
-     - 2,993 um2
+     - 3,094 um2
 
-The top's own logic is about 60% over the plan because of the rate controller, which is nearly two thirds of it. The
-controller holds a length and a pass count for each of 16 levels of every lane in both round slots, 4,352 flip-flops
-behind 256 entry clock gates. One row of 288 bits is selected from 16 at a time for the adders and the top-up, and
-that multiplexer, with the 16 clamps, adders and compares, makes up most of its 9,600 combinational cells. The lane is
-11% over its planned cell area, which the wider lane of the final floorplan holds. With eight lanes the synthesized
-total is about 218,000 cells. The spine is still set by its wires. For 815 wires across its middle the sizing of the
-reworked top gives 32.6 um of narrowed spine, against 22.3 um for its cells, and the outlines are 473.040 x 236.520 um
-(base) and 473.040 x 219.780 um (narrowed).
+The top's own logic is about 70% over the plan because of the rate controller, which makes up about two thirds of it.
+The controller holds a length and a pass count for each of 16 levels of every lane in both round slots, 4,352
+flip-flops behind 256 entry clock gates. One row of 288 bits is selected from 16 at a time for the adders and the
+top-up, and that multiplexer, with the 16 clamps, adders and compares, makes up most of its 11,700 combinational cells.
+The lane is 11% over its planned cell area, which the wider lane of the final floorplan holds. With eight lanes the
+synthesized total is about 221,000 cells. The spine is still set by its wires. For 815 wires across its middle the
+sizing of the reworked top gives 32.6 um of narrowed spine, against 22.3 um for its cells, and the outlines are
+473.040 x 236.520 um (base) and 473.040 x 219.780 um (narrowed).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
