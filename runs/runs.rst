@@ -180,6 +180,16 @@ both corners. So is the top from top-05 on, timed with the routed lane's views.
      - not run (182 nets rerouted by the ECO)
      - 0 router markers
      - die 473.040 x 219.780 um, 81 cells resized
+   * - :doc:`top-10`
+     - 2026-12-27
+     - 50967db
+     - GDS and sign-off (both outlines), after the link reset repair
+     - +61.7 base, +24.2 narrowed
+     - 0
+     - +10.2 base, +9.4 narrowed
+     - 3 base, 1,933 narrowed
+     - 0 router markers
+     - die 473.040 x 236.520 um and 473.040 x 219.780 um
 
 Cell counts
 -----------
