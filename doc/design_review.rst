@@ -253,8 +253,8 @@ Review of later changes
        round was lost and every later round paired with the budget meant for the one before.
      - high
      - Each FIFO's core side masks ``head_valid``, ``full`` and ``core_empty`` with its own reset, and the link reset is
-       distributed through a register, so that it reaches the core side at least one ``core_clk`` edge before the
-       cleared pointers (*Rasht-EBC specification*, section "Crossings").
+       distributed through a register, so that at the ``func`` periods it reaches the core side at least one
+       ``core_clk`` edge before the cleared pointers (*Rasht-EBC specification*, section "Crossings").
      - fixed
      - ``link_reset``, which resets the link domain 20, 100, 250 and 400 ps before a ``link_clk`` edge while a round
        waits for its budget, and fails at all four on the RTL before the fix

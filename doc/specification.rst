@@ -868,8 +868,9 @@ capture a mixture. This is harmless because the other side is already in reset w
 leaves its domain at the fall, from the synchronizer's output ahead of the distribution register, and passes two flops
 of the other clock. The pointers change at edge 2 of their own clock, behind the distribution register: in a core reset
 at least one core period after the fall, in a link reset at least one link period after it. They pass two flops as
-well, so the reset arrives no later than a mixed pointer. A link reset arrives at least one ``core_clk`` edge earlier,
-while a core reset and the cleared core pointers can reach the link side at the same edge.
+well, so the reset arrives no later than a mixed pointer. At the ``func`` periods a link reset arrives at least one
+``core_clk`` edge earlier. With a ``core_clk`` period longer than the ``link_clk`` period both can arrive at the same
+edge, as a core reset and the cleared core pointers can on the link side, and the masking below covers both.
 
 In the first cycle of a side's reset its own pointers are not cleared yet and can still show held words, and the link
 side can see a mixed core pointer in that cycle. The logic that reads the core side's outputs is not cleared by a link
