@@ -1,11 +1,13 @@
 top-10: the link reset repair laid out, with a synthesis margin on the core clock
-================================================================================
+=================================================================================
 
 A round that was complete and waiting for its budget when a link reset fell was started with a stale budget and lost.
 The link reset and the budget FIFO's cleared write pointer could reach the core side at the same ``core_clk`` edge, and
 in that cycle ``head_valid`` was still 1 while the core side was in reset. The rate controller, which only the core
 reset clears, popped the FIFO and started the round with the budget taken four pops earlier. The assembler dropped the
-packet, the round counted as sent, and every later round paired with the budget meant for the one before.
+packet, the round counted as sent, and every later round paired with the budget meant for the one before. The fault
+needs only that no ``core_clk`` edge falls between the link reset and the ``link_clk`` edge that clears the write
+pointer, with the usual setup times, and that happens at real clock phases.
 
 The RTL of the top changed after the layouts of release 1.0.3 for this fault alone (commits ba2fd88 and 4416dca):
 
@@ -13,8 +15,10 @@ The RTL of the top changed after the layouts of release 1.0.3 for this fault alo
   own reset, so that no logic outside the side's reset reads them in reset;
 * the link reset is distributed through a register (``link_reset_n``), as the specification's link reset table gives
   it, and the synchronizer's output ahead of that register goes to the core domain and releases the link domain's
-  synchronizer of the core reset, so that a link reset reaches the core side at least one ``core_clk`` edge before the
-  cleared pointers and ``budget_ready`` still rises at the fifth ``link_clk`` edge after the pin.
+  synchronizer of the core reset, so that at the ``func`` periods a link reset reaches the core side at least one
+  ``core_clk`` edge before the cleared pointers, and ``budget_ready`` still rises at the fifth ``link_clk`` edge after
+  the pin. With a ``core_clk`` period longer than the ``link_clk`` period both can arrive at the same edge, and the
+  masks alone keep the waiting round (*Rasht-EBC specification*, section "Crossings").
 
 The case that found the fault is part of the top-level testbench's ``link_reset`` run (*Test cases*, section
 "Cases"). It fails at all four reset timings on the RTL of commit 75e82c9 and passes on the repaired RTL. The lane's
